@@ -1,0 +1,406 @@
+..
+   ==========================================================================
+   interface.rst : ports, beat formats, registers and TAP of the lane
+   ==========================================================================
+
+===============================================
+Chroma LFNST Decision Lane: Interface
+===============================================
+
+The lane ``lfnst_lane`` decides the LFNST index of one Cb/Cr transform-unit
+pair at a time. This document gives everything that is visible at its ports:
+the streams and their beats, the AHB-Lite registers and kernel window, the
+TAP, the resets, and the outcome wherever two requests meet on one resource.
+The arithmetic of the decision is given in the specification, section 3.
+
+1. Ports
+========
+
+Every port is listed below. Inputs are sampled and outputs are launched on the
+rising edge of the clock named in the table, except ``tdo`` and ``tdo_en``,
+which change on the falling edge of ``tck``.
+
+=================  ===  =====  ========  =======================================
+Port               Dir  Width  Clock     Function
+=================  ===  =====  ========  =======================================
+``clk_core``       in   1      --        core clock, 1,100 MHz
+``rst_core_n``     in   1      async     core reset, active low
+``coef_valid``     in   1      core      coefficient stream valid
+``coef_ready``     out  1      core      coefficient stream ready
+``coef_data``      in   64     core      coefficient stream beat
+``lmap_valid``     in   1      core      luma map stream valid
+``lmap_ready``     out  1      core      luma map stream ready
+``lmap_data``      in   32     core      luma map word
+``res_valid``      out  1      core      result stream valid
+``res_ready``      in   1      core      result stream ready
+``res_data``       out  64     core      result stream beat
+``hclk``           in   1      --        fabric clock, 400 MHz
+``hresetn``        in   1      fabric    AHB bus reset, active low, synchronous
+``hsel``           in   1      fabric    AHB-Lite slave select
+``haddr``          in   16     fabric    AHB-Lite address
+``htrans``         in   2      fabric    AHB-Lite transfer type
+``hwrite``         in   1      fabric    AHB-Lite write
+``hsize``          in   3      fabric    AHB-Lite size
+``hwdata``         in   32     fabric    AHB-Lite write data
+``hready``         in   1      fabric    AHB-Lite bus ready
+``hreadyout``      out  1      fabric    AHB-Lite slave ready
+``hresp``          out  1      fabric    AHB-Lite response (1 = ERROR)
+``hrdata``         out  32     fabric    AHB-Lite read data
+``tck``            in   1      --        test clock, 50 MHz
+``trst_n``         in   1      tck       TAP reset, active low, synchronous
+``tms``            in   1      tck       TAP mode select
+``tdi``            in   1      tck       TAP data in
+``tdo``            out  1      tck fall  TAP data out
+``tdo_en``         out  1      tck fall  TAP data out enable
+``test_mode``      in   1      static    1 in every production test mode
+``scan_en``        in   1      static    scan shift enable
+``scan_in``        in   16     shift     scan chain inputs
+``scan_out``       out  16     shift     scan chain outputs
+=================  ===  =====  ========  =======================================
+
+In normal operation ``test_mode`` and ``scan_en`` are 0. The scan ports are
+tied off in the RTL (``scan_out`` is 0) and are connected to the chains when
+the chains are stitched after placement.
+
+Every stream uses valid/ready handshaking. A beat is transferred in a cycle in
+which both valid and ready are 1. A source that has raised valid holds it and
+its data until the beat is transferred. The lane's ``res_valid`` and
+``res_data`` follow the same rule.
+
+2. Coefficient stream
+=====================
+
+2.1 Messages
+------------
+
+The coefficient stream carries two kinds of message: a pair of 34 beats and a
+one-beat end-of-CTU marker. Beat 0 of every message is header 0, and its mode
+field tells the two apart.
+
+==========  ======================================================
+Beat        Content
+==========  ======================================================
+0           header 0
+1           header 1
+2 to 17     Cb coefficients, rows 0 to 7, two beats a row
+18 to 33    Cr coefficients, rows 0 to 7, two beats a row
+==========  ======================================================
+
+2.2 Header 0
+------------
+
+The fields of header 0 are these.
+
+==========  =============  ================================================
+Bits        Field          Meaning
+==========  =============  ================================================
+6:0         ``mode``       chroma intra mode: 0 to 66 (planar, DC,
+                           angular), 81 to 83 (cross-component linear model,
+                           CCLM), 127 (end-of-CTU marker)
+12:7        ``qp_cb``      Cb quantization parameter, 0 to 63
+18:13       ``qp_cr``      Cr quantization parameter, 0 to 63
+20:19       ``log2_w``     log2 of the chroma TU width, minus 2 (4 to 32)
+22:21       ``log2_h``     log2 of the chroma TU height, minus 2
+32:23       ``luma_pos``   co-located luma 4x4 position in the CTU map
+63:33       ``cost0``      cost of coding the pair without LFNST, unsigned
+==========  =============  ================================================
+
+A mode of 67 to 80 or 84 to 126 is reserved and is evaluated as planar (0).
+For a marker (mode 127) bits 63:7 are ignored and no other beat follows.
+``luma_pos`` is read only for CCLM modes.
+
+2.3 Header 1
+------------
+
+Header 1 holds the energy of each component outside its top-left 8x8 block,
+which LFNST sets to zero. The source saturates each value at 2^32 - 1.
+
+==========  ===============  ==============================================
+Bits        Field            Meaning
+==========  ===============  ==============================================
+31:0        ``outside_cb``   sum of squared Cb coefficients outside the
+                             top-left 8x8 block
+63:32       ``outside_cr``   the same for Cr
+==========  ===============  ==============================================
+
+2.4 Coefficient beats
+---------------------
+
+Each component's top-left 8x8 block of primary coefficients is sent in raster
+order, four signed 16-bit coefficients a beat. Beat 2 + k carries row k / 2
+(integer division), columns 4 (k mod 2) to 4 (k mod 2) + 3. Coefficient
+column 4 (k mod 2) + c lies in bits 16c + 15 to 16c. The Cr block follows in
+beats 18 + k in the same way. Positions that the TU does not have, such as
+columns 4 to 7 of a TU 4 wide, are sent as zero.
+
+2.5 Acceptance
+--------------
+
+``coef_ready`` is 0 in any of the following cases. A rule marked "at a
+boundary" takes effect only between messages, so a pair whose header 0 was
+accepted is always taken whole.
+
+* The core is in reset (see section 8).
+* The kernel-valid flag is 0 (at a boundary).
+* Load state is requested or the grant is high, or the bridge is not yet idle
+  after the grant fell (at a boundary).
+* Memory BIST has been started and has not finished (at a boundary).
+* All eight pair slots are in use, or the message queue is full (at a
+  boundary).
+
+3. Luma map stream
+==================
+
+The luma map of a CTU gives the luma intra mode of each of its 1,024 luma 4x4
+blocks, in raster order of 32 blocks a row. It is written as 256 words of
+32 bits, in order of address. Word w holds the modes of positions 4w to
+4w + 3, position 4w + b in bits 8b + 7 to 8b. A mode above 66 is read as
+planar (0).
+
+The map of CTU n goes to bank n mod 2. The lane counts CTUs from 0 after
+reset and after memory BIST, so the first map after either goes to bank 0.
+Each bank is empty, filling or complete. It is filling from its first word,
+and complete after its 256th. A bank becomes empty again when the end-of-CTU
+marker of its CTU leaves the lookup stage. ``lmap_ready`` is 0 while the core
+is in reset, while the March test runs, and whenever the bank that the next word
+goes to is complete. Both banks are empty after reset and after memory BIST.
+
+A CCLM pair waits in the lookup stage until its CTU's bank is complete. So
+does an end-of-CTU marker, so that a marker never frees a bank that is still
+filling. The encoder must therefore send a full map for every CTU, whether or
+not the CTU has a CCLM pair. While a pair or marker waits, the messages behind
+it wait too, but the map port keeps accepting words.
+
+4. Result stream
+================
+
+The lane sends one result for each pair, in the order in which the pairs
+arrived. A result is one header beat for index 0, and one header beat followed
+by eight level beats for index 1 or 2. A marker produces no result.
+
+==========  ================  ============================================
+Bits        Field             Meaning
+==========  ================  ============================================
+1:0         ``index``         chosen LFNST index, 0 to 2
+3:2         ``set``           kernel set, 0 to 3
+4           ``transpose``     transpose flag
+7:5         --                0
+8           ``codable1``      index 1 has a nonzero level outside position 0
+9           ``codable2``      the same for index 2
+31:10       --                0
+62:32       ``cost``          joint cost of the chosen index (``cost0`` for 0)
+63          --                0
+==========  ================  ============================================
+
+Level beats 1 to 4 hold Cb levels 0 to 15 and beats 5 to 8 hold Cr levels 0
+to 15, four a beat. Level i of a beat lies in bits 16 (i mod 4) + 15 to
+16 (i mod 4), as a signed 16-bit value. Level i is the quantized LFNST output
+i, in the order of the kernel's rows.
+
+5. AHB-Lite slave
+=================
+
+5.1 Transfers
+-------------
+
+The slave follows AHB-Lite. A transfer is taken in a cycle in which ``hsel``,
+``hready`` and ``htrans[1]`` are 1. Every transfer must be a word
+(``hsize`` = 2); any other size ends with an ERROR response. ``haddr[1:0]``
+is ignored. IDLE and BUSY transfers get an OKAY response with no wait state.
+An ERROR response takes two cycles, the first with ``hreadyout`` at 0, both
+with ``hresp`` at 1. ``hreadyout`` is 1 during ``hresetn``, and a transfer
+issued in the first cycle after ``hresetn`` rises is served normally.
+
+5.2 Registers
+-------------
+
+The registers are listed below. Addresses not listed read as 0 and ignore
+writes, with an OKAY response.
+
+=======  ==========  ======  ===================================================
+Address  Name        Access  Content
+=======  ==========  ======  ===================================================
+0x0000   ``ID``      RO      0x4C460001
+0x0004   ``CTRL``    RW      bit 0 ``LOAD``: request load state
+0x0008   ``STATUS``  RO      bit 0 ``GRANT``, bit 1 ``KERNEL_VALID``,
+                             bit 2 ``BIST_RUNNING``, bit 3 ``BIST_DONE``
+0x000C   ``KCMD``    WO      write bit 0 = 1 to declare a complete kernel load
+=======  ==========  ======  ===================================================
+
+``STATUS`` bits are core-domain flags seen through synchronizers, so they lag
+the core by up to four ``hclk`` cycles. ``KCMD`` reads as 0. ``CTRL`` and the
+write staging register are cleared by ``hresetn`` only.
+
+5.3 Kernel window
+-----------------
+
+The kernel store is seen at 0x8000 to 0x9FFF. ``haddr[12:11]`` selects the
+kernel macro (0 to 3), ``haddr[10:3]`` its word and ``haddr[2]`` the half:
+0 for bits 31:0, 1 for bits 63:32. The layout of the kernels in the macros is
+given in the specification, section 3.4.
+
+* A write to a low half is held in a staging register, with no wait state.
+* A write to a high half writes ``{hwdata, staging}`` to the macro word. The
+  transfer waits until the core has written it.
+* A read of either half reads the whole word from the macro and returns the
+  half. The transfer waits until the core returns it.
+* Every kernel-window access and every ``KCMD`` write needs the grant. Without
+  it the transfer ends at once with an ERROR response and has no effect.
+
+5.4 Load sequence
+-----------------
+
+Software loads the kernels as follows.
+
+#. Write ``CTRL.LOAD`` = 1.
+#. Poll ``STATUS`` until ``GRANT`` is 1. The core raises the grant once it has
+   stopped taking pairs at a message boundary and every accepted pair has
+   left the result port.
+#. Write the kernel words. The first kernel write under each grant clears the
+   kernel-valid flag, so pairs stay blocked if the load is cut short.
+#. Write ``KCMD`` = 1. The core sets the kernel-valid flag.
+#. Write ``CTRL.LOAD`` = 0. The grant falls, and pairs are taken again once
+   the bridge is idle and ``KERNEL_VALID`` is 1.
+
+A read-back of the window is allowed at any point under the grant.
+
+6. Test access port
+===================
+
+6.1 Controller
+--------------
+
+The TAP has the 16-state controller of IEEE 1149.1 and a 4-bit instruction
+register. Capture-IR loads 0101. Test-Logic-Reset selects ``IDCODE``.
+``trst_n`` is sampled on the rising edge of ``tck``: a 0 there puts the
+controller into Test-Logic-Reset. ``tdo`` and ``tdo_en`` are registered on
+the falling edge of ``tck``. ``tdo_en`` is 1 from the falling edge in the
+first Shift-IR or Shift-DR cycle until the falling edge in Exit1-IR or
+Exit1-DR, and ``tdo`` is 0 while ``tdo_en`` is 0. Registers shift in at
+``tdi`` and out at ``tdo``, least significant bit first.
+
+6.2 Instructions
+----------------
+
+The instructions are these. Every other code selects BYPASS. The lane has no
+boundary register, so EXTEST and SAMPLE/PRELOAD are not implemented, and 0000
+selects BYPASS.
+
+========  ================  ====  ===========================================
+Code      Instruction       DR    Function
+========  ================  ====  ===========================================
+0001      ``IDCODE``        32    captures the IDCODE, 0x14C46001
+1000      ``MBIST_START``   1     raises the BIST request while selected
+1001      ``MBIST_STATUS``  12    captures the BIST status
+1111      ``BYPASS``        1     captures 0
+========  ================  ====  ===========================================
+
+The IDCODE is a parameter of the RTL, fixed before hardening. Its value has
+version 1, part number 0x4C46 and a manufacturer field of 0, which chip
+integration replaces with its own code before the block is hardened.
+
+The BIST request is 1 while ``MBIST_START`` is the current instruction, from
+Update-IR on, and 0 otherwise, in Test-Logic-Reset too. The 1-bit data
+register of ``MBIST_START`` captures 0.
+
+6.3 BIST status
+---------------
+
+``MBIST_STATUS`` captures the 12-bit status below, synchronized to ``tck``.
+
+========  ==============================================================
+Bits      Content
+========  ==============================================================
+11        running
+10        done
+9:0       pass, one bit a macro, 1 = passed (valid when done is 1)
+========  ==============================================================
+
+The pass bits are numbered by macro as follows: 0 to 3 kernel macros 0 to 3,
+4 and 5 luma map banks 0 and 1, 6 and 7 the coefficient buffer macros for
+even and odd slots, 8 and 9 the level macros of index 1 and index 2.
+
+7. Memory BIST
+==============
+
+The core starts memory BIST when the synchronized BIST request changes from 0
+to 1 while ``test_mode`` is 1. It keeps its own copy of the request, which it
+loads from the synchronizer during ``rst_core_n``, so a request that stands at
+reset, or any request while ``test_mode`` is 0, starts nothing. A fall of the
+request, from leaving the instruction or from ``trst_n``, starts nothing.
+
+At the start the core clears the status and sets running, stops taking pairs
+at a message boundary, and drops the grant, so kernel accesses end with ERROR.
+It keeps ``lmap_ready`` as it was until every accepted pair and marker has
+left, so that a CCLM pair that waits for its map can finish. It then runs
+March C- on all ten macros at the core clock, in the order
+(w0) up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) (r0), with all-zero and
+all-one words. At the end every macro holds zeros. The core then sets the pass
+bits, clears the kernel-valid flag, marks both map banks empty, restarts the
+CTU count at 0 and clears running. Done is set one cycle after the pass bits
+are final. The kernels must then be reloaded over AHB before the next pair.
+
+``rst_core_n`` stops a running BIST and clears the status to 0. ``trst_n``
+leaves a running BIST alone.
+
+8. Resets
+=========
+
+Each reset acts on its own domain alone. The outcomes are listed below.
+
+==============  ==============================================================
+Reset           Outcome
+==============  ==============================================================
+``rst_core_n``  Passes through a two-stage synchronizer. Clears every core
+                register: pairs in flight and a result being sent are lost,
+                both map banks are empty, the CTU count is 0, kernel-valid is
+                0, the grant is 0 and the BIST status is 0. The macros keep
+                their contents. ``coef_ready``, ``lmap_ready`` and
+                ``res_valid`` fall within three core cycles after
+                ``rst_core_n`` falls, and stay 0 until at least two cycles
+                after it rises. A kernel
+                access waiting in the bridge ends with ERROR. After the reset
+                the core raises the grant again only when ``CTRL.LOAD`` is 1
+                and the fabric side has seen the grant low.
+``hresetn``     Synchronous. Clears ``CTRL``, the staging register and the
+                fabric half of the bridge. ``CTRL.LOAD`` = 0 makes the core
+                drop the grant, and pairs resume once the bridge is idle. A
+                kernel write made under the grant has already cleared
+                kernel-valid, so pairs resume only after a complete load.
+``trst_n``      Synchronous to ``tck``. The TAP goes to Test-Logic-Reset with
+                ``IDCODE`` selected and the BIST request at 0. The core is not
+                affected.
+==============  ==============================================================
+
+9. Requests that meet
+=====================
+
+The following cases settle the outcome where two requests meet on one
+resource or address.
+
+=====================================  =======================================
+Case                                   Outcome
+=====================================  =======================================
+Kernel access while pairs run          ERROR, unless the grant is high. The
+                                       grant is raised only when the core is
+                                       drained, so no access meets a pair.
+Load request during a pair             The pair and every accepted one
+                                       finish; the grant follows.
+Core reset during a waiting kernel     The access ends with ERROR. The grant
+access                                 stays low until the fabric has seen
+                                       it low.
+BIST start during traffic              Accepted pairs finish, new ones wait;
+                                       kernel accesses end with ERROR.
+BIST start during a load               The grant falls; a waiting kernel
+                                       access ends with ERROR.
+Load request during BIST               The grant is raised only after BIST.
+Map word and lookup on one bank        Never: a lookup reads only a complete
+                                       bank, and words go only to a bank that
+                                       is empty or filling.
+Read and write of one coefficient      Never in one cycle: a word is read only
+buffer word                            after its write, and a slot is reused
+                                       only after its result has left.
+Read and write of one level word       Never in one cycle, as above.
+Write and read of a kernel word        Served in AHB order: the bridge takes
+                                       one access at a time.
+=====================================  =======================================

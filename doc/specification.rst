@@ -1,0 +1,396 @@
+..
+   ==========================================================================
+   specification.rst : function, clocking and floorplan of the lane
+   ==========================================================================
+
+===============================================
+Chroma LFNST Decision Lane: Specification
+===============================================
+
+1. Design
+=========
+
+The lane chooses the low-frequency non-separable transform (LFNST) index of a
+Cb/Cr transform-unit pair for the chroma mode decision of a VVC intra encoder.
+For each pair it receives the top-left 8x8 primary coefficients of both
+components with the chroma mode, both chroma QPs and the cost of coding the
+pair without LFNST. It maps the mode to a kernel set and a transpose flag,
+applies both forward kernels of the set to Cb and Cr, quantizes the outputs,
+estimates their rate and their distortion in the transform domain, and sends
+the index with the lowest joint cost, with its levels, to reconstruction.
+
+The encoder carries four lanes in its chroma stage for 8Kp60. At 2,040 CTUs a
+frame, 60 frames a second and 1.1 GHz, a CTU has about 8,980 cycles, of which
+the pipeline allots 8,960.
+
+The lane is one flat level, ``lfnst_lane``, in ASAP7 at 1.1 GHz, with ten SRAM
+macros and production test: scan, memory BIST and an IEEE 1149.1 TAP. Its
+ports, beats, registers and TAP are given in the interface document. Its
+sizing parameter is ``COLUMNS``, the number of multiply-accumulate columns,
+which is 16.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+Three clocks enter the lane. They are mutually asynchronous, and each is named
+in the constraints after its port.
+
+==========  ============  =========  =======  ==============  ============
+Clock       Port          Frequency  Period   Setup margin    Hold margin
+==========  ============  =========  =======  ==============  ============
+core        ``clk_core``  1,100 MHz  0.909    27 ps           8 ps
+fabric      ``hclk``      400 MHz    2.5 ns   75 ps           8 ps
+test        ``tck``       50 MHz     20 ns    0.6 ns          8 ps
+==========  ============  =========  =======  ==============  ============
+
+Every register has a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. ``rst_core_n`` passes through a two-stage synchronizer.
+``hresetn`` is the AHB bus reset and is timed as an AHB input, so the slave
+leaves reset on the same edge as the master. ``trst_n`` is sampled on the
+rising edge of ``tck``. The outcome of each reset is given in the interface
+document, section 8.
+
+2.2 Crossings
+-------------
+
+Signals cross between the domains only at the points below. Each single-bit
+crossing has a two-stage synchronizer behind a wrapper, and each multi-bit
+value is held stable by a handshake before it is sampled.
+
+=====================  ============  ===================================
+Signal                 Direction     Scheme
+=====================  ============  ===================================
+``CTRL.LOAD``          fabric, core  synchronizer
+grant                  core, fabric  synchronizer
+grant seen by fabric   fabric, core  synchronizer
+bridge request         fabric, core  synchronizer, four-phase handshake
+bridge acknowledge     core, fabric  synchronizer, four-phase handshake
+bridge address, data   both          held under the handshake
+kernel-valid, BIST     core, fabric  synchronizer (``STATUS``)
+BIST request           tck, core     synchronizer
+BIST done, running     core, tck     synchronizer
+BIST pass bits         core, tck     held stable before done is set
+=====================  ============  ===================================
+
+2.3 Modes
+---------
+
+Five timing modes are signed off. Each creates all three clocks, so that no
+register is left without one, and they differ in the shift rate and the case
+analysis.
+
+============  ===================================  ===============================
+Mode          Clocks                               Static settings
+============  ===================================  ===============================
+``func``      each at its own rate                 ``test_mode`` 0, ``scan_en`` 0
+``shift``     ``clk_core``, ``hclk`` 10 ns,        ``test_mode`` 1, ``scan_en`` 1
+              ``tck`` 20 ns
+``capture``   each at its own rate                 ``test_mode`` 1, ``scan_en`` 0
+``mbist``     each at its own rate                 ``test_mode`` 1, ``scan_en`` 0,
+                                                   BIST select 1
+``tap``       each at its own rate                 ``test_mode`` 0, ``scan_en`` 0,
+                                                   lane idle
+============  ===================================  ===============================
+
+No core path has a multicycle exception, because launch-on-capture holds
+every core path, macro reads included, to 1.1 GHz. In shift mode ``clk_core``
+and ``hclk`` carry one tester clock and are timed together, lockup latches
+included. The TAP is not on the chains, so ``tck`` keeps 20 ns in shift mode
+and its port budgets hold in every mode.
+
+3. Function
+===========
+
+This section defines the result of a pair exactly. The reference model
+follows it bit for bit. All arithmetic is on integers; ``>>`` is an
+arithmetic shift right (rounding toward minus infinity), ``/`` and ``%`` are
+integer division and remainder of non-negative numbers.
+
+3.1 Intra mode
+--------------
+
+The mode m of the pair is taken from header 0. For a CCLM mode (81, 82 or 83)
+m is the luma mode at ``luma_pos`` in the map of the pair's CTU. A reserved
+chroma mode, or a luma mode above 66, gives m = 0.
+
+With W = 4 << ``log2_w`` and H = 4 << ``log2_h`` the chroma TU size, and
+r = | ``log2_w`` - ``log2_h`` |, m is remapped to a wide angle as follows.
+
+* If W > H and 2 <= m < (r > 1 ? 8 + 2r : 8), then m = m + 65.
+* If H > W and m <= 66 and m > (r > 1 ? 60 - 2r : 60), then m = m - 67.
+
+3.2 Kernel set and transpose
+----------------------------
+
+The kernel set s comes from the remapped mode m as listed below, and the
+transpose flag t is 1 when m > 34.
+
+================  =====
+m                 s
+================  =====
+below 0           1
+0 to 1            0
+2 to 12           1
+13 to 23          2
+24 to 44          3
+45 to 55          2
+56 to 80          1
+================  =====
+
+3.3 Kernel class and input vector
+---------------------------------
+
+The 8x8 class applies when both W and H are 8 or more, and the 4x4 class
+otherwise. The class sets the number of inputs N and the input region.
+
+========  ==  ============================================================
+Class     N   Input region of the 8x8 block b[r][c] (row r, column c)
+========  ==  ============================================================
+8x8       48  rows 0 to 3, all columns, then rows 4 to 7, columns 0 to 3
+4x4       16  rows 0 to 3, columns 0 to 3
+========  ==  ============================================================
+
+Input x[j], j = 0 to N - 1, is the j-th position of the region in raster
+order of block b, or of its transpose (b[c][r] in place of b[r][c]) when t is
+1. The region is the same set of positions in both cases. The remaining
+positions of the 8x8 block form the rest.
+
+The number of kept outputs K is 8 for a 4x4 or 8x8 TU and 16 for every other
+size. Outputs K to 15 are set to zero, as VVC codes them.
+
+3.4 Kernels
+-----------
+
+Each of the four sets has two kernels, one for index 1 and one for index 2.
+A kernel is a matrix k[i][j] of signed 8-bit weights with 16 rows (outputs,
+i = 0 to 15) and N columns (inputs), one matrix for each class. Kernel macros
+0 and 1 hold index 1, and macros 2 and 3 index 2. For index n (1 or 2) and
+half h (0 or 1), macro 2(n - 1) + h holds, at word address a, the weights of
+outputs 8h to 8h + 7 for one input j, output 8h + q in bits 8q + 7 to 8q.
+
+==========  ==========================
+Class       Word address a
+==========  ==========================
+8x8         64 s + j, j = 0 to 47
+4x4         64 s + 48 + j, j = 0 to 15
+==========  ==========================
+
+3.5 Forward transform
+---------------------
+
+For each component and index the outputs are
+
+    y[i] = clip(-32768, 32767, (sum over j of k[i][j] x[j] + 64) >> 7),
+
+for i = 0 to 15. The sum needs 30 bits with sign.
+
+3.6 Quantization
+----------------
+
+Each component is quantized with its own QP, q = ``qp_cb`` or ``qp_cr``. For
+an output i below K, with a = | y[i] |, the level magnitude u and its
+reconstruction are
+
+    u = min(32767, (a QS[q % 6] + (171 << (5 + q / 6))) >> (14 + q / 6))
+
+    rec = (((u DQ[q % 6]) << (q / 6)) + 32) >> 6
+
+    e = a - rec
+
+with QS = {26214, 23302, 20560, 18396, 16384, 14564} and
+DQ = {40, 45, 51, 57, 64, 72}. The level is u with the sign of y[i]. For an
+output i of K or more the level is 0 and e = a.
+
+3.7 Rate
+--------
+
+The rate is counted in eighths of a bit. A kept output (i below K) costs
+RT(u), and an output of K or more costs nothing.
+
+    RT(u) = T[u] for u below 16, with
+    T = {4, 24, 40, 52, 60, 68, 74, 80, 86, 90, 94, 98, 102, 105, 108, 111}
+
+    RT(u) = 64 + 16 msb(u) for u of 16 or more, msb(u) = floor(log2 u)
+
+The rate of a component is R = sum of RT over its kept outputs. The Cb
+component adds 16 (two bits) for the index.
+
+3.8 Distortion
+--------------
+
+The distortion of a component for one index is measured in the transform
+domain and has four parts: the quantization error of the outputs, the energy
+that the kernel discards from its region, the rest of the 8x8 block, and the
+energy outside the 8x8 block from header 1.
+
+    D = sum over i of e[i]^2 + max(0, Ein - Eout) + Erest + outside
+
+Ein is the sum of x[j]^2 over the region, Eout the sum of y[i]^2 over all 16
+outputs, and Erest the sum of b[r][c]^2 over the rest.
+
+3.9 Cost and decision
+---------------------
+
+The Lagrange multiplier of QP q is
+
+    L(q) = (LB[q % 3] << (q / 3)) >> 8, LB = {146, 184, 232}.
+
+The cost of index n is the sum over both components,
+
+    J(n) = min(2^31 - 1, (D_cb + ((L(qp_cb) (R_cb + 16)) >> 7)) + (D_cr + ((L(qp_cr) R_cr) >> 7))),
+
+each component's rate term shifted on its own. Index n is codable when some
+level of Cb or Cr at an output i of 1 to 15 is nonzero. VVC signals no index
+when only position 0 has a level, so an index that is not codable is never
+chosen. The decision starts from index 0 with cost ``cost0``; index 1 replaces
+it if codable and J(1) < ``cost0``; then index 2 replaces the choice if
+codable and J(2) is below the cost chosen so far. On equal cost the lower
+index stays.
+
+3.10 Widths
+-----------
+
+The widths below hold for every legal input.
+
+==================  =======================================
+Value               Range
+==================  =======================================
+x[j], b[r][c]       signed 16 bits
+weight k[i][j]      signed 8 bits
+transform sum       signed 30 bits
+y[i]                signed 16 bits after clipping
+a, u                unsigned 16 bits, u at most 32767
+e                   -1,200 to 32,768, signed 17 bits
+e^2, y^2, x^2       below 2^31
+D                   below 2^38
+L(q)                below 2^21
+R + 16              below 2^13
+J before clamping   below 2^40
+==================  =======================================
+
+4. Units and Pipeline
+=====================
+
+4.1 Units
+---------
+
+The lane is built from the units below, one module each, listed in the order
+of the data flow.
+
+=====================  ======  =============================================
+Unit                   Domain  Function
+=====================  ======  =============================================
+``coef_ingress``       core    skid buffer, header decode, slot and message
+                               queue, coefficient buffer writes, energies of
+                               the region and the rest
+``lmap_store``         core    luma map port, two banks and their states
+``mode_map``           core    lookup stage: CCLM luma read, wide-angle
+                               remapping, kernel set and transpose
+``pair_sequencer``     core    product order, kernel and coefficient reads,
+                               slot release
+``kernel_store``       core    four kernel macros, 128-bit read a cycle,
+                               bridge write and read
+``mac_array``          core    ``COLUMNS`` multiply-accumulate columns and
+                               their sum holding registers
+``mac_column``         core    one 8x16 multiply and 30-bit accumulate
+``lfnst_eval``         core    quantization, rate, distortion, level writes
+``lfnst_decide``       core    joint cost and choice of the index
+``res_egress``         core    result header, level read-back, skid buffer
+``core_control``       core    drain, grant, kernel-valid, BIST start
+``ahb_regs``           fabric  AHB-Lite decode, registers, kernel window
+``kernel_bridge``      both    64-bit kernel requests across the boundary
+``mbist_ctrl``         core    March C- on the ten macros, status
+``tap_ctrl``           tck     controller, instruction and data registers
+wrappers               --      one for each macro type with the BIST mux,
+                               clock gate, bit synchronizer, reset
+                               synchronizer
+=====================  ======  =============================================
+
+4.2 Data flow
+-------------
+
+A pair takes one of eight slots when its header 0 is accepted, and keeps it
+until its result has left. Its coefficients go to slot s of the coefficient
+buffer (macro s mod 2, words 32 (s / 2) to 32 (s / 2) + 31), and its header
+fields and energies to the slot's descriptor. Messages pass the lookup stage
+in order. The sequencer then applies the four products of the pair (each
+index to each component) back to back, one input a cycle: the kernel store
+reads one 128-bit word of 16 weights and the coefficient buffer one word, from
+which the input is selected. A read never overtakes the write of its word. At
+16 columns an 8x8-class pair takes 4 x 48 = 192 issue cycles and a 4x4-class
+pair 64.
+
+Each column multiplies the broadcast input by its weight and accumulates in a
+single-cycle 30-bit loop. The finished sums move to holding registers so that
+the next product starts at once. The evaluation unit takes four sums a cycle,
+so only the last product of a pair lies on the latency path, and writes the
+levels of each index to that index's level macro (8 words a pair, in slot
+order). The decision goes to the egress, which sends the header and, for index
+1 or 2, reads the eight level words back.
+
+4.3 Latency budget
+------------------
+
+The latency is counted from the cycle in which header 0 of a pair is accepted
+by an idle lane, to the cycle in which its result header is valid, with a
+source that sends every cycle. The budget is 232 cycles.
+
+=============================================  ======  =======
+Step                                           Cycles  Ends at
+=============================================  ======  =======
+headers, decode, luma read, kernel set         5       5
+first kernel and coefficient read at columns   3       8
+issue of four products                         192     200
+multiply and accumulate drain                  2       202
+last product quantized, rated and measured     8       210
+joint cost and choice                          4       214
+result header valid                            3       217
+=============================================  ======  =======
+
+The 15 cycles left are held as margin. A transposed 8x8-class pair can wait a
+few cycles in its first product for rows still in flight. The throughput is a
+pair every 200 cycles or better in steady state, from 192 issue cycles and at
+most 8 between pairs.
+
+5. Memories
+===========
+
+The ten macros are the platform's abstract SRAMs. Their single Liberty view is
+typical only, with 218 ps from clock to output, so it is derated by 10%, and
+every figure that rests on it is an estimate.
+
+========================  ======================  =====  ================
+Role                      Macro                   Count  Size (um)
+========================  ======================  =====  ================
+kernel store              ``fakeram_256x64``      4      16.72 x 42.0
+luma map banks            ``fakeram7_256x32``     2      8.36 x 42.0
+coefficient buffer        ``fakeregfile_128x64``  2      8.36 x 33.6
+candidate levels          ``fakeregfile_64x64``   2      8.36 x 28.0
+========================  ======================  =====  ================
+
+Every macro input is driven from a register beside its pins through the one
+BIST multiplexer, and every output is registered beside its pins, so a read
+returns its data in the third cycle after its request. While ``scan_en`` is
+1 each wrapper holds its macro's chip enable and write enables at 0 after the
+multiplexer, so that shifting leaves the contents alone and a launch-on-capture
+pattern can read known kernel words. The platform's simulation models are
+replaced by the project's own for all four types, because the shipped ones OR
+each write into the old word or have the wrong ports.
+
+6. Test
+=======
+
+Scan covers every core and fabric register; the TAP is left off the chains so
+that it works while they shift. Flip-flops are swapped for scan cells after the
+floorplan and stitched by position after the first global placement into 16
+chains that differ by at most one cell, with no hop over 30 um and a lockup
+latch at every change between the core and fabric clocks. No chain ends on the
+first stage of a synchronizer. Clock gates are ``ICGx1`` cells behind a
+wrapper whose test enable is ``scan_en``, so that the functional enables
+control the gates during launch-on-capture and memory BIST and a defect in an
+enable is caught.
+
+Memory BIST and the TAP are given in the interface document, sections 6 and 7.
