@@ -117,7 +117,7 @@ m is the luma mode at ``luma_pos`` in the map of the pair's CTU. A reserved
 chroma mode, or a luma mode above 66, gives m = 0.
 
 With W = 4 << ``log2_w`` and H = 4 << ``log2_h`` the chroma TU size, and
-r = | ``log2_w`` - ``log2_h`` |, m is remapped to a wide angle as follows.
+r = abs(``log2_w`` - ``log2_h``), m is remapped to a wide angle as follows.
 
 * If W > H and 2 <= m < (r > 1 ? 8 + 2r : 8), then m = m + 65.
 * If H > W and m <= 66 and m > (r > 1 ? 60 - 2r : 60), then m = m - 67.
@@ -191,7 +191,7 @@ for i = 0 to 15. The sum needs 30 bits with sign.
 ----------------
 
 Each component is quantized with its own QP, q = ``qp_cb`` or ``qp_cr``. For
-an output i below K, with a = | y[i] |, the level magnitude u and its
+an output i below K, with a = abs(y[i]), the level magnitude u and its
 reconstruction are
 
     u = min(32767, (a QS[q % 6] + (171 << (5 + q / 6))) >> (14 + q / 6))

@@ -1,0 +1,88 @@
+..
+   ==========================================================================
+   design_review.rst : faults found in the plan and their cover
+   ==========================================================================
+
+===============================================
+Chroma LFNST Decision Lane: Design Review
+===============================================
+
+1. Method
+=========
+
+The plan was reviewed, before design work, by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through it and reported only faults that it could show with a failing case.
+A second reading of the plan added six cases (section 3). Every finding below
+was fixed in the specification or answered with a reason, and each row names
+the testbench run (``+test=NAME``) or flow run that covers it. A cover marked
+"planned" does not exist yet.
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+O1    8x8 pair with index-1 levels at outputs      high      outputs 8 to 15 of 4x4 and 8x8 TUs forced to     model self-test; bench
+      8 to 15, or DC-only levels in both                     zero, energy counted as distortion; an index     ``extremes`` (review set)
+      components: not codable in VVC                         with only DC levels is never chosen
+O2    lane without a CCLM pair in CTU 1: bank 0    high      strict bank alternation by CTU and an            bench ``lmap``, ``random``
+      never freed, or freed too early                        end-of-CTU marker to every lane
+O3    16x16 pair with energy outside the 8x8       medium    header 1 carries each component's outside        bench ``extremes`` (review set)
+      block missing from the LFNST cost                      energy, added to both LFNST candidates
+O4    ``tdo_en`` changes on the rising edge        medium    ``tdo_en`` registered on the falling edge        bench ``tap``
+O5    unequal Cb and Cr QPs quantized with one     medium    header carries both QPs                          bench ``extremes``, ``random``
+      QP
+L1    kernel writes answered OKAY on stale status  high      access only under a grant raised by the drained  bench ``kernel``
+      land during a pair's reads                             core; ERROR without it
+L2    transfer in the first cycle after            high      ``hresetn`` is the synchronous bus reset         bench ``reset_fabric``
+      ``hresetn`` lost
+L3    BIST during traffic deadlocks or leaves      high      ``coef_ready`` falls, accepted pairs finish,     bench ``bist``
+      pairs on cleared kernels                               kernel-valid cleared, banks emptied
+L4    map banks cannot be released or told apart   high      as O2                                            as O2
+L5    TDO budget broken with ``tck`` at 10 ns in   medium    TAP off the chains, ``tck`` keeps 20 ns in       sign-off timing, mode ``shift``
+      shift mode                                             shift mode                                       (planned)
+B1    map and coefficient macros do not fit one    high      two columns back to back, band widths summed     floorplan check in CI; global
+      column                                                 from LEF sizes                                   placement
+B2    shift mode breaks the TDO budget             high      as L5                                            as L5
+B3    a mode without all three clocks leaves       medium    every mode creates all three clocks              ``signoff run --early`` in CI
+      registers unclocked
+B4    static IR drop fails with one source point   medium    several points under each bump, M8 over M6,      sign-off ``ir`` on the routed
+      a bump                                                 denser straps over the kernel macros             layout (planned)
+R1    BIST started by an unreset TAP while         medium    start only on a 0-to-1 change of the request     four-state reset simulation
+      ``tck`` is stopped                                     with ``test_mode`` at 1, copy loaded in reset    (planned); bench ``bist``
+R2    ``COLUMNS`` chosen by cell count alone       medium    not taken: the count is chosen within 8 to 32    cell count in runs/
+                                                             by trial synthesis, and 32 columns serve
+                                                             throughput
+R3    IDCODE fixed at hardening                    medium    not taken: the IDCODE names the hard block;      bench ``tap``
+                                                             a parameter set before hardening
+====  ===========================================  ========  ===============================================  ================================
+
+3. Second reading
+=================
+
+The cases of the second reading are listed below. Each was held against the
+plan and was found to be a fault of the plan.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+S1    end-of-CTU marker passes while its map is    high      the marker waits in the lookup stage until its   bench ``lmap`` (maps late)
+      still filling; the bank is never freed and             bank is complete, then frees it; every CTU
+      later CTUs read stale modes                            sends a full map
+S2    ``rst_core_n`` during a waiting kernel       high      the grant stays low until the fabric has seen    bench ``kernel``
+      access leaves ``hreadyout`` low                        it low; a waiting access ends with ERROR; a
+                                                             stale request is never taken after reset
+S3    ``hresetn`` cuts a kernel reload short and   high      the first kernel write under each grant clears   bench ``reset_fabric``
+      pairs run on mixed kernels                             kernel-valid; only ``KCMD`` sets it
+S4    scan shift overwrites the macros, so the     medium    each wrapper holds its enables at 0 while        four-state shift simulation
+      kernel-to-column paths have no at-speed                ``scan_en`` is 1                                 (planned)
+      test
+S5    clock gates forced open in every test mode   medium    the gates' test enable is ``scan_en`` alone      sign-off timing, mode
+      hide enable defects                                                                                     ``capture`` (planned)
+S6    ``trst_n`` after BIST restarts BIST and      high      start only on a 0-to-1 change of the request;    bench ``reset_tap``
+      erases the kernels                                     the request falls when the instruction is left
+====  ===========================================  ========  ===============================================  ================================
