@@ -399,7 +399,7 @@ Map word and lookup on one bank        Never: a lookup reads only a complete
                                        is empty or filling.
 Read and write of one coefficient      Never in one cycle: a word is read only
 buffer word                            after its write, and a slot is reused
-                                       only after its result has left.
+                                       only after its levels are read back.
 Read and write of one level word       Never in one cycle, as above.
 Write and read of a kernel word        Served in AHB order: the bridge takes
                                        one access at a time.

@@ -313,7 +313,8 @@ wrappers               --      one for each macro type with the BIST mux,
 -------------
 
 A pair takes one of eight slots when its header 0 is accepted, and keeps it
-until its result has left. Its coefficients go to slot s of the coefficient
+until its result header has been queued (index 0) or its last level word has
+been read back (index 1 or 2). Its coefficients go to slot s of the coefficient
 buffer (macro s mod 2, words 32 (s / 2) to 32 (s / 2) + 31), and its header
 fields and energies to the slot's descriptor. Messages pass the lookup stage
 in order. The sequencer then applies the four products of the pair (each
@@ -341,16 +342,18 @@ source that sends every cycle. The budget is 232 cycles.
 =============================================  ======  =======
 Step                                           Cycles  Ends at
 =============================================  ======  =======
-headers, decode, luma read, kernel set         5       5
-first kernel and coefficient read at columns   3       8
-issue of four products                         192     200
-multiply and accumulate drain                  2       202
-last product quantized, rated and measured     8       210
-joint cost and choice                          4       214
-result header valid                            3       217
+header register, decode, slot, lookup, set     3       3
+first kernel and coefficient read              4       7
+issue of four products                         192     198
+multiply and accumulate drain                  4       202
+last product quantized, rated and measured     10      212
+joint cost and choice                          1       213
+level read started, result header valid        4       217
 =============================================  ======  =======
 
-The 15 cycles left are held as margin. A transposed 8x8-class pair can wait a
+The 15 cycles left are held as margin. A CCLM pair adds 4 cycles for its luma
+map read. The egress holds a result header for two cycles so that it leaves
+directly ahead of its first level word, and a result goes out as one burst. A transposed 8x8-class pair can wait a
 few cycles in its first product for rows still in flight. The throughput is a
 pair every 200 cycles or better in steady state, from 192 issue cycles and at
 most 8 between pairs.
