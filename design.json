@@ -28,20 +28,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true},
-    {"port": "trst_n", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "lfnst_lane_tb",
-    "files": ["tb/lfnst_lane_tb.sv"],
+    "files": [
+      "tb/lfnst_tb_ahb.sv",
+      "tb/lfnst_tb_tap.sv",
+      "tb/lfnst_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/vectors"],
+    "data": [
+      "tests/cases/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -59,9 +89,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/lfnst_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["sdc/lfnst_lane.sdc"]},
-  "goal": {"figure": "bench_pair_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "sdc/lfnst_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,137 @@
+# ============================================================================
+# Makefile : synthesis, layout stages and layout checks of the lane
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_DIR   := build/flow
+STAMP_DIR  := $(FLOW_DIR)/stamps
+SETTINGS   := flow/settings.tcl
+STAGE_ENV  := SYNTH_NETLIST=$(SYNTH_NETLIST) LANE_SDC=$(SDC_FILE)
+
+.PHONY: all floorplan pdn scan_swap global_place scan_stitch place picture check-layout power-sources FORCE
+all: place
+
+floorplan:    $(FLOW_DIR)/2_floorplan.odb
+pdn:          $(FLOW_DIR)/3_pdn.odb
+scan_swap:    $(FLOW_DIR)/4_scan_swap.odb
+global_place: $(FLOW_DIR)/5_global_place.odb
+scan_stitch:  $(FLOW_DIR)/6_scan_stitch.odb
+place:        $(FLOW_DIR)/7_place.odb
+picture:      doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(filter-out FORCE,$^); do sha256sum < $$file; done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+endef
+
+# A stage runs the layout tool on its script and logs its wall time. It fails
+# when the timer reports an object that a constraint names but that is missing.
+UNMATCHED := STA-0(349|363|366|471)|not found|does nothing
+
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	if grep -E "$(UNMATCHED)" $(FLOW_DIR)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(STAMP_DIR)/2_floorplan.sum: flow/2_floorplan.tcl $(SETTINGS) $(SYNTH_NETLIST) $(SDC_FILE) FORCE
+	$(stamp)
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.sum
+	$(call stage,2_floorplan)
+
+$(STAMP_DIR)/3_pdn.sum: flow/3_pdn.tcl $(SETTINGS) $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/3_pdn.sum
+	$(call stage,3_pdn)
+
+$(STAMP_DIR)/4_scan_swap.sum: flow/4_scan_swap.tcl $(SETTINGS) $(FLOW_DIR)/3_pdn.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/4_scan_swap.odb: $(STAMP_DIR)/4_scan_swap.sum
+	$(call stage,4_scan_swap)
+
+$(STAMP_DIR)/5_global_place.sum: flow/5_global_place.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/4_scan_swap.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/5_global_place.odb: $(STAMP_DIR)/5_global_place.sum
+	$(call stage,5_global_place)
+
+$(STAMP_DIR)/6_scan_stitch.sum: flow/6_scan_stitch.tcl $(SETTINGS) $(FLOW_DIR)/5_global_place.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/6_scan_stitch.odb: $(STAMP_DIR)/6_scan_stitch.sum
+	$(call stage,6_scan_stitch)
+
+$(STAMP_DIR)/7_place.sum: flow/7_place.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/6_scan_stitch.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
+	$(call stage,7_place)
+
+# ----------------------------------------------------------------------------
+# Picture and checks
+# ----------------------------------------------------------------------------
+
+# OpenROAD draws the picture from the DEF, which the layout tool writes beside its
+# database, and ImageMagick cuts it to 16 colours to keep it small.
+$(STAMP_DIR)/picture.sum: flow/picture.tcl $(SETTINGS) $(FLOW_DIR)/7_place.odb FORCE
+	$(stamp)
+doc/layout.png: $(STAMP_DIR)/picture.sum
+	LAYOUT_DEF=$(FLOW_DIR)/7_place.def LAYOUT_PNG=$(CURDIR)/$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/layout_full.png -colors 16 png8:$@
+	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 kB"; exit 1; }
+
+check-layout: $(FLOW_DIR)/7_place.odb
+	openroad -no_splash -exit scripts/check_layout.tcl
+
+power-sources: $(FLOW_DIR)/3_pdn.odb
+	openroad -no_splash -exit scripts/power_sources.tcl > $(FLOW_DIR)/power_sources.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/power_sources.log; exit 1; }
+	@cat $(FLOW_DIR)/power_sources.toml
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Model, simulation and continuous integration
+# ----------------------------------------------------------------------------
+
+CONFIG  := signoff/lfnst_lane.toml
+SIGNOFF := signoff run $(CONFIG)
+
+.PHONY: model model-check ci ci-function ci-early
+model:
+	python3 model/gen_vectors.py
+
+model-check:
+	python3 model/lfnst_model.py --selftest
+	python3 model/gen_vectors.py --check
+
+ci-function:
+	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci_function
+
+ci-early: $(FLOW_DIR)/7_place.odb
+	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
+
+CI_CHECKS := lock,design,bench
+
+ci: model-check ci-function place equiv-place ci-early check-layout
+	@echo "ci: 6 passed, 0 failed"
+
+$(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
+
+.PHONY: equiv-place
+equiv-place: $(FLOW_DIR)/7_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/7_place.v

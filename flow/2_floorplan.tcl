@@ -1,0 +1,281 @@
+# ============================================================================
+# 2_floorplan.tcl : die, macro bands, pins, taps and tracks
+# ============================================================================
+
+source flow/settings.tcl
+
+read_libraries
+read_verilog $synth_netlist
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc microns {value} { expr {double($value) / $::dbu} }
+proc master_area {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} { error "no master $name" }
+  expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# ----------------------------------------------------------------------------
+# Measured area
+# ----------------------------------------------------------------------------
+
+# Flops are counted at the size of the scan cells they become.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $name -> base vt
+  if {[dict exists $scan_map $base]} {
+    set area [master_area [dict get $scan_map $base]_ASAP7_75t_$vt]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Taps come one per tap distance in every row, and two at the row ends.
+set site [[$db findMaster $tap_master] getSite]
+set row_height [microns [$site getHeight]]
+set site_width [microns [$site getWidth]]
+set grown_area [expr {$cell_area * (1.0 + $placement_growth) + $macro_area}]
+set core_area [expr {$grown_area / $core_utilization}]
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set taps_per_row [expr {ceil($core_height * $core_aspect / $tap_distance) + 2}]
+set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
+set core_area [expr {($grown_area + $tap_area) / $core_utilization}]
+
+# Core corners land on rows and sites, which the margin also keeps.
+set core_height [expr {sqrt($core_area / $core_aspect)}]
+set rows [expr {int(round($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+puts [format "Floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2, taps %.1f um2" \
+  $cell_area $flops $macro_area $tap_area]
+puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Rebuild M7 as two interleaved patterns at three pitches, leaving every third track out.
+set layer [$tech findLayer $reserved_layer]
+set grid [$block findTrackGrid $layer]
+lassign [$grid getGridPatternX 0] origin count pitch
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $layer]
+set die_box [$block getDieArea]
+set span [$die_box xMax]
+for {set phase 0} {$phase < $reserved_every} {incr phase} {
+  if {$phase == $reserved_phase} continue
+  set first [expr {$origin + $phase * $pitch}]
+  set count [expr {($span - $first) / ($reserved_every * $pitch) + 1}]
+  $grid addGridPatternX $first $count [expr {$reserved_every * $pitch}]
+}
+set span [$die_box yMax]
+$grid addGridPatternY $origin [expr {($span - $origin) / $pitch + 1}] $pitch
+set reserved_origin [expr {$origin + $reserved_phase * $pitch}]
+puts [format "Tracks: %s keeps %d of every %d, reserved from x = %.3f um every %.3f um" \
+  $reserved_layer [expr {$reserved_every - 1}] $reserved_every \
+  [microns $reserved_origin] [microns [expr {$reserved_every * $pitch}]]]
+
+# ----------------------------------------------------------------------------
+# Macros by role
+# ----------------------------------------------------------------------------
+
+set roles {}
+dict for {role spec} $macro_roles {
+  lassign $spec master orientations
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+  }
+  set names [lsort -dictionary $names]
+  if {[llength $names] != 2 && $role ne "kernel"} { error "expected two $master, found [llength $names]" }
+  if {[llength $names] != 4 && $role eq "kernel"} { error "expected four $master, found [llength $names]" }
+  dict set roles $role names $names
+  dict set roles $role width [microns [[$db findMaster $master] getWidth]]
+  dict set roles $role height [microns [[$db findMaster $master] getHeight]]
+  dict set roles $role orientations $orientations
+}
+
+# Channel beside a macro edge, from the area of the registers and hold buffers at its pins
+proc channel_width {role} {
+  global block roles hold_buffers hold_buffer_master channel_register channel_density macro_halo
+  set inst [$block findInst [lindex [dict get $roles $role names] 0]]
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
+  }
+  set per_input [expr {$hold_buffers * [master_area $hold_buffer_master] + [master_area $channel_register]}]
+  set area [expr {$inputs * $per_input + $outputs * [master_area $channel_register]}]
+  set width [expr {$area / ([dict get $roles $role height] * $channel_density) + $macro_halo}]
+  puts [format "Channel: %-6s %3d inputs, %3d outputs, %.2f um" $role $inputs $outputs $width]
+  return $width
+}
+
+# ----------------------------------------------------------------------------
+# Bands west to east
+# ----------------------------------------------------------------------------
+
+set lmap_width [dict get $roles lmap width]
+set coef_width [dict get $roles coef width]
+set kernel_width [dict get $roles kernel width]
+set level_width [dict get $roles level width]
+set lmap_channel [channel_width lmap]
+set coef_channel [channel_width coef]
+set kernel_channel [channel_width kernel]
+set level_channel [channel_width level]
+
+set fixed_width [expr {$lmap_channel + $lmap_width + $coef_width + $coef_channel \
+  + 2 * ($kernel_width + $kernel_channel) + $level_channel + $level_width}]
+set logic_width [expr {$core_width - $fixed_width}]
+if {$logic_width <= 0} { error "macro bands ($fixed_width um) do not fit the core ($core_width um)" }
+
+# Logic bands share the rest by the area of their units. Cells without a unit's name
+# belong to the unit of the nearest named cell that they drive.
+set unit_of {}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  dict for {band spec} $logic_bands {
+    foreach unit [lindex $spec 0] {
+      if {[string match "*${unit}*" $name]} {
+        dict set unit_of $name $band
+        lappend queue $inst
+        break
+      }
+    }
+    if {[dict exists $unit_of $name]} break
+  }
+}
+while {[llength $queue]} {
+  set next {}
+  foreach inst $queue {
+    set band [dict get $unit_of [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[dict exists $unit_of [$source getName]] || [[$source getMaster] isBlock]} continue
+        dict set unit_of [$source getName] $band
+        lappend next $source
+      }
+    }
+  }
+  set queue $next
+}
+set band_area {}
+set matched 0.0
+dict for {name band} $unit_of {
+  set master [[$block findInst $name] getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![dict exists $band_area $band]} { dict set band_area $band 0.0 }
+  dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+  set matched [expr {$matched + $area}]
+}
+set band_widths {}
+dict for {band spec} $logic_bands {
+  if {$matched > 0} {
+    set share [expr {[dict exists $band_area $band] ? [dict get $band_area $band] / $matched : 0.0}]
+  } else {
+    set share [lindex $spec 1]
+  }
+  dict set band_widths $band [expr {$logic_width * $share}]
+}
+
+# Origins snap to sites in x and to 2.16 um in y, a whole number of rows that also keeps
+# the macros' M4 pins on M4 tracks.
+set snap_y [expr {8 * $row_height}]
+proc snap_x {x} { expr {$::core_margin + round(($x - $::core_margin) / $::site_width) * $::site_width} }
+proc snap_y {y} { expr {$::core_margin + round(($y - $::core_margin) / $::snap_y) * $::snap_y} }
+
+# Two macros of a role stacked about the core's middle, first name to the north
+proc place_stack {role x names orientation} {
+  global core_margin core_height roles
+  set height [dict get $roles $role height]
+  set middle [snap_y [expr {$core_margin + $core_height / 2.0}]]
+  set south_y [expr {$middle - ceil($height / $::snap_y) * $::snap_y}]
+  lassign $names north south
+  place_macro -macro_name $north -location [list [snap_x $x] $middle] -orientation $orientation -exact
+  place_macro -macro_name $south -location [list [snap_x $x] $south_y] -orientation $orientation -exact
+}
+
+set x [expr {$core_margin + [dict get $band_widths ingress] + $lmap_channel}]
+place_stack lmap $x [dict get $roles lmap names] [dict get $roles lmap orientations]
+set x [expr {[snap_x $x] + $lmap_width}]
+place_stack coef $x [dict get $roles coef names] [dict get $roles coef orientations]
+set x [expr {[snap_x $x] + $coef_width + $coef_channel}]
+
+lassign [dict get $roles kernel names] kernel0 kernel1 kernel2 kernel3
+lassign [dict get $roles kernel orientations] orient0 orient1
+place_stack kernel $x [list $kernel0 $kernel2] $orient0
+set x [expr {[snap_x $x] + $kernel_width + $kernel_channel + [dict get $band_widths mac] + $kernel_channel}]
+place_stack kernel $x [list $kernel1 $kernel3] $orient1
+set x [expr {[snap_x $x] + $kernel_width + [dict get $band_widths eval] + $level_channel}]
+place_stack level $x [dict get $roles level names] [dict get $roles level orientations]
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro: %-40s %-20s %-3s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+dict for {band width} $band_widths {
+  puts [format "Band: %-8s %7.1f um2 %6.2f um" $band [dict get $band_area $band] $width]
+}
+
+# ----------------------------------------------------------------------------
+# Pins by side
+# ----------------------------------------------------------------------------
+
+dict for {side patterns} $pin_sides {
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend ports [get_full_name $port] }
+  }
+  set_io_pin_constraint -pin_names $ports -region $side:*
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 5.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db $flow_dir/2_floorplan.odb
+write_def $flow_dir/2_floorplan.def

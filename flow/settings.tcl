@@ -1,0 +1,200 @@
+# ============================================================================
+# settings.tcl : flow settings of the lane, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+set_thread_count 4
+
+set design          lfnst_lane
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set flow_dir        build/flow
+set synth_netlist   $flow_dir/1_synth.v
+set sdc_file        sdc/lfnst_lane.sdc
+set timing_mode     func
+
+if {[info exists ::env(SYNTH_NETLIST)]} { set synth_netlist $::env(SYNTH_NETLIST) }
+if {[info exists ::env(LANE_SDC)]}      { set sdc_file $::env(LANE_SDC) }
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors      {RVT LVT SLVT}
+set macro_masters   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
+set corner_process  {slow SS fast FF}
+
+# Macros have a typical view only, so the same file serves every corner.
+proc read_libraries {} {
+  global platform_dir tech_lef vt_flavors macro_masters corner_process
+
+  read_lef $tech_lef
+  foreach vt $vt_flavors {
+    set tag [string range $vt 0 end-2]
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+
+  define_corners {*}[dict keys $corner_process]
+  set lib_dir $platform_dir/lib/NLDM
+  dict for {corner process} $corner_process {
+    foreach vt $vt_flavors {
+      foreach group {AO OA SIMPLE} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  global sdc_file timing_mode platform_dir
+  set ::env(SIGNOFF_MODE) $timing_mode
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name           asap7sc7p5t
+set core_utilization    0.52
+set core_aspect         1.5
+set core_margin         2.16
+set tap_master          TAPCELL_ASAP7_75t_R
+set tap_distance        25
+set macro_halo          1.08
+
+# Placement growth after the floorplan: repair buffers and lockup latches
+set placement_growth    0.02
+
+# Pin channels: each macro input gets about five hold buffers and its register
+set hold_buffer_master  BUFx2_ASAP7_75t_R
+set hold_buffers        5
+set channel_register    SDFHx1_ASAP7_75t_R
+set channel_density     0.55
+
+# Macro roles west to east: master, then orientation of each instance in name order
+set macro_roles {
+  lmap    {fakeram7_256x32    R0}
+  coef    {fakeregfile_128x64 MY}
+  kernel  {fakeram_256x64     {MY R0 MY R0}}
+  level   {fakeregfile_64x64  R0}
+}
+
+# Logic bands west to east, by the units that fill them, with a fallback share
+set logic_bands {
+  ingress {{coef_ingress lmap_store mode_map}          0.15}
+  mac     {{mac_array mac_column pair_sequencer}        0.55}
+  eval    {{lfnst_eval lfnst_decide}                    0.20}
+  egress  {{res_egress}                                 0.10}
+}
+
+# Pin sides by port name
+set pin_sides {
+  left   {coef_* lmap_*}
+  right  {res_*}
+  top    {clk_core rst_core_n}
+  bottom {h* t* scan_*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# M7 loses every third track; the reserved tracks stay empty
+set reserved_layer      M7
+set reserved_every      3
+set reserved_phase      2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
+set rail_width          0.018
+set rail_pitch          0.54
+
+set strap_m5            {width 0.12  spacing 0.072 pitch 5.4  offset 0.30}
+# M6 alternates power and ground every half pitch, so M8 can lie over either net
+set strap_m6            {width 0.288 spacing 2.412 pitch 5.4  offset 0.513}
+set strap_m8            {width 1.6   pitch 16.2}
+set strap_m9            {width 1.6   spacing 3.8   pitch 10.8 offset 1.0}
+
+# The kernel macros draw the most and get M5 straps at a finer pitch
+set strap_m5_kernel     {width 0.12  spacing 0.072 pitch 2.16 offset 0.30}
+set macro_grid_halo     0.54
+
+# M6-M8 stacks: one a kept-track group, two cuts high, padded on M7 to its least area
+set stack_pitch         0.192
+set stack_row_offset    0.06
+set stack_pad_extension 0.027
+
+# Via pitch that the rule deck needs between M8 and M9
+set cut_pitch_m8_m9     0.114
+
+# Bumps for the drop analysis
+set bump_pitch          50.0
+set bump_pad            16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains         16
+set scan_max_hop        30.0
+set scan_strip          4.0
+set scan_hop_margin     3.0
+set scan_repair_rounds  200
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set lockup_master       DLLx1_ASAP7_75t_R
+set scan_out_buffer     BUFx2_ASAP7_75t_R
+set scan_free_clocks    {tck}
+set scan_clock_ports    {clk_core hclk tck}
+set sync_first_stage    {*stage1_q*}
+
+# Plain flop to scan flop, same drive and Vt
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4  SDFHx4
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFLQx4  SDFLx4
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.50
+set incremental_cells   100
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC*}
+set slvt_share_limit    0.25
+set scan_enable_fanout  32
+set report_paths        10
+
+# M7 has lost its reserved tracks already, so it takes the common adjustment
+set routing_layers      M2-M7
+set clock_layers        M4-M7
+set layer_adjustments   {M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Microns a pixel; cells smaller than a pixel are not drawn
+set picture_resolution  0.25
