@@ -227,6 +227,7 @@ Address  Name        Access  Content
 0x000C   ``KCMD``    WO      write bit 0 = 1 to declare a complete kernel load
 =======  ==========  ======  ===================================================
 
+Writes to ``ID`` and ``STATUS`` are ignored with an OKAY response.
 ``STATUS`` bits are core-domain flags seen through synchronizers, so they lag
 the core by up to four ``hclk`` cycles. ``KCMD`` reads as 0. ``CTRL`` and the
 write staging register are cleared by ``hresetn`` only.
@@ -256,8 +257,9 @@ Software loads the kernels as follows.
 #. Poll ``STATUS`` until ``GRANT`` is 1. The core raises the grant once it has
    stopped taking pairs at a message boundary and every accepted pair has
    left the result port.
-#. Write the kernel words. The first kernel write under each grant clears the
-   kernel-valid flag, so pairs stay blocked if the load is cut short.
+#. Write the kernel words. The first word written to a macro under each
+   grant (a high-half write) clears the kernel-valid flag, so pairs stay
+   blocked if the load is cut short.
 #. Write ``KCMD`` = 1. The core sets the kernel-valid flag.
 #. Write ``CTRL.LOAD`` = 0. The grant falls, and pairs are taken again once
    the bridge is idle and ``KERNEL_VALID`` is 1.

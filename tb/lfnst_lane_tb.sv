@@ -1,0 +1,1408 @@
+// ============================================================================
+// lfnst_lane_tb.sv : self-checking testbench of the decision lane
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lfnst_lane_tb;
+
+  // --------------------------------------------------------------------------
+  // Sizes and constants
+  // --------------------------------------------------------------------------
+
+  localparam int COEF_DEPTH   = 16384;
+  localparam int LMAP_DEPTH   = 16384;
+  localparam int RESULT_DEPTH = 16384;
+  localparam int PAIR_DEPTH   = 1024;
+  localparam int CTU_DEPTH    = 64;
+  localparam int KERNEL_WORDS = 1024;
+  localparam int MAP_WORDS    = 256;
+  localparam int PAIR_BEATS   = 34;
+
+
+  localparam logic [15:0] ADDRESS_ID     = 16'h0000;
+  localparam logic [15:0] ADDRESS_CTRL   = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_KCMD   = 16'h000C;
+  localparam logic [15:0] ADDRESS_WINDOW = 16'h8000;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4C46_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14C4_6001;
+
+  localparam logic [3:0] IDCODE       = 4'b0001;
+  localparam logic [3:0] MBIST_START  = 4'b1000;
+  localparam logic [3:0] MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] BYPASS       = 4'b1111;
+
+  localparam int STATUS_GRANT        = 0;
+  localparam int STATUS_KERNEL_VALID = 1;
+  localparam int STATUS_BIST_RUNNING = 2;
+  localparam int STATUS_BIST_DONE    = 3;
+
+  localparam int LATENCY_LIMIT  = 232;
+  localparam int INTERVAL_LIMIT = 200;
+  localparam int SETTLE_PAIRS   = 8;
+
+  // The bench drives core inputs at the falling edge, samples outputs
+  // SAMPLE_NS later and lets the sequence act after ACT_NS.
+  localparam real SAMPLE_NS = 0.1;
+  localparam real ACT_NS    = 0.2;
+
+  localparam logic [63:0] EMPTY_BEAT = 64'hDEAD_BEEF_0BAD_F00D;
+
+  // --------------------------------------------------------------------------
+  // Ports of the lane
+  // --------------------------------------------------------------------------
+
+  logic        clk_core   = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        coef_valid = 1'b0;
+  logic        coef_ready;
+  logic [63:0] coef_data  = '0;
+  logic        lmap_valid = 1'b0;
+  logic        lmap_ready;
+  logic [31:0] lmap_data  = '0;
+  logic        res_valid;
+  logic        res_ready  = 1'b0;
+  logic [63:0] res_data;
+  logic        hclk       = 1'b0;
+  logic        hresetn;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        tck;
+  logic        trst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        tdo_en;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [15:0] scan_in    = '0;
+  logic [15:0] scan_out;
+
+  assign hready = hreadyout;
+
+  lfnst_lane dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .coef_valid (coef_valid),
+    .coef_ready (coef_ready),
+    .coef_data  (coef_data),
+    .lmap_valid (lmap_valid),
+    .lmap_ready (lmap_ready),
+    .lmap_data  (lmap_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
+    .tdo_en     (tdo_en),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  lfnst_tb_ahb ahb (
+    .hclk    (hclk),
+    .hresetn (hresetn),
+    .hsel    (hsel),
+    .haddr   (haddr),
+    .htrans  (htrans),
+    .hwrite  (hwrite),
+    .hsize   (hsize),
+    .hwdata  (hwdata),
+    .hready  (hready),
+    .hresp   (hresp),
+    .hrdata  (hrdata)
+  );
+
+  lfnst_tb_tap tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo),
+    .tdo_en (tdo_en)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings and verdict
+  // --------------------------------------------------------------------------
+
+  string       test_name    = "workload";
+  string       vector_dir   = "tests/cases/vectors";
+  int          seed         = 1;
+  logic        trace        = 1'b0;
+  int          watchdog_us  = 0;
+  real         period_ns    = 0.909;
+  int          error_count  = 0;
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int total_errors();
+    return error_count + ahb.error_count + tap.error_count;
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
+  endtask
+
+  task automatic finish_run();
+    repeat (8) @(negedge clk_core);
+    if (total_errors() == 0) begin
+      $display("bench: %s done at %0.1f ns", test_name, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+    end
+    $finish;
+  endtask
+
+  // The calling process waits here until the simulator ends the run
+  task automatic abort_run(input string message);
+    fail(message);
+    $display("BENCH FAIL %s: aborted", test_name);
+    $finish;
+    wait (error_count < 0);
+  endtask
+
+  always begin
+    #100;
+    if (total_errors() >= 12) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, total_errors());
+      $finish;
+    end
+  end
+
+  initial begin
+    wait (watchdog_us > 0);
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL %s: watchdog at %0d us", test_name, watchdog_us);
+    $finish;
+  end
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic logic chance(input int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.909;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk_core = 1'b1;
+      #(high_ns);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #1.25;
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Vector sets
+  // --------------------------------------------------------------------------
+
+  logic [63:0] kernels      [KERNEL_WORDS];
+  logic [63:0] coef_beats   [COEF_DEPTH];
+  logic [31:0] lmap_words   [LMAP_DEPTH];
+  logic [63:0] result_beats [RESULT_DEPTH];
+  logic [31:0] meta         [8];
+
+  string set_name      = "";
+  int    coef_total    = 0;
+  int    lmap_total    = 0;
+  int    result_total  = 0;
+  int    pair_total    = 0;
+  int    ctu_total     = 0;
+  int    latency_beat  = 0;
+  int    beat_pair     [COEF_DEPTH];
+  int    marker_beat   [CTU_DEPTH];
+  int    result_pair   [RESULT_DEPTH];
+  int    result_offset [RESULT_DEPTH];
+  int    pair_length   [PAIR_DEPTH];
+
+  task automatic read_kernels();
+    string file_name;
+    file_name = {vector_dir, "/kernels.hex"};
+    for (int index = 0; index < KERNEL_WORDS; index++)
+      kernels[index] = EMPTY_BEAT;
+    $readmemh(file_name, kernels);
+    if (kernels[0] === EMPTY_BEAT || kernels[KERNEL_WORDS - 1] === EMPTY_BEAT)
+      abort_run($sformatf("%s is missing or short", file_name));
+  endtask
+
+  task automatic load_set(input string name);
+    string base;
+    int    beat;
+    int    pairs;
+    int    ctus;
+    int    pair_beats;
+    base = {vector_dir, "/", name};
+    set_name = name;
+    for (int index = 0; index < 8; index++)
+      meta[index] = 32'hFFFF_FFFF;
+    $readmemh({base, ".meta.hex"}, meta, 0, 5);
+    if (meta[5] === 32'hFFFF_FFFF)
+      abort_run($sformatf("%s.meta.hex is missing or short", base));
+    coef_total   = int'(meta[0]);
+    lmap_total   = int'(meta[1]);
+    result_total = int'(meta[2]);
+    pair_total   = int'(meta[3]);
+    ctu_total    = int'(meta[4]);
+    latency_beat = int'(meta[5]);
+    if (coef_total < 1 || coef_total > COEF_DEPTH || lmap_total > LMAP_DEPTH ||
+        result_total > RESULT_DEPTH || pair_total > PAIR_DEPTH || ctu_total > CTU_DEPTH)
+      abort_run($sformatf("%s does not fit the bench's arrays", name));
+
+    // Streams
+    coef_beats[coef_total - 1] = EMPTY_BEAT;
+    $readmemh({base, ".coef.hex"}, coef_beats, 0, coef_total - 1);
+    if (coef_beats[coef_total - 1] === EMPTY_BEAT)
+      abort_run($sformatf("%s.coef.hex is missing or short", base));
+    if (lmap_total > 0) begin
+      lmap_words[lmap_total - 1] = 32'hDEAD_BEEF;
+      $readmemh({base, ".lmap.hex"}, lmap_words, 0, lmap_total - 1);
+      if (lmap_words[lmap_total - 1] === 32'hDEAD_BEEF)
+        abort_run($sformatf("%s.lmap.hex is missing or short", base));
+    end
+    if (result_total > 0) begin
+      result_beats[result_total - 1] = EMPTY_BEAT;
+      $readmemh({base, ".res.hex"}, result_beats, 0, result_total - 1);
+      if (result_beats[result_total - 1] === EMPTY_BEAT)
+        abort_run($sformatf("%s.res.hex is missing or short", base));
+    end
+
+    // Messages of the coefficient stream
+    beat  = 0;
+    pairs = 0;
+    ctus  = 0;
+    while (beat < coef_total) begin
+      if (coef_beats[beat][6:0] == 7'd127) begin
+        beat_pair[beat] = -1;
+        if (ctus < CTU_DEPTH)
+          marker_beat[ctus] = beat;
+        ctus++;
+        beat++;
+      end else begin
+        for (int offset = 0; offset < PAIR_BEATS && beat + offset < coef_total; offset++)
+          beat_pair[beat + offset] = -1;
+        beat_pair[beat] = pairs;
+        pairs++;
+        beat += PAIR_BEATS;
+      end
+    end
+    if (beat != coef_total || pairs != pair_total || ctus != ctu_total ||
+        lmap_total != MAP_WORDS * ctu_total)
+      abort_run($sformatf("%s: stream holds %0d pairs and %0d markers, meta says %0d and %0d",
+                          name, pairs, ctus, pair_total, ctu_total));
+    if (latency_beat >= coef_total || beat_pair[latency_beat] < 0)
+      abort_run($sformatf("%s: meta line 5 does not point at a pair", name));
+
+    // Results
+    beat  = 0;
+    pairs = 0;
+    while (beat < result_total && pairs < PAIR_DEPTH) begin
+      pair_beats = result_beats[beat][1:0] == 2'd0 ? 1 : 9;
+      if (result_beats[beat][1:0] == 2'd3)
+        abort_run($sformatf("%s: result header %0d holds index 3", name, beat));
+      pair_length[pairs] = pair_beats;
+      for (int offset = 0; offset < pair_beats && beat + offset < RESULT_DEPTH; offset++) begin
+        result_pair[beat + offset]   = pairs;
+        result_offset[beat + offset] = offset;
+      end
+      beat += pair_beats;
+      pairs++;
+    end
+    if (beat != result_total || pairs != pair_total)
+      abort_run($sformatf("%s: result stream holds %0d pairs in %0d beats, meta says %0d in %0d",
+                          name, pairs, beat, pair_total, result_total));
+    $display("bench: set %s, %0d pairs over %0d CTUs, %0d coefficient beats, %0d result beats",
+             name, pair_total, ctu_total, coef_total, result_total);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stream engine
+  // --------------------------------------------------------------------------
+
+  // Policy of the current set
+  logic stream_on         = 1'b0;
+  logic results_allowed   = 1'b0;
+  int   coef_rate         = 100;
+  int   lmap_rate         = 100;
+  int   ready_rate        = 100;
+  int   stall_rate        = 0;
+  int   coef_map_wait     = 0;
+  logic lmap_hold         = 1'b0;
+  logic lmap_late         = 1'b0;
+  int   late_delay        = 400;
+
+  // Checks switched on by the sequence
+  logic  coef_block        = 1'b0;
+  string coef_block_reason = "";
+
+  // Progress of the current set
+  int   cycle           = 0;
+  int   coef_sent       = 0;
+  int   lmap_sent       = 0;
+  int   results_seen    = 0;
+  int   pairs_accepted  = 0;
+  int   pairs_done      = 0;
+  logic coef_taken      = 1'b0;
+  logic lmap_taken      = 1'b0;
+  int   stall_left      = 0;
+  int   coef_wait       = 0;
+  int   map_release     = -1;
+  int   map_release_ctu = -1;
+  int   accept_cycle    [PAIR_DEPTH];
+  int   latency_cycles  = -1;
+  logic at_boundary     = 1'b1;
+
+  // Result hold rule
+  logic        hold_pending = 1'b0;
+  logic [63:0] held_data    = '0;
+
+  // Core reset window
+  int   reset_fall         = 0;
+  int   reset_rise         = -1;
+  logic core_outputs_known = 1'b0;
+
+  task automatic drive_coef();
+    if (coef_valid === 1'b1 && !coef_taken && stream_on)
+      return;
+    coef_valid = 1'b0;
+    coef_data  = {next_random(), next_random()};
+    if (stream_on && coef_sent < coef_total && lmap_sent >= coef_map_wait && chance(coef_rate)) begin
+      coef_valid = 1'b1;
+      coef_data  = coef_beats[coef_sent];
+    end
+  endtask
+
+  // A late map is released late_delay cycles after the marker of its CTU has
+  // been taken. If the coefficient stream stalls for long before that, the
+  // map is released anyway so that the set can finish.
+  function automatic logic map_allowed();
+    int ctu;
+    if (lmap_hold)
+      return 1'b0;
+    if (!lmap_late || lmap_sent % MAP_WORDS != 0)
+      return 1'b1;
+    ctu = lmap_sent / MAP_WORDS;
+    if (map_release_ctu != ctu) begin
+      map_release_ctu = ctu;
+      map_release     = -1;
+    end
+    if (map_release < 0 && (coef_sent > marker_beat[ctu] || coef_wait > 2000)) begin
+      if (coef_sent <= marker_beat[ctu])
+        $display("bench: note: map %0d released early, coefficient stream stalled", ctu);
+      map_release = cycle + late_delay;
+      if (trace)
+        $display("bench: cycle %0d map %0d held until cycle %0d", cycle, ctu, map_release);
+    end
+    return map_release >= 0 && cycle >= map_release;
+  endfunction
+
+  task automatic drive_lmap();
+    if (lmap_valid === 1'b1 && !lmap_taken && stream_on)
+      return;
+    lmap_valid = 1'b0;
+    lmap_data  = next_random();
+    if (stream_on && lmap_sent < lmap_total && map_allowed() && chance(lmap_rate)) begin
+      lmap_valid = 1'b1;
+      lmap_data  = lmap_words[lmap_sent];
+    end
+  endtask
+
+  task automatic drive_result_ready();
+    if (stall_left > 0) begin
+      stall_left--;
+      res_ready = 1'b0;
+    end else if (stall_rate > 0 && chance(stall_rate)) begin
+      stall_left = 20 + int'(next_random() % 150);
+      res_ready  = 1'b0;
+    end else begin
+      res_ready = chance(ready_rate);
+    end
+  endtask
+
+  task automatic check_reset_window();
+    logic in_window;
+    in_window = (rst_core_n === 1'b0 && cycle >= reset_fall + 3) ||
+                (rst_core_n === 1'b1 && reset_rise >= 0 && cycle <= reset_rise + 2);
+    if (in_window && (coef_ready !== 1'b0 || lmap_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("core reset: coef_ready %b lmap_ready %b res_valid %b, all must be 0",
+                     coef_ready, lmap_ready, res_valid));
+    if (rst_core_n === 1'b1 && reset_rise >= 0 && cycle > reset_rise + 2)
+      core_outputs_known = 1'b1;
+    if (rst_core_n === 1'b0)
+      core_outputs_known = 1'b0;
+    if (core_outputs_known && $isunknown({coef_ready, lmap_ready, res_valid}))
+      fail($sformatf("unknown stream control: coef_ready %b lmap_ready %b res_valid %b",
+                     coef_ready, lmap_ready, res_valid));
+  endtask
+
+  logic last_coef_ready = 1'b0;
+
+  task automatic sample_coef();
+    int pair;
+    if (trace && coef_ready !== last_coef_ready)
+      $display("bench: cycle %0d coef_ready %b", cycle, coef_ready);
+    last_coef_ready = coef_ready;
+    coef_taken = coef_valid === 1'b1 && coef_ready === 1'b1;
+    if (coef_block && coef_ready === 1'b1)
+      fail($sformatf("coef_ready is 1 while pairs must wait (%s)", coef_block_reason));
+    if (coef_valid === 1'b1 && !coef_taken)
+      coef_wait++;
+    else
+      coef_wait = 0;
+    if (!coef_taken)
+      return;
+    pair = beat_pair[coef_sent];
+    if (pair >= 0) begin
+      accept_cycle[pair] = cycle;
+      pairs_accepted++;
+      if (trace)
+        $display("bench: cycle %0d pair %0d accepted", cycle, pair);
+    end
+    coef_sent++;
+    at_boundary = coef_sent >= coef_total || coef_beats[coef_sent][6:0] == 7'd127 ||
+                  beat_pair[coef_sent] >= 0;
+  endtask
+
+  // A map word may go only to a bank that the marker of the CTU two back has
+  // freed, and that marker must have been taken first.
+  task automatic sample_lmap();
+    int ctu;
+    lmap_taken = lmap_valid === 1'b1 && lmap_ready === 1'b1;
+    if (!lmap_taken)
+      return;
+    ctu = lmap_sent / MAP_WORDS;
+    if (ctu >= 2 && coef_sent <= marker_beat[ctu - 2])
+      fail($sformatf("%s: map word %0d of CTU %0d taken before the marker of CTU %0d", set_name,
+                     lmap_sent % MAP_WORDS, ctu, ctu - 2));
+    lmap_sent++;
+  endtask
+
+  task automatic sample_results();
+    int   pair;
+    int   offset;
+    logic hold_pending_before;
+    if (reset_rise < 0)
+      return;
+    if (hold_pending && rst_core_n === 1'b1) begin
+      if (res_valid !== 1'b1)
+        fail("res_valid fell before its beat was taken");
+      else if (res_data !== held_data)
+        fail($sformatf("res_data changed from %016h to %016h while held", held_data, res_data));
+    end
+    hold_pending_before = hold_pending;
+    hold_pending = res_valid === 1'b1 && res_ready !== 1'b1;
+    held_data    = res_data;
+    if (res_valid !== 1'b1)
+      return;
+    if (!results_allowed) begin
+      fail($sformatf("result beat %016h while none is expected", res_data));
+      return;
+    end
+    if (results_seen >= result_total) begin
+      fail($sformatf("%s: result beat %016h beyond the expected %0d", set_name, res_data,
+                     result_total));
+      return;
+    end
+    pair   = result_pair[results_seen];
+    offset = result_offset[results_seen];
+    if (offset == 0 && pair == beat_pair[latency_beat] && latency_cycles < 0)
+      latency_cycles = cycle - accept_cycle[pair];
+    if (trace && offset == 0 && !hold_pending_before)
+      $display("bench: cycle %0d result of pair %0d valid", cycle, pair);
+    if (res_ready !== 1'b1)
+      return;
+    if (res_data !== result_beats[results_seen])
+      fail($sformatf("%s: pair %0d beat %0d: got %016h, expected %016h", set_name, pair, offset,
+                     res_data, result_beats[results_seen]));
+    results_seen++;
+    if (offset == pair_length[pair] - 1)
+      pairs_done++;
+  endtask
+
+  always begin
+    @(negedge clk_core);
+    cycle++;
+    drive_coef();
+    drive_lmap();
+    drive_result_ready();
+    #(SAMPLE_NS);
+    check_reset_window();
+    sample_coef();
+    sample_lmap();
+    sample_results();
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence helpers
+  // --------------------------------------------------------------------------
+
+  task automatic next_cycle();
+    @(negedge clk_core);
+    #(ACT_NS);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) next_cycle();
+  endtask
+
+  task automatic set_policy(input int coef_percent, input int lmap_percent,
+                            input int ready_percent, input int stall_percent);
+    coef_rate  = coef_percent;
+    lmap_rate  = lmap_percent;
+    ready_rate = ready_percent;
+    stall_rate = stall_percent;
+  endtask
+
+  task automatic start_set();
+    coef_sent       = 0;
+    lmap_sent       = 0;
+    results_seen    = 0;
+    pairs_accepted  = 0;
+    pairs_done      = 0;
+    latency_cycles  = -1;
+    map_release     = -1;
+    map_release_ctu = -1;
+    at_boundary     = 1'b1;
+    results_allowed = 1'b1;
+    stream_on       = 1'b1;
+  endtask
+
+  function automatic logic set_complete();
+    return coef_sent == coef_total && lmap_sent == lmap_total && results_seen == result_total;
+  endfunction
+
+  task automatic finish_set();
+    int limit;
+    int waited;
+    limit  = 4000 + 600 * pair_total + 1200 * ctu_total;
+    if (ready_rate < 100 || stall_rate > 0 || coef_rate < 100 || lmap_late)
+      limit = limit * 4;
+    waited = 0;
+    while (!set_complete() && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+    if (!set_complete())
+      fail($sformatf("%s stalled: coefficient beats %0d of %0d, map words %0d of %0d, results %0d of %0d (%0d pairs done)",
+                     set_name, coef_sent, coef_total, lmap_sent, lmap_total, results_seen,
+                     result_total, pairs_done));
+    wait_cycles(40);
+    stream_on = 1'b0;
+    $display("bench: set %s checked, %0d pairs, %0d result beats", set_name, pairs_done,
+             results_seen);
+  endtask
+
+  task automatic run_set(input string name);
+    load_set(name);
+    start_set();
+    finish_set();
+  endtask
+
+  task automatic wait_until_pairs_done(input int pairs, input string what);
+    int waited;
+    waited = 0;
+    while (pairs_done < pairs && waited < 20000) begin
+      next_cycle();
+      waited++;
+    end
+    if (pairs_done < pairs)
+      fail($sformatf("%s: %0d pairs were never done", what, pairs));
+  endtask
+
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    reset_fall = cycle;
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1'b1;
+    reset_rise = cycle;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AHB helpers
+  // --------------------------------------------------------------------------
+
+  function automatic logic [15:0] kernel_address(input int index, input logic high_half);
+    logic [1:0] macro;
+    logic [7:0] word;
+    macro = 2'(index / 256);
+    word  = 8'(index % 256);
+    return ADDRESS_WINDOW | {3'b000, macro, word, high_half, 2'b00};
+  endfunction
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+    logic        error;
+    ahb.read(address, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("%s: read of 0x%04h ended with ERROR", what, address));
+    else if (data !== expected)
+      fail($sformatf("%s: read of 0x%04h gave %08h, expected %08h", what, address, data,
+                     expected));
+  endtask
+
+  task automatic write_okay(input logic [15:0] address, input logic [31:0] data,
+                            input string what);
+    logic error;
+    ahb.write(address, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("%s: write of 0x%04h ended with ERROR", what, address));
+  endtask
+
+  // An access refused by the slave ends at once, with the two ERROR cycles
+  task automatic access_error(input logic write, input logic [15:0] address,
+                              input logic [2:0] size, input logic [31:0] data,
+                              input string what);
+    logic [31:0] read_data;
+    logic        error;
+    int          waits;
+    string       kind;
+    kind = write ? "write" : "read";
+    ahb.transfer(2'b10, write, address, size, data, read_data, error, waits);
+    if (error !== 1'b1)
+      fail($sformatf("%s: %s of 0x%04h ended with OKAY, expected ERROR", what, kind, address));
+    else if (waits != 1)
+      fail($sformatf("%s: ERROR for 0x%04h came after %0d wait states, expected at once", what,
+                     address, waits));
+  endtask
+
+  task automatic read_error(input logic [15:0] address, input string what);
+    access_error(1'b0, address, 3'd2, 32'h0, what);
+  endtask
+
+  task automatic write_error(input logic [15:0] address, input logic [31:0] data,
+                             input string what);
+    access_error(1'b1, address, 3'd2, data, what);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic error;
+    ahb.read(ADDRESS_STATUS, status, error);
+    if (error !== 1'b0)
+      fail("STATUS read ended with ERROR");
+  endtask
+
+  // Poll one STATUS bit
+  task automatic poll_status(input int bit_index, input logic value, input int limit,
+                             input string what);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    read_status(status);
+    while (status[bit_index] !== value && polls < limit) begin
+      repeat (4) @(negedge hclk);
+      read_status(status);
+      polls++;
+    end
+    if (status[bit_index] !== value)
+      fail($sformatf("%s: STATUS bit %0d never became %b (STATUS %08h)", what, bit_index, value,
+                     status));
+  endtask
+
+  task automatic write_kernel_word(input int index, input logic [63:0] value, input string what);
+    write_okay(kernel_address(index, 1'b0), value[31:0], what);
+    write_okay(kernel_address(index, 1'b1), value[63:32], what);
+  endtask
+
+  task automatic check_kernel_word(input int index, input logic [63:0] expected,
+                                   input string what);
+    read_expect(kernel_address(index, 1'b0), expected[31:0],
+                $sformatf("%s, kernel word %0d low", what, index));
+    read_expect(kernel_address(index, 1'b1), expected[63:32],
+                $sformatf("%s, kernel word %0d high", what, index));
+  endtask
+
+  task automatic write_all_kernels(input string what);
+    for (int index = 0; index < KERNEL_WORDS; index++)
+      write_kernel_word(index, kernels[index], what);
+  endtask
+
+  // Kernel load sequence
+  task automatic load_kernels(input string what);
+    logic [31:0] status;
+    write_okay(ADDRESS_CTRL, 32'h1, what);
+    poll_status(STATUS_GRANT, 1'b1, 2000, what);
+    write_all_kernels(what);
+    write_okay(ADDRESS_KCMD, 32'h1, what);
+    write_okay(ADDRESS_CTRL, 32'h0, what);
+    coef_block = 1'b0;
+    poll_status(STATUS_GRANT, 1'b0, 200, what);
+    read_status(status);
+    if (status[STATUS_KERNEL_VALID] !== 1'b1)
+      fail($sformatf("%s: KERNEL_VALID is 0 after the load (STATUS %08h)", what, status));
+  endtask
+
+  // A spread of words over every macro, the first and last ones included
+  task automatic check_kernel_sample(input logic zero, input string what);
+    int index;
+    for (int step = 0; step < 32; step++) begin
+      index = step * 33 % KERNEL_WORDS;
+      if (step == 31)
+        index = KERNEL_WORDS - 1;
+      check_kernel_word(index, zero ? 64'h0 : kernels[index], what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP helpers
+  // --------------------------------------------------------------------------
+
+  task automatic check_idcode(input string what);
+    logic [63:0] captured;
+    tap.scan_dr(40, 64'h00A5, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("%s: IDCODE %08h, expected %08h", what, captured[31:0], IDCODE_VALUE));
+    if (captured[39:32] !== 8'hA5)
+      fail($sformatf("%s: IDCODE register is not 32 bits long", what));
+  endtask
+
+  task automatic check_bypass(input string what);
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    pattern = {next_random(), next_random()};
+    tap.scan_dr(40, pattern, captured);
+    if (captured[39:0] !== {pattern[38:0], 1'b0})
+      fail($sformatf("%s: BYPASS shifted %010h for %010h", what, captured[39:0], pattern[39:0]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Boot
+  // --------------------------------------------------------------------------
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    reset_fall = 0;
+    fork
+      ahb.bus_reset(6);
+      tap.reset_port(3);
+      wait_cycles(12);
+    join
+    next_cycle();
+    core_reset_release();
+    wait_cycles(8);
+  endtask
+
+  task automatic boot();
+    logic [31:0] status;
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("boot: STATUS %08h after reset, expected 0", status));
+    load_kernels("boot");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Runs
+  // --------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int interval;
+    int longest;
+    int longest_pair;
+    load_set("workload");
+    set_policy(100, 100, 100, 0);
+    coef_map_wait = MAP_WORDS;
+    start_set();
+    finish_set();
+    coef_map_wait = 0;
+    longest      = -1;
+    longest_pair = -1;
+    for (int pair = SETTLE_PAIRS + 1; pair < pair_total; pair++) begin
+      interval = accept_cycle[pair] - accept_cycle[pair - 1];
+      if (trace)
+        $display("bench: pair %0d accepted at cycle %0d, %0d after the one before", pair,
+                 accept_cycle[pair], interval);
+      if (interval > longest) begin
+        longest      = interval;
+        longest_pair = pair;
+      end
+    end
+    $display("bench: longest interval ends at pair %0d", longest_pair);
+    $display("FIGURE pair_latency_cycles %0d", latency_cycles);
+    $display("FIGURE pair_interval_cycles %0d", longest);
+    if (latency_cycles < 0 || latency_cycles > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles, limit %0d", latency_cycles, LATENCY_LIMIT));
+    if (longest < 0 || longest > INTERVAL_LIMIT)
+      fail($sformatf("pair interval %0d cycles, limit %0d", longest, INTERVAL_LIMIT));
+  endtask
+
+  task automatic run_random();
+    load_set("random");
+    set_policy(70, 60, 65, 2);
+    start_set();
+    finish_set();
+  endtask
+
+  task automatic run_extremes();
+    run_set("extremes");
+    set_policy(85, 100, 80, 0);
+    run_set("review");
+  endtask
+
+  task automatic run_lmap();
+    lmap_late  = 1'b1;
+    late_delay = 400;
+    run_set("lmap");
+    lmap_late = 1'b0;
+    run_set("lmap");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] status;
+    int          waited;
+
+    // Reset in mid-traffic, with a result on the port if one comes in time
+    load_set("short_a");
+    start_set();
+    wait_until_pairs_done(2, "reset_core");
+    waited = 0;
+    while (res_valid !== 1'b1 && waited < 400) begin
+      next_cycle();
+      waited++;
+    end
+    $display("bench: core reset at pair %0d of %0d, %0d pairs accepted", pairs_done, pair_total,
+             pairs_accepted);
+    core_reset_assert();
+    stream_on = 1'b0;
+    wait_cycles(4);
+    results_allowed = 1'b0;
+
+    // Kernel accesses and STATUS while the core is in reset
+    read_error(kernel_address(3, 1'b0), "kernel read in core reset");
+    write_error(ADDRESS_KCMD, 32'h1, "KCMD in core reset");
+    repeat (6) @(negedge hclk);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h in core reset, expected 0", status));
+    wait_cycles(10);
+
+    // A beat is offered from the first cycle after the reset
+    load_set("short_b");
+    coef_block        = 1'b1;
+    coef_block_reason = "kernel-valid cleared by the core reset";
+    start_set();
+    next_cycle();
+    core_reset_release();
+    if (coef_valid !== 1'b1)
+      fail("bench: header 0 of short_b was not offered as the reset ended");
+    wait_cycles(20);
+    load_kernels("reload after core reset");
+    finish_set();
+  endtask
+
+  task automatic run_reset_fabric();
+    logic [31:0] data;
+    logic        error;
+    logic [31:0] status;
+
+    // hresetn in mid-traffic, then a transfer in the first cycle after it
+    load_set("short_a");
+    start_set();
+    wait_until_pairs_done(1, "reset_fabric");
+    ahb.bus_reset(4);
+    ahb.read(ADDRESS_ID, data, error);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("first transfer after hresetn: %s, ID %08h", error ? "ERROR" : "OKAY",
+                     data));
+    read_status(status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %08h after hresetn, expected 2", status));
+    finish_set();
+
+    // A load cut short by hresetn after its first kernel write
+    write_okay(ADDRESS_CTRL, 32'h1, "cut-short load");
+    poll_status(STATUS_GRANT, 1'b1, 2000, "cut-short load");
+    write_kernel_word(0, kernels[0], "cut-short load");
+    write_okay(kernel_address(1, 1'b0), kernels[1][31:0], "staged half");
+    ahb.bus_reset(4);
+    read_expect(ADDRESS_CTRL, 32'h0, "CTRL after hresetn");
+    poll_status(STATUS_GRANT, 1'b0, 200, "grant after hresetn");
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h after a cut-short load, expected 0", status));
+    write_error(ADDRESS_KCMD, 32'h1, "KCMD without grant");
+    read_error(kernel_address(0, 1'b1), "kernel read without grant");
+    repeat (6) @(negedge hclk);
+    read_status(status);
+    if (status[STATUS_KERNEL_VALID] !== 1'b0)
+      fail("KCMD without grant set KERNEL_VALID");
+
+    // Pairs stay blocked until a complete load
+    load_set("short_b");
+    coef_block        = 1'b1;
+    coef_block_reason = "load cut short by hresetn";
+    start_set();
+    wait_cycles(600);
+
+    // hresetn cleared the staged low half
+    write_okay(ADDRESS_CTRL, 32'h1, "load after hresetn");
+    poll_status(STATUS_GRANT, 1'b1, 2000, "load after hresetn");
+    write_okay(kernel_address(1, 1'b1), kernels[1][63:32], "high half alone");
+    check_kernel_word(1, {kernels[1][63:32], 32'h0}, "staging after hresetn");
+    load_kernels("load after hresetn");
+    finish_set();
+  endtask
+
+  task automatic run_reset_tap();
+    logic [31:0] status;
+    logic [11:0] bist_status;
+
+    // trst_n in mid-traffic and a TAP access right after it
+    load_set("short_a");
+    start_set();
+    wait_until_pairs_done(1, "reset_tap");
+    tap.reset_port(2);
+    check_idcode("after trst_n");
+    finish_set();
+
+    // BIST while MBIST_START stays selected, then a reload
+    test_mode = 1'b1;
+    wait_cycles(20);
+    tap.load_ir(MBIST_START);
+    poll_status(STATUS_BIST_DONE, 1'b1, 4000, "BIST");
+    read_status(status);
+    if (status !== 32'h8)
+      fail($sformatf("STATUS %08h after BIST, expected 8", status));
+    load_kernels("reload after BIST");
+
+    // trst_n with tck running in mid-traffic must start nothing
+    load_set("short_b");
+    start_set();
+    wait_until_pairs_done(1, "reset_tap after BIST");
+    tap.reset_port(2);
+    tap.idle(8);
+    read_status(status);
+    if (status !== 32'hA)
+      fail($sformatf("STATUS %08h after trst_n, expected A (done, kernels valid)", status));
+    finish_set();
+    tap.load_ir(MBIST_STATUS);
+    tap.read_status(bist_status);
+    if (bist_status !== 12'h7FF)
+      fail($sformatf("MBIST_STATUS %03h after trst_n, expected 7FF", bist_status));
+    check_kernel_sample_granted("kernels after trst_n");
+    test_mode = 1'b0;
+  endtask
+
+  task automatic check_kernel_sample_granted(input string what);
+    write_okay(ADDRESS_CTRL, 32'h1, what);
+    poll_status(STATUS_GRANT, 1'b1, 2000, what);
+    check_kernel_sample(1'b0, what);
+    write_okay(ADDRESS_CTRL, 32'h0, what);
+    poll_status(STATUS_GRANT, 1'b0, 200, what);
+  endtask
+
+  task automatic run_kernel();
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    logic [31:0] status;
+    logic [63:0] changed;
+
+    // Registers
+    read_expect(ADDRESS_ID, ID_VALUE, "ID");
+    read_expect(16'h0003, ID_VALUE, "ID with haddr[1:0] set");
+    read_expect(ADDRESS_STATUS, 32'h2, "STATUS after boot");
+    read_expect(ADDRESS_CTRL, 32'h0, "CTRL after boot");
+    read_expect(ADDRESS_KCMD, 32'h0, "KCMD");
+    for (int index = 0; index < 8; index++) begin
+      logic [15:0] address;
+      case (index)
+        0: address = 16'h0010;
+        1: address = 16'h00FC;
+        2: address = 16'h0400;
+        3: address = 16'h4000;
+        4: address = 16'h7FFC;
+        5: address = 16'hA000;
+        6: address = 16'hC008;
+        default: address = 16'hFFFC;
+      endcase
+      write_okay(address, 32'hFFFF_FFFF, "unmapped write");
+      read_expect(address, 32'h0, "unmapped read");
+    end
+    ahb.write(ADDRESS_ID, 32'h0, error);
+    read_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+
+    // Sizes other than a word, IDLE and BUSY
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2)
+        access_error(1'b0, ADDRESS_ID, 3'(size), 32'h0, $sformatf("read of size %0d", size));
+    end
+    access_error(1'b1, ADDRESS_CTRL, 3'd0, 32'h1, "byte write of CTRL");
+    read_expect(ADDRESS_CTRL, 32'h0, "CTRL after a byte write");
+    for (int trans = 0; trans < 2; trans++) begin
+      ahb.transfer(2'(trans), 1'b1, ADDRESS_CTRL, 3'd2, 32'h1, data, error, waits);
+      if (error !== 1'b0 || waits != 0)
+        fail($sformatf("htrans %0d: response %b after %0d wait states, expected OKAY at once",
+                       trans, error, waits));
+    end
+    read_expect(ADDRESS_CTRL, 32'h0, "CTRL after IDLE and BUSY writes");
+
+    // Kernel window and KCMD without the grant
+    changed = ~kernels[5];
+    write_error(kernel_address(5, 1'b0), changed[31:0], "kernel write low without grant");
+    write_error(kernel_address(5, 1'b1), changed[63:32], "kernel write high without grant");
+    read_error(kernel_address(5, 1'b0), "kernel read without grant");
+    read_error(16'h9FFC, "kernel read without grant");
+    write_error(ADDRESS_KCMD, 32'h1, "KCMD without grant");
+    read_expect(ADDRESS_STATUS, 32'h2, "STATUS after accesses without grant");
+
+    // Load request in mid-traffic
+    load_set("short_a");
+    start_set();
+    while (coef_sent < PAIR_BEATS + 6)
+      next_cycle();
+    read_error(kernel_address(40, 1'b1), "kernel read in traffic");
+    write_okay(ADDRESS_CTRL, 32'h1, "load request in traffic");
+    poll_status(STATUS_GRANT, 1'b1, 4000, "grant in traffic");
+    coef_block        = 1'b1;
+    coef_block_reason = "grant high";
+    if (pairs_done != pairs_accepted)
+      fail($sformatf("grant seen with %0d pairs accepted and %0d done", pairs_accepted,
+                     pairs_done));
+    if (!at_boundary)
+      fail("grant seen in the middle of a pair");
+    $display("bench: grant after %0d of %0d pairs", pairs_accepted, pair_total);
+    check_kernel_sample(1'b0, "read-back under grant");
+    check_kernel_word(5, kernels[5], "word written without grant");
+
+    // Write and read one word in AHB order, then restore it
+    write_kernel_word(200, changed, "changed word");
+    check_kernel_word(200, changed, "changed word");
+    repeat (6) @(negedge hclk);
+    read_status(status);
+    if (status[STATUS_KERNEL_VALID] !== 1'b0)
+      fail($sformatf("kernel write under grant left KERNEL_VALID set (STATUS %08h)", status));
+    write_kernel_word(200, kernels[200], "restored word");
+    check_kernel_word(200, kernels[200], "restored word");
+    write_okay(ADDRESS_KCMD, 32'h1, "KCMD under grant");
+    write_okay(ADDRESS_CTRL, 32'h0, "release in traffic");
+    coef_block = 1'b0;
+    poll_status(STATUS_GRANT, 1'b0, 200, "release in traffic");
+    read_expect(ADDRESS_STATUS, 32'h2, "STATUS after the release");
+    finish_set();
+
+    // Core reset during a kernel access that waits in the bridge
+    write_okay(ADDRESS_CTRL, 32'h1, "load before core reset");
+    poll_status(STATUS_GRANT, 1'b1, 2000, "load before core reset");
+    fork
+      begin
+        ahb.read(kernel_address(77, 1'b1), data, error);
+        if (error !== 1'b1)
+          fail("kernel read cut by the core reset ended with OKAY, expected ERROR");
+      end
+      begin
+        wait (ahb.data_phase === 1'b1);
+        next_cycle();
+        core_reset_assert();
+      end
+    join
+    wait_cycles(30);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h in core reset, expected 0", status));
+    read_expect(ADDRESS_CTRL, 32'h1, "CTRL in core reset");
+    next_cycle();
+    core_reset_release();
+    poll_status(STATUS_GRANT, 1'b1, 2000, "grant after core reset");
+    read_status(status);
+    if (status[STATUS_KERNEL_VALID] !== 1'b0)
+      fail($sformatf("KERNEL_VALID set after the core reset (STATUS %08h)", status));
+
+    // A normal load then works
+    load_set("short_b");
+    coef_block        = 1'b1;
+    coef_block_reason = "load after core reset";
+    start_set();
+    write_all_kernels("load after core reset");
+    write_okay(ADDRESS_KCMD, 32'h1, "load after core reset");
+    write_okay(ADDRESS_CTRL, 32'h0, "load after core reset");
+    coef_block = 1'b0;
+    poll_status(STATUS_GRANT, 1'b0, 200, "load after core reset");
+    finish_set();
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [11:0] bist_status;
+    logic        seen_running;
+    int          polls;
+    int          waited;
+
+    // With test_mode 0, MBIST_START starts nothing
+    tap.load_ir(MBIST_START);
+    load_set("short_a");
+    start_set();
+    finish_set();
+    read_status(status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %08h with MBIST_START and test_mode 0, expected 2", status));
+    tap.load_ir(MBIST_STATUS);
+    tap.read_status(bist_status);
+    if (bist_status !== 12'h0)
+      fail($sformatf("MBIST_STATUS %03h with test_mode 0, expected 0", bist_status));
+    tap.load_ir(IDCODE);
+
+    // BIST in mid-traffic, started while a CCLM pair waits for its map
+    test_mode = 1'b1;
+    wait_cycles(20);
+    load_set("short_a");
+    lmap_hold = 1'b1;
+    start_set();
+    waited = 0;
+    while (coef_sent < coef_total && waited < 1000) begin
+      next_cycle();
+      waited++;
+    end
+    if (coef_sent < coef_total) begin
+      $display("bench: note: %0d of %0d beats taken with the map held, map released first",
+               coef_sent, coef_total);
+      lmap_hold = 1'b0;
+      while (coef_sent < coef_total || lmap_sent < lmap_total)
+        next_cycle();
+    end
+    tap.load_ir(MBIST_START);
+    if (pairs_done == pair_total)
+      fail("bench: short_a finished before BIST started");
+    tap.load_ir(MBIST_STATUS);
+    tap.read_status(bist_status);
+    if (bist_status[11] !== 1'b1 || bist_status[10] !== 1'b0)
+      fail($sformatf("MBIST_STATUS %03h after the start, expected running", bist_status));
+    lmap_hold = 1'b0;
+
+    // A load request during BIST gets the grant only after it
+    write_okay(ADDRESS_CTRL, 32'h1, "load request during BIST");
+    finish_set();
+    load_set("short_b");
+    coef_block        = 1'b1;
+    coef_block_reason = "BIST";
+    lmap_hold         = 1'b1;
+    start_set();
+
+    // trst_n leaves the running BIST alone
+    tap.reset_port(2);
+    tap.load_ir(MBIST_STATUS);
+    seen_running = 1'b0;
+    polls        = 0;
+    tap.read_status(bist_status);
+    while (bist_status[10] !== 1'b1 && polls < 400) begin
+      if (bist_status[11] === 1'b1)
+        seen_running = 1'b1;
+      read_status(status);
+      if (status[STATUS_GRANT] === 1'b1 && status[STATUS_BIST_RUNNING] === 1'b1)
+        fail($sformatf("grant during BIST (STATUS %08h)", status));
+      tap.read_status(bist_status);
+      polls++;
+    end
+    $display("bench: BIST done after %0d status polls", polls);
+    if (!seen_running)
+      fail("MBIST_STATUS never showed running after trst_n");
+    if (bist_status !== 12'h7FF)
+      fail($sformatf("MBIST_STATUS %03h at the end, expected 7FF", bist_status));
+    lmap_hold = 1'b0;
+
+    // Kernels read as zero, then a reload releases pairs
+    poll_status(STATUS_GRANT, 1'b1, 2000, "grant after BIST");
+    read_status(status);
+    if (status !== 32'h9)
+      fail($sformatf("STATUS %08h after BIST under grant, expected 9", status));
+    check_kernel_sample(1'b1, "kernels after BIST");
+    write_all_kernels("reload after BIST");
+    write_okay(ADDRESS_KCMD, 32'h1, "reload after BIST");
+    write_okay(ADDRESS_CTRL, 32'h0, "reload after BIST");
+    coef_block = 1'b0;
+    poll_status(STATUS_GRANT, 1'b0, 200, "reload after BIST");
+    finish_set();
+
+    // BIST started during a load drops the grant
+    write_okay(ADDRESS_CTRL, 32'h1, "load before BIST");
+    poll_status(STATUS_GRANT, 1'b1, 2000, "load before BIST");
+    tap.load_ir(MBIST_START);
+    poll_status(STATUS_BIST_RUNNING, 1'b1, 200, "BIST during a load");
+    repeat (6) @(negedge hclk);
+    read_status(status);
+    if (status[STATUS_GRANT] !== 1'b0)
+      fail($sformatf("grant still high after BIST started (STATUS %08h)", status));
+    read_error(kernel_address(9, 1'b0), "kernel read during BIST");
+    write_okay(ADDRESS_CTRL, 32'h0, "load withdrawn during BIST");
+
+    // Core reset in BIST, with the request standing
+    core_reset_assert();
+    wait_cycles(20);
+    next_cycle();
+    core_reset_release();
+    wait_cycles(3000);
+    read_status(status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS %08h after a core reset in BIST, expected 0", status));
+    tap.load_ir(MBIST_STATUS);
+    tap.read_status(bist_status);
+    if (bist_status !== 12'h0)
+      fail($sformatf("MBIST_STATUS %03h after a core reset in BIST, expected 0", bist_status));
+    load_kernels("reload after a stopped BIST");
+    run_set("short_b");
+    test_mode = 1'b0;
+  endtask
+
+  task automatic run_tap();
+    logic [63:0] captured;
+    logic [3:0]  ir_captured;
+    logic [11:0] bist_status;
+    logic [31:0] status;
+
+    // IDCODE after trst_n, and the instruction capture
+    check_idcode("after trst_n");
+    tap.scan_ir(IDCODE, ir_captured);
+    if (ir_captured !== 4'b0101)
+      fail($sformatf("Capture-IR gave %b, expected 0101", ir_captured));
+    check_idcode("IDCODE selected");
+
+    // A data scan through Pause-DR keeps the bits in order
+    tap.scan_dr(40, 64'h00C3, captured, 13);
+    if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== 8'hC3)
+      fail($sformatf("IDCODE scan through Pause-DR gave %010h", captured[39:0]));
+
+    // BYPASS, and every code that is not implemented
+    tap.load_ir(BYPASS);
+    check_bypass("BYPASS");
+    for (int code = 0; code < 15; code++) begin
+      if (code == 1 || code == 8 || code == 9)
+        continue;
+      tap.load_ir(4'(code));
+      check_bypass($sformatf("code %04b", 4'(code)));
+    end
+
+    // MBIST_STATUS and MBIST_START registers
+    tap.load_ir(MBIST_STATUS);
+    tap.scan_dr(20, 64'h5A, captured);
+    if (captured[11:0] !== 12'h0 || captured[19:12] !== 8'h5A)
+      fail($sformatf("MBIST_STATUS scan gave %05h", captured[19:0]));
+    tap.load_ir(MBIST_START);
+    tap.scan_dr(8, 64'h96, captured);
+    if (captured[7:0] !== 8'h2C)
+      fail($sformatf("MBIST_START data register shifted %02h for 96", captured[7:0]));
+    tap.reset_by_mode();
+    read_status(status);
+    if (status !== 32'h2)
+      fail($sformatf("STATUS %08h after MBIST_START with test_mode 0, expected 2", status));
+
+    // Test-Logic-Reset by tms selects IDCODE
+    tap.load_ir(BYPASS);
+    tap.reset_by_mode();
+    check_idcode("after five tms cycles");
+
+    // trst_n in Shift-DR and in Shift-IR
+    tap.load_ir(BYPASS);
+    tap.enter_shift(1'b0);
+    tap.reset_port(1);
+    check_idcode("after trst_n in Shift-DR");
+    tap.load_ir(MBIST_STATUS);
+    tap.enter_shift(1'b1);
+    tap.reset_port(1);
+    check_idcode("after trst_n in Shift-IR");
+    tap.load_ir(MBIST_STATUS);
+    tap.read_status(bist_status);
+    if (bist_status !== 12'h0)
+      fail($sformatf("MBIST_STATUS %03h, expected 0", bist_status));
+    tap.reset_by_mode();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("vectors=%s", vector_dir))
+      vector_dir = "tests/cases/vectors";
+    random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    case (test_name)
+      "workload":     watchdog_us = 200;
+      "random":       watchdog_us = 300;
+      "extremes":     watchdog_us = 200;
+      "lmap":         watchdog_us = 300;
+      "reset_core":   watchdog_us = 200;
+      "reset_fabric": watchdog_us = 250;
+      "reset_tap":    watchdog_us = 300;
+      "kernel":       watchdog_us = 300;
+      "bist":         watchdog_us = 300;
+      "tap":          watchdog_us = 200;
+      default:        abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    $display("bench: test %s, seed %0d, core clock %.3f ns", test_name, seed, period_ns);
+    read_kernels();
+    reset_all();
+    boot();
+    case (test_name)
+      "workload":     run_workload();
+      "random":       run_random();
+      "extremes":     run_extremes();
+      "lmap":         run_lmap();
+      "reset_core":   run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_tap":    run_reset_tap();
+      "kernel":       run_kernel();
+      "bist":         run_bist();
+      default:        run_tap();
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,218 @@
+// ============================================================================
+// lfnst_tb_tap.sv : TAP driver and tdo monitor
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module lfnst_tb_tap (
+  output logic tck,
+  output logic trst_n,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo,
+  input  logic tdo_en
+);
+
+  localparam real HALF_PERIOD_NS = 10.0;
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  int         error_count = 0;
+  tap_state_t state       = TEST_LOGIC_RESET;
+  logic       model_valid = 1'b0;
+  realtime    last_fall   = -1.0;
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("BENCH FAIL %0.1f ns tap: %s", $realtime, message);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test clock
+  // --------------------------------------------------------------------------
+
+  initial begin
+    tck    = 1'b0;
+    trst_n = 1'b0;
+    tms    = 1'b1;
+    tdi    = 1'b0;
+    forever begin
+      #(HALF_PERIOD_NS);
+      tck = 1'b1;
+      #(HALF_PERIOD_NS);
+      last_fall = $realtime;
+      tck = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Controller model
+  // --------------------------------------------------------------------------
+
+  function automatic tap_state_t next_state(input tap_state_t current, input logic mode);
+    case (current)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return mode ? UPDATE_IR : SHIFT_IR;
+      default:          return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // tdo_en is registered at the falling edge inside each state, so at the
+  // next rising edge it must show whether that state was a shift state.
+  always @(posedge tck) begin
+    if (model_valid) begin
+      if (tdo_en !== (state == SHIFT_DR || state == SHIFT_IR))
+        fail($sformatf("tdo_en is %b in state %s", tdo_en, state.name()));
+      if (tdo_en === 1'b0 && tdo !== 1'b0)
+        fail("tdo is not 0 while tdo_en is 0");
+    end
+    if (trst_n === 1'b0) begin
+      state       = TEST_LOGIC_RESET;
+      model_valid = 1'b1;
+    end else begin
+      state = next_state(state, tms);
+    end
+  end
+
+  // tdo and tdo_en may change only at a falling edge of tck
+  always @(tdo or tdo_en) begin
+    if (model_valid && !(tck === 1'b0 && $realtime == last_fall))
+      fail("tdo or tdo_en changed away from a falling edge of tck");
+  end
+
+  // --------------------------------------------------------------------------
+  // Driver
+  // --------------------------------------------------------------------------
+
+  // One tck cycle. tms and tdi change at the falling edge, tdo is taken at
+  // the rising edge before the controller shifts. The task returns after the
+  // model has taken the edge.
+  task automatic step(input logic mode, input logic data_in, output logic data_out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+    #1;
+  endtask
+
+  task automatic walk(input logic mode);
+    logic unused;
+    step(mode, 1'b0, unused);
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) walk(1'b0);
+  endtask
+
+  task automatic reset_port(input int cycles);
+    @(negedge tck);
+    trst_n = 1'b0;
+    tms    = 1'b1;
+    repeat (cycles) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic reset_by_mode();
+    repeat (5) walk(1'b1);
+    if (state != TEST_LOGIC_RESET)
+      fail($sformatf("five cycles of tms 1 left the model in %s", state.name()));
+  endtask
+
+  task automatic to_idle();
+    if (state == TEST_LOGIC_RESET || state == UPDATE_DR || state == UPDATE_IR)
+      walk(1'b0);
+    if (state != RUN_TEST_IDLE)
+      fail($sformatf("driver expected Run-Test/Idle, model in %s", state.name()));
+  endtask
+
+  // Instruction scan from Run-Test/Idle back to Run-Test/Idle
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    to_idle();
+    walk(1'b1);
+    walk(1'b1);
+    walk(1'b0);
+    walk(1'b0);
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      step(bit_index == 3, code[bit_index], captured[bit_index]);
+    walk(1'b1);
+    walk(1'b0);
+  endtask
+
+  task automatic load_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    scan_ir(code, captured);
+    if (captured !== 4'b0101)
+      fail($sformatf("Capture-IR gave %b, expected 0101", captured));
+  endtask
+
+  // Data scan of up to 64 bits, through Pause-DR once when pause_at > 0
+  task automatic scan_dr(input int length, input logic [63:0] data_in,
+                         output logic [63:0] data_out, input int pause_at = 0);
+    data_out = '0;
+    to_idle();
+    walk(1'b1);
+    walk(1'b0);
+    walk(1'b0);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      step(bit_index == length - 1 || bit_index == pause_at - 1,
+           data_in[bit_index], data_out[bit_index]);
+      if (bit_index == pause_at - 1 && bit_index != length - 1) begin
+        walk(1'b0);
+        walk(1'b0);
+        walk(1'b1);
+        walk(1'b0);
+      end
+    end
+    walk(1'b1);
+    walk(1'b0);
+  endtask
+
+  // Moves from Run-Test/Idle to Shift-DR or Shift-IR and stays there
+  task automatic enter_shift(input logic instruction);
+    to_idle();
+    walk(1'b1);
+    if (instruction)
+      walk(1'b1);
+    walk(1'b0);
+    walk(1'b0);
+    walk(1'b0);
+  endtask
+
+  task automatic read_status(output logic [11:0] status);
+    logic [63:0] captured;
+    scan_dr(12, 64'h0, captured);
+    status = captured[11:0];
+  endtask
+
+endmodule
