@@ -1,0 +1,24 @@
+..
+   ==========================================================================
+   index.rst : table of the lane's implementation runs
+   ==========================================================================
+
+===============================================
+Chroma LFNST Decision Lane: Runs
+===============================================
+
+Every run that decided something is listed below, with the stage it reached
+and its figures. Setup figures are at the slow corner (SS, 5% OCV, clock
+uncertainty) and hold at the fast corner, in mode ``func``. Figures before the
+clock tree use ideal clocks. Each run has a record beside this file.
+
+=====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
+Run    Commit   Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)    Record
+=====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
+r00    --       unit trials  see rec.  --        --        --        --   --            ``r00_unit_trials.rst``
+r01    c9f0424  synthesis    -50       -2,138    --        --        --   11,534        ``r01_first_synthesis.rst``
+r02    b0be640  placement    -23.6     -242      -5.2      0         --   7,996 cells   ``r02_first_placement.rst``
+=====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
+
+Synthesis area includes the ten macros (4,541 um2); placement area is that of
+the movable cells alone.
