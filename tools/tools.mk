@@ -37,6 +37,15 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# $(call simulate,LIST,TOP,PLUSARGS,LOG) runs one top of a file list, which
+# may hold plusargs too. Poppy exits 1 on $error and $fatal.
+SIM_FLAGS := --timescale 1ns/1ps --seed 1
+simulate   = $(SIM) $(SIM_FLAGS) -f $(1) --top $(2) $(3) > $(4) 2>&1
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
