@@ -58,7 +58,10 @@ Port               Dir  Width  Clock     Function
 ``scan_out``       out  16     shift     scan chain outputs
 =================  ===  =====  ========  =======================================
 
-In normal operation ``test_mode`` and ``scan_en`` are 0. The scan ports are
+In normal operation ``test_mode`` and ``scan_en`` are 0. While ``scan_en`` is
+1 no macro is read or written, so that shifting leaves the kernels intact: a
+kernel access under the grant still completes on the bus, but a write is lost
+and a read returns an undefined word. The scan ports are
 tied off in the RTL (``scan_out`` is 0) and are connected to the chains when
 the chains are stitched after placement.
 
@@ -278,7 +281,9 @@ register. Capture-IR loads 0101. Test-Logic-Reset selects ``IDCODE``.
 controller into Test-Logic-Reset. ``tdo`` and ``tdo_en`` are registered on
 the falling edge of ``tck``. ``tdo_en`` is 1 from the falling edge in the
 first Shift-IR or Shift-DR cycle until the falling edge in Exit1-IR or
-Exit1-DR, and ``tdo`` is 0 while ``tdo_en`` is 0. Registers shift in at
+Exit1-DR, and ``tdo`` is 0 while ``tdo_en`` is 0. While ``trst_n`` is 0, a
+gate after the registers holds both ``tdo`` and ``tdo_en`` at 0 at once,
+whatever the controller's state, so that both are known with ``tck`` stopped. Registers shift in at
 ``tdi`` and out at ``tdo``, least significant bit first.
 
 6.2 Instructions

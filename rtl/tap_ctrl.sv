@@ -180,7 +180,9 @@ module tap_ctrl #(
     end
   end
 
-  assign tdo    = tdo_q;
-  assign tdo_en = tdo_en_q;
+  // Both outputs are forced low while trst_n is low. With tck stopped the
+  // falling-edge registers are never loaded, and the TDO driver must stay off.
+  assign tdo    = tdo_q & trst_n;
+  assign tdo_en = tdo_en_q & trst_n;
 
 endmodule
