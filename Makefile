@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, layout stages and layout checks of the lane
+# Makefile : synthesis, layout stages and checks of the lane
 # ============================================================================
 
 include tools/tools.mk
@@ -135,3 +135,79 @@ $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 .PHONY: equiv-place
 equiv-place: $(FLOW_DIR)/7_place.v
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/7_place.v
+
+# ----------------------------------------------------------------------------
+# Netlist simulations and test descriptions
+# ----------------------------------------------------------------------------
+
+# The netlist is read where it stands and never rebuilt from here, because
+# these checks also run beside a layout in progress.
+NETLIST     ?= $(FLOW_DIR)/final.v
+CHECK_DIR   ?= build/checks
+CELL_MODELS := $(CHECK_DIR)/cells/cells.v
+SIM_MODELS  := tb/cells/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/*.sv))
+gate_files   = $(CELL_MODELS) $(SIM_MODELS) $(CHECK_DIR)/$(1)/netlist.v
+BENCH_FILES := tb/lfnst_tb_ahb.sv tb/lfnst_tb_tap.sv tb/lfnst_lane_tb.sv
+CHAIN_FILE  := $(CHECK_DIR)/chains/lfnst_lane.chains
+TAP_FILE    := $(CHECK_DIR)/chains/lfnst_lane.tap
+
+.PHONY: chains check-scan check-xprop check-xprop-rtl check-xprop-netlist check-netlist-bist check-netlist-tap
+
+# Cell models from the slow-corner Liberty. The clock gate has no function
+# there and comes from tb/cells with the macro models.
+$(CELL_MODELS): $(CELL_LIBS)
+	@mkdir -p $(@D)
+	yosys -q -l $@.log -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Each check takes its own copy of the netlist, without the tap cells, which
+# have no pins and no model.
+define copy_netlist
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/$(1)
+	perl -0pe 's/^\s*\w+\s+\S+\s*\(\s*\);\n//mg' $(NETLIST) > $(CHECK_DIR)/$(1)/netlist.v
+endef
+
+# A run passes on exit 0 with its pass line last, so a run that stops early
+# fails too.
+define run_check
+	@mkdir -p $(dir $(4))
+	$(call simulate,$(1),$(2),$(3),$(4)) || { tail -n 20 $(4); exit 1; }
+	@tail -n 1 $(4) | grep -qx "$(5)" || { tail -n 20 $(4); echo "$(4): no $(5)"; exit 1; }
+	@echo "$(4): $(5)"
+endef
+
+chains: $(CELL_MODELS)
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(dir $(CHAIN_FILE))
+	python3 scripts/scan_chains.py $(NETLIST) --models $(CELL_MODELS) $(SIM_MODELS) \
+	  --description $(CHAIN_FILE) --plusargs $(CHECK_DIR)/chains/shift.f \
+	  --probe $(CHECK_DIR)/chains/scan_cell_probe.sv
+	python3 scripts/tap_description.py --out $(TAP_FILE)
+
+check-scan: chains $(CELL_MODELS)
+	$(call copy_netlist,scan)
+	{ printf '%s\n' $(call gate_files,scan) $(CHECK_DIR)/chains/scan_cell_probe.sv tb/scan_shift_tb.sv; \
+	  cat $(CHECK_DIR)/chains/shift.f; } > $(CHECK_DIR)/scan/files.f
+	$(call run_check,$(CHECK_DIR)/scan/files.f,scan_shift_tb,,$(CHECK_DIR)/scan/sim.log,SCAN PASS)
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+check-xprop-rtl:
+	@mkdir -p $(CHECK_DIR)/xprop
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tb/reset_xprop_tb.sv > $(CHECK_DIR)/xprop/rtl.f
+	$(call run_check,$(CHECK_DIR)/xprop/rtl.f,reset_xprop_tb,,$(CHECK_DIR)/xprop/rtl.log,XPROP PASS)
+
+check-xprop-netlist: $(CELL_MODELS)
+	$(call copy_netlist,xprop)
+	printf '%s\n' $(call gate_files,xprop) tb/reset_xprop_tb.sv > $(CHECK_DIR)/xprop/netlist.f
+	$(call run_check,$(CHECK_DIR)/xprop/netlist.f,reset_xprop_tb,,$(CHECK_DIR)/xprop/netlist.log,XPROP PASS)
+
+check-netlist-bist: $(CELL_MODELS)
+	$(call copy_netlist,bist)
+	printf '%s\n' $(call gate_files,bist) $(BENCH_FILES) > $(CHECK_DIR)/bist/files.f
+	$(call run_check,$(CHECK_DIR)/bist/files.f,lfnst_lane_tb,+test=bist +period_ns=0.909,$(CHECK_DIR)/bist/sim.log,BENCH PASS)
+
+check-netlist-tap: $(CELL_MODELS)
+	$(call copy_netlist,tap)
+	printf '%s\n' $(call gate_files,tap) $(BENCH_FILES) > $(CHECK_DIR)/tap/files.f
+	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=0.909,$(CHECK_DIR)/tap/sim.log,BENCH PASS)
