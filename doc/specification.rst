@@ -397,3 +397,89 @@ control the gates during launch-on-capture and memory BIST and a defect in an
 enable is caught.
 
 Memory BIST and the TAP are given in the interface document, sections 6 and 7.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall, so that data flows west to
+east. It is sized from the measured area: the placed cells of run r02 cover
+7,996 um2 and the ten macros 4,541 um2, and 52% utilization of cells, taps and
+macros over the core gives a core of 24,296 um2.
+
+=====================  ======================
+Item                   Size
+=====================  ======================
+core                   191.05 x 127.17 um
+core margin            2.16 um on each side
+die                    195.37 x 131.49 um
+utilization            52.1% (run r02)
+=====================  ======================
+
+7.2 Bands
+---------
+
+The bands run from west to east in the order of the data flow. A macro band
+is the macro's LEF width plus a pin channel, which holds the pin registers and
+about five hold buffers for each macro input (the macros ask 50 ps of hold at
+every corner) at 55% density, plus a 1.08 um halo. The logic bands share the
+rest of the width by the area of their units.
+
+==========================  =========================  ============  =========
+Band                        Content                    Orientation   Width (um)
+==========================  =========================  ============  =========
+ingress logic               ``coef_ingress``,                        29.5
+                            ``lmap_store``, lookup
+luma map macros             two, stacked, pins west    R0            8.36 + 2.9
+coefficient buffer macros   two, stacked, pins east    MY            8.36 + 8.0
+kernel macros 0 and 2       stacked, pins east         MY            16.72 + 4.4
+MAC array                   columns, sequencer                       27.0
+kernel macros 1 and 3       stacked, pins west         R0            16.72 + 4.4
+evaluation logic            ``lfnst_eval``, decide                   39.9
+level macros                two, stacked, pins west    R0            8.36 + 9.3
+egress logic                ``res_egress``                           7.0
+==========================  =========================  ============  =========
+
+Macros are placed only as R0 or MY, so that their M4 pins keep their
+direction. The coefficient and map inputs are on the west edge, the results
+on the east, ``clk_core`` and ``rst_core_n`` on the north, and the AHB, TAP,
+scan, ``hclk``, ``hresetn`` and ``tck`` ports on the south.
+
+7.3 Layers and power
+--------------------
+
+Signals are routed on M1 to M7. On M7 every third track is removed (pitch
+0.192 um, first removed track at 0.144 um), and no shape, power vias
+included, lies on a removed track, so that the chip can route its video buses
+over the lane. M8 and M9 carry power only. The grid has M1 and M2 rails, M5
+and M6 straps, grids over the macros' M4 pins and an M8/M9 mesh. The M8
+straps lie over the M6 straps, and their via stacks are single cuts on kept
+M7 tracks. Each rail's bumps lie on a 50 um pitch, and the IR check is fed at
+several points on the M8 and M9 straps under each bump's 16 um pad.
+
+8. Budgets
+==========
+
+The budgets are listed below; the measured figures are in the README.
+
+=====================  ===========================================
+Budget                 Plan
+=====================  ===========================================
+cells                  about 50,000 placed; limit 100,000 planned,
+                       150,000 synthesized
+timing at placement    slow corner within 45 ps of 0.909 ns, with
+                       scan cells, clock gates, 5% OCV and
+                       uncertainty
+IR drop                3% per rail at 1.25 times the workload's
+                       power, which is 2.4% at its own power, with
+                       3 mW for each 256x64 macro and 2 mW for each
+                       other macro
+Vt                     SLVT at most 25% of instances, RVT first
+throughput             a pair every 200 cycles in steady state
+latency                at most 232 cycles on an idle lane
+=====================  ===========================================
+
+The design is one level, so flat timing across a hierarchy does not apply:
+every path is timed in one run.
