@@ -41,6 +41,10 @@ module lfnst_eval
   localparam int INDEX_RATE = 16;
   localparam int TREE_BITS  = 32;
   localparam int TREE_ROWS  = 17;
+  localparam int ERROR_BITS = 23;
+  localparam int ROW_BITS   = 17;
+  localparam int COPIES     = 3;
+  localparam int COPY_BITS  = (ROW_BITS + COPIES - 1) / COPIES;
 
   // ==========================================================================
   // Constant tables
@@ -214,12 +218,15 @@ module lfnst_eval
 
   logic [3:0]  qp_shift_q;
   logic [15:0] level_mask_q;
-  logic [3:0]  dequant_negative_q [LANES];
-  logic [3:0]  dequant_one_q      [LANES];
-  logic [3:0]  dequant_two_q      [LANES];
+  logic [3:0]  dequant_negative_q;
+  logic [3:0]  dequant_one_q;
+  logic [3:0]  dequant_two_q;
   logic [7:0]  lambda_mantissa_q;
   logic [3:0]  lambda_shift_q;
   logic [37:0] base_distortion_q;
+
+  logic [ERROR_BITS-1:0] error_constant;
+  logic [ERROR_BITS-1:0] error_constant_q;
 
   assign lambda_exponent = 5'(qp_q / 3);
 
@@ -234,30 +241,55 @@ module lfnst_eval
   end
 
   // Radix-4 digits of -DQ, so that the reconstruction is subtracted by
-  // four selected rows
+  // four selected rows. A negative digit inverts its 17-bit row. Its +1,
+  // the ones above the row and the rounding 31 do not depend on the data,
+  // so they are summed into one constant for the product.
   assign dequant_negated = -{1'b0, dequant_scale(qp_q)};
   assign dequant_padded  = {dequant_negated, 1'b0};
 
   always_comb begin
+    error_constant = ERROR_BITS'(31);
     for (int digit = 0; digit < 4; digit++) begin
       dequant_negative[digit] = dequant_padded[2*digit+2];
       dequant_one[digit]      = dequant_padded[2*digit+1] ^ dequant_padded[2*digit];
       dequant_two[digit]      = (dequant_padded[2*digit+2 -: 3] == 3'b100)
                               | (dequant_padded[2*digit+2 -: 3] == 3'b011);
+      if (dequant_negative[digit]) begin
+        error_constant = error_constant
+                       + (ERROR_BITS'(1) << (2 * digit))
+                       - (ERROR_BITS'(1) << (ROW_BITS + 2 * digit));
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    qp_shift_q        <= 4'(qp_q / 6);
-    level_mask_q      <= 16'hFFFF << (qp_q / 6);
+    qp_shift_q         <= 4'(qp_q / 6);
+    level_mask_q       <= 16'hFFFF << (qp_q / 6);
+    dequant_negative_q <= dequant_negative;
+    dequant_one_q      <= dequant_one;
+    dequant_two_q      <= dequant_two;
+    error_constant_q   <= error_constant;
+    lambda_mantissa_q  <= lambda_mantissa;
+    lambda_shift_q     <= lambda_shift;
+    base_distortion_q  <= 38'(rest_energy_q) + 38'(outside_energy_q);
+  end
+
+  // Each lane has COPIES copies of the digits, and each copy drives the
+  // selects of COPY_BITS row bits. The copies load a cycle after the digits,
+  // which is the cycle in which the first phase of a product enters the
+  // error stage.
+  logic [3:0] dequant_negative_copy_q [LANES][COPIES];
+  logic [3:0] dequant_one_copy_q      [LANES][COPIES];
+  logic [3:0] dequant_two_copy_q      [LANES][COPIES];
+
+  always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      dequant_negative_q[lane] <= dequant_negative;
-      dequant_one_q[lane]      <= dequant_one;
-      dequant_two_q[lane]      <= dequant_two;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        dequant_negative_copy_q[lane][copy] <= dequant_negative_q;
+        dequant_one_copy_q[lane][copy]      <= dequant_one_q;
+        dequant_two_copy_q[lane][copy]      <= dequant_two_q;
+      end
     end
-    lambda_mantissa_q <= lambda_mantissa;
-    lambda_shift_q    <= lambda_shift;
-    base_distortion_q <= 38'(rest_energy_q) + 38'(outside_energy_q);
   end
 
   // ==========================================================================
@@ -501,18 +533,19 @@ module lfnst_eval
     end
   end
 
-  logic [14:0] quantized_q       [LANES];
-  logic [15:0] scaled_q          [LANES];
-  logic [15:0] level_magnitude_q [LANES];
-  logic        level_negative_q  [LANES];
-  logic [32:0] energy_out_part_q;
+  logic [14:0]           quantized_q      [LANES];
+  logic [15:0]           scaled_q         [LANES];
+  logic [ERROR_BITS-1:0] level_offset_q   [LANES];
+  logic                  level_negative_q [LANES];
+  logic [32:0]           energy_out_part_q;
 
+  // a << 6 and the constant of the error rows are added a stage early
   always_ff @(posedge gated_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      quantized_q[lane]       <= quantized_next[lane];
-      scaled_q[lane]          <= scaled_next[lane];
-      level_magnitude_q[lane] <= tree_magnitude_q[lane];
-      level_negative_q[lane]  <= tree_negative_q[lane];
+      quantized_q[lane]      <= quantized_next[lane];
+      scaled_q[lane]         <= scaled_next[lane];
+      level_offset_q[lane]   <= {tree_magnitude_q[lane], 6'd0} + error_constant_q;
+      level_negative_q[lane] <= tree_negative_q[lane];
     end
     energy_out_part_q <= energy_out_part;
   end
@@ -522,16 +555,15 @@ module lfnst_eval
   // ==========================================================================
 
   // e = a - (((u DQ) << (q / 6)) + 32) >> 6 is taken as
-  // ((a << 6) + 31 - (u << (q / 6)) DQ) >> 6, which 23 bits hold. A
-  // negative digit inverts its row, and its +1 goes into a correction word.
-  // The square stage takes e as e' = e ^ s and its sign s.
-  logic               level_kept;
-  logic               level_first;
-  logic [22:0]        error_row        [LANES][4];
-  logic [22:0]        error_correction [LANES];
-  logic [22:0]        error_scaled     [LANES];
-  logic [8:0]         rate_next        [LANES];
-  logic               nonzero;
+  // ((a << 6) + 31 - (u << (q / 6)) DQ) >> 6, which 23 bits hold. The
+  // square stage takes e as e' = e ^ s and its sign s.
+  logic [ROW_BITS:0]     scaled_padded [LANES];
+  logic [ROW_BITS-1:0]   error_row     [LANES][4];
+  logic [ERROR_BITS-1:0] error_scaled  [LANES];
+  logic                  level_kept;
+  logic                  level_first;
+  logic [8:0]            rate_next     [LANES];
+  logic                  nonzero;
 
   assign level_kept  = !(keep8_q && level_phase_q[1]);
   assign level_first = level_phase_q == 2'd0;
@@ -539,27 +571,20 @@ module lfnst_eval
   always_comb begin
     nonzero = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      error_correction[lane] = '0;
+      scaled_padded[lane] = {1'b0, scaled_q[lane], 1'b0};
       for (int digit = 0; digit < 4; digit++) begin
-        if (dequant_one_q[lane][digit]) begin
-          error_row[lane][digit] = 23'(scaled_q[lane]);
-        end else if (dequant_two_q[lane][digit]) begin
-          error_row[lane][digit] = 23'(scaled_q[lane]) << 1;
-        end else begin
-          error_row[lane][digit] = '0;
+        for (int position = 0; position < ROW_BITS; position++) begin
+          error_row[lane][digit][position] =
+              ((dequant_one_copy_q[lane][position / COPY_BITS][digit] & scaled_padded[lane][position + 1])
+               | (dequant_two_copy_q[lane][position / COPY_BITS][digit] & scaled_padded[lane][position]))
+              ^ dequant_negative_copy_q[lane][position / COPY_BITS][digit];
         end
-        if (dequant_negative_q[lane][digit]) begin
-          error_row[lane][digit] = ~error_row[lane][digit];
-        end
-        error_row[lane][digit]            = error_row[lane][digit] << (2 * digit);
-        error_correction[lane][2 * digit] = dequant_negative_q[lane][digit];
       end
-      error_scaled[lane] = {level_magnitude_q[lane], 6'd31}
-                         + error_row[lane][0]
-                         + error_row[lane][1]
-                         + error_row[lane][2]
-                         + error_row[lane][3]
-                         + error_correction[lane];
+      error_scaled[lane] = level_offset_q[lane]
+                         + (ERROR_BITS'(error_row[lane][0]))
+                         + (ERROR_BITS'(error_row[lane][1]) << 2)
+                         + (ERROR_BITS'(error_row[lane][2]) << 4)
+                         + (ERROR_BITS'(error_row[lane][3]) << 6);
       rate_next[lane]    = level_kept ? level_rate(quantized_q[lane]) : 9'd0;
       if (quantized_q[lane] != '0 && !(level_first && lane == 0)) begin
         nonzero = 1'b1;

@@ -30,11 +30,10 @@ module mac_array
   // Centre registers
   // ==========================================================================
 
-  logic signed [15:0] coefficient_centre_q;
-  logic               valid_centre_q;
-  logic               first_centre_q;
-  logic               last_centre_q;
-  product_tag_t       tag_centre_q;
+  logic         valid_centre_q;
+  logic         first_centre_q;
+  logic         last_centre_q;
+  product_tag_t tag_centre_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -49,9 +48,6 @@ module mac_array
   end
 
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      coefficient_centre_q <= issue_coefficient;
-    end
     if (issue_valid && issue_last) begin
       tag_centre_q <= issue_tag;
     end
@@ -61,9 +57,9 @@ module mac_array
   // Product and accumulate control
   // ==========================================================================
 
-  // sums_valid comes four cycles after issue_last, behind the centre, digit,
-  // product and accumulate registers. sums and sums_tag then hold until the
-  // next sums_valid.
+  // sums_valid comes four cycles after issue_last, behind the centre and
+  // group, carry-save, product and accumulate registers. sums and sums_tag
+  // then hold until the next sums_valid.
 
   logic         last_product_q;
   logic         finish_q;
@@ -117,7 +113,6 @@ module mac_array
     logic               valid_product_q;
     logic               first_product_q;
     logic               valid_accumulate_q;
-    logic               first_accumulate_q;
     logic               group_enable;
     logic               group_clk;
 
@@ -126,12 +121,10 @@ module mac_array
         valid_product_q    <= 1'b0;
         first_product_q    <= 1'b0;
         valid_accumulate_q <= 1'b0;
-        first_accumulate_q <= 1'b0;
       end else begin
         valid_product_q    <= valid_centre_q;
         first_product_q    <= first_centre_q;
         valid_accumulate_q <= valid_product_q;
-        first_accumulate_q <= first_product_q;
       end
     end
 
@@ -145,21 +138,40 @@ module mac_array
       .gated_clk (group_clk)
     );
 
+    // Each group loads its own copy of the coefficient in the issue cycle,
+    // because the partial products of the next cycle read it 32 times a bit
     always_ff @(posedge group_clk) begin
-      coefficient_group_q <= coefficient_centre_q;
+      if (issue_valid) begin
+        coefficient_group_q <= issue_coefficient;
+      end
     end
 
     for (genvar offset = 0; offset < GROUP_COLUMNS; offset++) begin : gen_column
 
       localparam int COLUMN = group * GROUP_COLUMNS + offset;
 
+      // Each column has its own copy of the accumulate controls, because
+      // each bit of them steers all 30 bits of the loop
+      logic accumulate_valid_q;
+      logic accumulate_first_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          accumulate_valid_q <= 1'b0;
+          accumulate_first_q <= 1'b0;
+        end else begin
+          accumulate_valid_q <= valid_product_q;
+          accumulate_first_q <= first_product_q;
+        end
+      end
+
       mac_column u_mac_column (
         .clk               (group_clk),
         .sum_clk           (sum_clk),
         .weight            (issue_weights[COLUMN*8 +: 8]),
         .coefficient       (coefficient_group_q),
-        .accumulate_enable (valid_accumulate_q),
-        .accumulate_first  (first_accumulate_q),
+        .accumulate_enable (accumulate_valid_q),
+        .accumulate_first  (accumulate_first_q),
         .sum               (sums[COLUMN*SUM_BITS +: SUM_BITS])
       );
 
