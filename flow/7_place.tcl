@@ -70,8 +70,15 @@ set slow_setup [sta::worst_slack -max -corner slow]
 set slow_tns [sta::total_negative_slack -max -corner slow]
 set fast_hold [sta::worst_slack -min -corner fast]
 
+# The router writes the congestion report only when some edge is congested.
+file delete -force $report.congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $report.congestion.rpt
-set overflow [exec grep -c "violation type" $report.congestion.rpt]
+set overflow 0
+if {[file exists $report.congestion.rpt]} {
+  set stream [open $report.congestion.rpt]
+  set overflow [llength [lsearch -all [split [read $stream] \n] "*violation type*"]]
+  close $stream
+}
 
 set summary [open $report.summary.txt w]
 foreach {label value} [list \
