@@ -59,9 +59,10 @@ Port               Dir  Width  Clock     Function
 =================  ===  =====  ========  =======================================
 
 In normal operation ``test_mode`` and ``scan_en`` are 0. While ``scan_en`` is
-1 no macro is read or written, so that shifting leaves the kernels intact: a
-kernel access under the grant still completes on the bus, but a write is lost
-and a read returns an undefined word. The scan ports are
+1 no macro is read or written, so that shifting leaves the contents of every
+macro intact. The wrappers hold the macros' enables at 0 for this. In the RTL,
+which has no chains, a kernel access under the grant then still completes on
+the bus, but its write is lost and its read returns an undefined word. The scan ports are
 tied off in the RTL (``scan_out`` is 0) and are connected to the chains when
 the chains are stitched after placement.
 
