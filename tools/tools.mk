@@ -17,6 +17,11 @@ RTL_FILES    := rtl/lfnst_pkg.sv $(sort $(filter-out rtl/lfnst_pkg.sv,$(wildcard
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
+# Routing stages set eight threads, held to eight cores so that they never
+# spread over the work beside them
+ROUTE_CPUS ?= 0-7
+PNR_ROUTE  := taskset -c $(ROUTE_CPUS) $(PNR)
+
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
