@@ -32,14 +32,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 endef
 
-# A stage runs the layout tool on its script and logs its wall time. It fails
-# when the timer reports an object that a constraint names but that is missing.
+# A stage runs the layout tool, or the prefix given second, on its script and
+# logs its wall time. It fails when the timer reports an object that a
+# constraint names but that is missing.
 UNMATCHED := STA-0(349|363|366|471)|not found|does nothing
 
 define stage
 	@mkdir -p $(FLOW_DIR)
 	@start=$$(date +%s); \
-	$(STAGE_ENV) $(PNR) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	$(STAGE_ENV) $(or $(2),$(PNR)) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
 	if grep -E "$(UNMATCHED)" $(FLOW_DIR)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
@@ -85,10 +86,10 @@ $(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
 
 # OpenROAD draws the picture from the DEF, which the layout tool writes beside its
 # database, and ImageMagick cuts it to 16 colours to keep it small.
-$(STAMP_DIR)/picture.sum: flow/picture.tcl $(SETTINGS) $(FLOW_DIR)/7_place.odb FORCE
+$(STAMP_DIR)/picture.sum: flow/picture.tcl $(SETTINGS) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
 doc/layout.png: $(STAMP_DIR)/picture.sum
-	LAYOUT_DEF=$(FLOW_DIR)/7_place.def LAYOUT_PNG=$(CURDIR)/$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PNG=$(CURDIR)/$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	convert $(FLOW_DIR)/layout_full.png -colors 16 png8:$@
@@ -211,3 +212,73 @@ check-netlist-tap: $(CELL_MODELS)
 	$(call copy_netlist,tap)
 	printf '%s\n' $(call gate_files,tap) $(BENCH_FILES) > $(CHECK_DIR)/tap/files.f
 	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=0.909,$(CHECK_DIR)/tap/sim.log,BENCH PASS)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, finish and views
+# ----------------------------------------------------------------------------
+
+VIEW_DIR     := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typical fast
+BLACK_BOXES  := fake(ram|regfile).*
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS     := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+.PHONY: cts route finish eco gds layout views signoff
+cts:    $(FLOW_DIR)/8_cts.odb
+route:  $(FLOW_DIR)/9_route.odb
+finish: $(FLOW_DIR)/final.odb
+eco:    $(FLOW_DIR)/12_eco.time
+gds:    $(FLOW_DIR)/final.gds
+layout: gds
+views:  $(VIEW_DIR)/$(TOP).lef
+
+$(STAMP_DIR)/8_cts.sum: flow/8_cts.tcl scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/7_place.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/8_cts.odb: $(STAMP_DIR)/8_cts.sum
+	$(call stage,8_cts)
+
+$(STAMP_DIR)/9_route.sum: flow/9_route.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/8_cts.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/9_route.odb: $(STAMP_DIR)/9_route.sum
+	$(call stage,9_route,$(PNR_ROUTE))
+
+$(STAMP_DIR)/10_finish.sum: flow/10_finish.tcl scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/9_route.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/final.odb: $(STAMP_DIR)/10_finish.sum
+	$(call stage,10_finish)
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+
+# The ECO stage rewrites the final layout where it still misses timing or a
+# limit, and leaves it as it is otherwise; it reruns whenever the final does.
+$(STAMP_DIR)/12_eco.sum: flow/12_eco.tcl $(SETTINGS) $(SDC_FILE) $(STAMP_DIR)/10_finish.sum FORCE
+	$(stamp)
+$(FLOW_DIR)/12_eco.time: $(STAMP_DIR)/12_eco.sum $(FLOW_DIR)/final.odb
+	$(call stage,12_eco,$(PNR_ROUTE))
+
+# KLayout streams the DEF with the kit's cell layouts; the macros, which have
+# none, stay empty cells.
+$(STAMP_DIR)/gds.sum: flow/merge_gds.py $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
+	$(stamp)
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sum
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@.part \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd black_boxes="$(BLACK_BOXES)" > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+	@tail -1 $(FLOW_DIR)/gds.log
+
+$(STAMP_DIR)/11_views.sum: flow/11_views.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
+	$(stamp)
+$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/11_views.sum
+	@mkdir -p $(VIEW_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner $(STAGE_ENV) $(PNR) flow/11_views.tcl > $(VIEW_DIR)/11_views_$$corner.log 2>&1 \
+	    || { tail -30 $(VIEW_DIR)/11_views_$$corner.log; exit 1; }; \
+	done
+
+# The whole sign-off, after the project's own checks, from whatever the build
+# folder lacks
+signoff: layout check-layout check-scan check-xprop check-netlist-bist check-netlist-tap
+	$(SIGNOFF)

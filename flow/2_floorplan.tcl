@@ -152,7 +152,7 @@ set coef_channel [channel_width coef]
 set kernel_channel [channel_width kernel]
 set level_channel [channel_width level]
 
-set fixed_width [expr {$lmap_channel + $lmap_width + $coef_width + $coef_channel \
+set fixed_width [expr {$lmap_channel + $lmap_width + $macro_pair_gap + $coef_width + $coef_channel \
   + 2 * ($kernel_width + $kernel_channel) + $level_channel + $level_width}]
 set logic_width [expr {$core_width - $fixed_width}]
 if {$logic_width <= 0} { error "macro bands ($fixed_width um) do not fit the core ($core_width um)" }
@@ -230,7 +230,7 @@ proc place_stack {role x names orientation} {
 
 set x [expr {$core_margin + [dict get $band_widths ingress] + $lmap_channel}]
 place_stack lmap $x [dict get $roles lmap names] [dict get $roles lmap orientations]
-set x [expr {[snap_x $x] + $lmap_width}]
+set x [expr {[snap_x $x] + $lmap_width + $macro_pair_gap}]
 place_stack coef $x [dict get $roles coef names] [dict get $roles coef orientations]
 set x [expr {[snap_x $x] + $coef_width + $coef_channel}]
 

@@ -28,6 +28,23 @@ set macro_masters   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfi
 set corner_process  {slow SS fast FF}
 
 # Macros have a typical view only, so the same file serves every corner.
+proc liberty_files {process} {
+  global platform_dir vt_flavors macro_masters
+  set lib_dir $platform_dir/lib/NLDM
+  set files {}
+  foreach vt $vt_flavors {
+    foreach group {AO OA SIMPLE} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
 proc read_libraries {} {
   global platform_dir tech_lef vt_flavors macro_masters corner_process
 
@@ -41,17 +58,9 @@ proc read_libraries {} {
   }
 
   define_corners {*}[dict keys $corner_process]
-  set lib_dir $platform_dir/lib/NLDM
   dict for {corner process} $corner_process {
-    foreach vt $vt_flavors {
-      foreach group {AO OA SIMPLE} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-      }
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    }
-    foreach master $macro_masters {
-      read_liberty -corner $corner $lib_dir/$master.lib
+    foreach file [liberty_files $process] {
+      read_liberty -corner $corner $file
     }
   }
 }
@@ -61,6 +70,73 @@ proc read_constraints {} {
   set ::env(SIGNOFF_MODE) $timing_mode
   read_sdc $sdc_file
   source $platform_dir/setRC.tcl
+}
+
+# Several modes in one session: the first keeps the corners' scenes (slow, fast), and
+# every other mode gets scenes of its own (shift_slow, shift_fast). Reading the modes
+# again after the tree moves the port budgets onto the registers' mean arrival.
+proc read_modes {modes} {
+  global sdc_file corner_process platform_dir
+  set first [lindex $modes 0]
+  set_mode $first
+  foreach mode $modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $sdc_file
+    if {$mode eq $first} continue
+    dict for {corner process} $corner_process {
+      if {"${mode}_$corner" in [lmap scene [get_scenes] { get_name $scene }]} continue
+      define_scene ${mode}_$corner -mode $mode -liberty [liberty_files $process]
+    }
+  }
+  set_mode $first
+  set ::env(SIGNOFF_MODE) $first
+  source $platform_dir/setRC.tcl
+}
+
+# Worst setup and hold slack of every scene on one line of the log
+proc timing_line {label} {
+  set line [format "%-14s" $label]
+  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    append line [format "  %s setup %7.1f hold %7.1f" $scene \
+      [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+  puts "Timing: $line"
+}
+
+# Worst and total setup slack and worst hold slack of every scene, in ps, as a table
+proc timing_table {stream} {
+  puts $stream [format "%-14s %10s %10s %10s" scene "setup WNS" "setup TNS" "hold WNS"]
+  foreach scene [lmap scene [get_scenes] { get_name $scene }] {
+    puts $stream [format "%-14s %10.1f %10.1f %10.1f" $scene [sta::worst_slack -max -scene $scene] \
+      [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+  }
+}
+
+# Cells without fill, decap and taps; utilization of cells, taps and macros over
+# the core, as sign-off counts them; share of SLVT cells
+proc design_figures {} {
+  global fill_cells tap_master
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set cells 0
+  set slvt 0
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set filler 0
+    foreach pattern $fill_cells {
+      if {[string match $pattern $name]} { set filler 1 }
+    }
+    if {$filler} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock] || $name eq $tap_master} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+  }
+  dict create cells $cells \
+    utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}] \
+    slvt_share [expr {100.0 * $slvt / $cells}]
 }
 
 # ----------------------------------------------------------------------------
@@ -74,6 +150,10 @@ set core_margin         2.16
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
 set macro_halo          1.08
+
+# Back-to-back macros stand four sites apart: their edge shapes on M1 to M4 break
+# the spacing rules at the 10 nm that snapping to sites leaves
+set macro_pair_gap      0.216
 
 # Placement growth after the floorplan: repair buffers and lockup latches
 set placement_growth    0.02
@@ -191,6 +271,43 @@ set report_paths        10
 set routing_layers      M2-M7
 set clock_layers        M4-M7
 set layer_adjustments   {M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Shift mode times the lockup latches and the scan paths between core and fabric
+set repair_modes        {func shift}
+set report_modes        {func shift capture mbist tap}
+set clock_wire_layer    M5
+set setup_margin        0
+set hold_margin         15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_threads       8
+set route_bottom_layer  M2
+set route_top_layer     M7
+set fill_cells          {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Load pins that get a buffer of their own, where hold repair leaves an end
+set eco_buffers         {}
+set eco_buffer_master   BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# One corner a session; the typical session also writes the abstract, netlist and SDC
+set view_corners        {slow SS typical TT fast FF}
+set view_common_corner  typical
+set view_mode           func
 
 # ----------------------------------------------------------------------------
 # Picture
