@@ -18,7 +18,12 @@ Run    Commit   Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (
 r00    --       unit trials  see rec.  --        --        --        --   --            ``r00_unit_trials.rst``
 r01    c9f0424  synthesis    -50       -2,138    --        --        --   11,534        ``r01_first_synthesis.rst``
 r02    b0be640  placement    -23.6     -242      -5.2      0         --   7,996 cells   ``r02_first_placement.rst``
+r03    c9514ae  clock tree   +15.5     0         +14.6     --        --   --            ``r03_clock_tree.rst``
+r04    c9514ae  route        --        --        --        0         181   --            ``r04_first_route.rst``
+r05    c9514ae  GDS          +34.7     0         +12.8     0         0     8,311         ``r05_port_buffers.rst``
+r06    c9514ae  sign-off     +34.7     0         +12.8     0         0     8,311         ``r06_first_signoff.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
+Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``.
 Synthesis area includes the ten macros (4,541 um2); placement area is that of
 the movable cells alone.
