@@ -50,6 +50,16 @@ module lfnst_lane_tb;
 
   localparam logic [63:0] EMPTY_BEAT = 64'hDEAD_BEEF_0BAD_F00D;
 
+  // Core reset sweep step, finer than an hclk cycle
+  localparam real SWEEP_STEP_NS = 0.4;
+
+  // The ten macros run the March side by side, one operation a cycle, so w0
+  // takes 256 core cycles and the macros of 64 words pass it in the first
+  // 64. scan_en is held from MBIST_START for SCAN_HOLD_CYCLES, well inside
+  // that window.
+  localparam int SCAN_HOLD_CYCLES = 150;
+  localparam int LOST_WORDS       = 64;
+
   // --------------------------------------------------------------------------
   // Ports of the lane
   // --------------------------------------------------------------------------
@@ -406,9 +416,10 @@ module lfnst_lane_tb;
   logic [63:0] held_data    = '0;
 
   // Core reset window
-  int   reset_fall         = 0;
-  int   reset_rise         = -1;
-  logic core_outputs_known = 1'b0;
+  int      reset_rise         = -1;
+  realtime reset_fall_time    = 0.0;
+  realtime reset_rise_time    = 0.0;
+  logic    core_outputs_known = 1'b0;
 
   task automatic drive_coef();
     if (coef_valid === 1'b1 && !coef_taken && stream_on)
@@ -470,8 +481,9 @@ module lfnst_lane_tb;
 
   task automatic check_reset_window();
     logic in_window;
-    in_window = (rst_core_n === 1'b0 && cycle >= reset_fall + 3) ||
-                (rst_core_n === 1'b1 && reset_rise >= 0 && cycle <= reset_rise + 2);
+    in_window = (rst_core_n === 1'b0 && $realtime >= reset_fall_time + 3.0 * period_ns) ||
+                (rst_core_n === 1'b1 && reset_rise >= 0 &&
+                 $realtime <= reset_rise_time + 2.0 * period_ns);
     if (in_window && (coef_ready !== 1'b0 || lmap_ready !== 1'b0 || res_valid !== 1'b0))
       fail($sformatf("core reset: coef_ready %b lmap_ready %b res_valid %b, all must be 0",
                      coef_ready, lmap_ready, res_valid));
@@ -659,13 +671,14 @@ module lfnst_lane_tb;
   endtask
 
   task automatic core_reset_assert();
-    rst_core_n = 1'b0;
-    reset_fall = cycle;
+    rst_core_n      = 1'b0;
+    reset_fall_time = $realtime;
   endtask
 
   task automatic core_reset_release();
-    rst_core_n = 1'b1;
-    reset_rise = cycle;
+    rst_core_n      = 1'b1;
+    reset_rise      = cycle;
+    reset_rise_time = $realtime;
   endtask
 
   // --------------------------------------------------------------------------
@@ -750,17 +763,35 @@ module lfnst_lane_tb;
                      status));
   endtask
 
+  // Both halves of a kernel word go back to back
   task automatic write_kernel_word(input int index, input logic [63:0] value, input string what);
-    write_okay(kernel_address(index, 1'b0), value[31:0], what);
-    write_okay(kernel_address(index, 1'b1), value[63:32], what);
+    logic [31:0] unused_low;
+    logic [31:0] unused_high;
+    logic        low_error;
+    logic        high_error;
+    ahb.transfer_pair(1'b1, kernel_address(index, 1'b0), value[31:0],
+                      1'b1, kernel_address(index, 1'b1), value[63:32],
+                      unused_low, low_error, unused_high, high_error);
+    if (low_error !== 1'b0 || high_error !== 1'b0)
+      fail($sformatf("%s: write of kernel word %0d ended with %b %b, expected OKAY", what, index,
+                     low_error, high_error));
   endtask
 
   task automatic check_kernel_word(input int index, input logic [63:0] expected,
                                    input string what);
-    read_expect(kernel_address(index, 1'b0), expected[31:0],
-                $sformatf("%s, kernel word %0d low", what, index));
-    read_expect(kernel_address(index, 1'b1), expected[63:32],
-                $sformatf("%s, kernel word %0d high", what, index));
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        low_error;
+    logic        high_error;
+    ahb.transfer_pair(1'b0, kernel_address(index, 1'b0), 32'h0,
+                      1'b0, kernel_address(index, 1'b1), 32'h0,
+                      low, low_error, high, high_error);
+    if (low_error !== 1'b0 || high_error !== 1'b0)
+      fail($sformatf("%s: read of kernel word %0d ended with %b %b, expected OKAY", what, index,
+                     low_error, high_error));
+    else if ({high, low} !== expected)
+      fail($sformatf("%s: kernel word %0d read %08h_%08h, expected %016h", what, index, high,
+                     low, expected));
   endtask
 
   task automatic write_all_kernels(input string what);
@@ -822,7 +853,6 @@ module lfnst_lane_tb;
 
   task automatic reset_all();
     rst_core_n = 1'b0;
-    reset_fall = 0;
     fork
       ahb.bus_reset(6);
       tap.reset_port(3);
@@ -1033,6 +1063,79 @@ module lfnst_lane_tb;
     test_mode = 1'b0;
   endtask
 
+  // A core reset swept across two kernel reads sent back to back, in steps
+  // finer than an hclk cycle, so that the grant falls at every point of the
+  // pair. Each read ends with OKAY and its word or with ERROR. Once the
+  // first has ended with ERROR the second cannot find the grant again, and
+  // no read is served across the reset.
+  task automatic sweep_core_reset();
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic        first_error;
+    logic        second_error;
+    realtime     start;
+    realtime     finish;
+    real         span_ns;
+    int          index;
+    int          both_okay;
+    int          second_cut;
+    int          both_error;
+
+    write_okay(ADDRESS_CTRL, 32'h1, "reset sweep");
+    poll_status(STATUS_GRANT, 1'b1, 2000, "reset sweep");
+    start = $realtime;
+    ahb.transfer_pair(1'b0, kernel_address(77, 1'b0), 32'h0, 1'b0, kernel_address(77, 1'b1),
+                      32'h0, first_data, first_error, second_data, second_error);
+    span_ns = $realtime - start;
+    if (first_error !== 1'b0 || second_error !== 1'b0 || {second_data, first_data} !== kernels[77])
+      fail("reset sweep: reads without a reset failed");
+
+    both_okay  = 0;
+    second_cut = 0;
+    both_error = 0;
+    for (int offset = 0; offset * SWEEP_STEP_NS < span_ns; offset++) begin
+      index = (offset * 37 + 11) % KERNEL_WORDS;
+      poll_status(STATUS_GRANT, 1'b1, 2000, "reset sweep");
+      fork
+        begin
+          ahb.transfer_pair(1'b0, kernel_address(index, 1'b0), 32'h0,
+                            1'b0, kernel_address(index, 1'b1), 32'h0,
+                            first_data, first_error, second_data, second_error);
+          finish = $realtime;
+        end
+        begin
+          @(negedge hclk);
+          #(offset * SWEEP_STEP_NS);
+          core_reset_assert();
+          wait_cycles(20);
+          core_reset_release();
+        end
+      join
+      if (first_error === 1'b0 && first_data !== kernels[index][31:0])
+        fail($sformatf("reset sweep step %0d: low half of word %0d read %08h, expected %08h",
+                       offset, index, first_data, kernels[index][31:0]));
+      if (second_error === 1'b0 && second_data !== kernels[index][63:32])
+        fail($sformatf("reset sweep step %0d: high half of word %0d read %08h, expected %08h",
+                       offset, index, second_data, kernels[index][63:32]));
+      if (first_error === 1'b1 && second_error !== 1'b1)
+        fail($sformatf("reset sweep step %0d: second read served after the first lost the grant",
+                       offset));
+      if (second_error === 1'b0 && finish > reset_rise_time)
+        fail($sformatf("reset sweep step %0d: second read served across the core reset", offset));
+      if (first_error === 1'b0 && second_error === 1'b0)
+        both_okay++;
+      else if (first_error === 1'b0)
+        second_cut++;
+      else
+        both_error++;
+    end
+    $display("bench: core reset sweep over %0.1f ns: %0d pairs served, %0d cut in the second read, %0d in the first",
+             span_ns, both_okay, second_cut, both_error);
+    if (second_cut == 0 || both_error == 0)
+      fail("reset sweep: the core reset never cut one of the two reads");
+    poll_status(STATUS_GRANT, 1'b1, 2000, "reset sweep");
+  endtask
+
   task automatic check_kernel_sample_granted(input string what);
     write_okay(ADDRESS_CTRL, 32'h1, what);
     poll_status(STATUS_GRANT, 1'b1, 2000, what);
@@ -1054,6 +1157,18 @@ module lfnst_lane_tb;
     read_expect(ADDRESS_STATUS, 32'h2, "STATUS after boot");
     read_expect(ADDRESS_CTRL, 32'h0, "CTRL after boot");
     read_expect(ADDRESS_KCMD, 32'h0, "KCMD");
+
+    // A read right behind a write of CTRL returns the new value
+    for (int value = 1; value >= 0; value--) begin
+      logic [31:0] unused;
+      logic        write_error_seen;
+      ahb.transfer_pair(1'b1, ADDRESS_CTRL, 32'(value), 1'b0, ADDRESS_CTRL, 32'h0, unused,
+                        write_error_seen, data, error);
+      if (write_error_seen !== 1'b0 || error !== 1'b0 || data !== 32'(value))
+        fail($sformatf("CTRL read behind a write of %0d: %08h, responses %b %b", value, data,
+                       write_error_seen, error));
+    end
+    poll_status(STATUS_GRANT, 1'b0, 200, "CTRL written back to 0");
     for (int index = 0; index < 8; index++) begin
       logic [15:0] address;
       case (index)
@@ -1122,6 +1237,15 @@ module lfnst_lane_tb;
     read_status(status);
     if (status[STATUS_KERNEL_VALID] !== 1'b0)
       fail($sformatf("kernel write under grant left KERNEL_VALID set (STATUS %08h)", status));
+
+    // KCMD with bit 0 at 0 declares nothing
+    write_okay(ADDRESS_KCMD, 32'h0, "KCMD of 0");
+    repeat (6) @(negedge hclk);
+    read_status(status);
+    if (status[STATUS_KERNEL_VALID] !== 1'b0)
+      fail($sformatf("KCMD of 0 set KERNEL_VALID (STATUS %08h)", status));
+
+    // Restore the word and release the grant
     write_kernel_word(200, kernels[200], "restored word");
     check_kernel_word(200, kernels[200], "restored word");
     write_okay(ADDRESS_KCMD, 32'h1, "KCMD under grant");
@@ -1157,6 +1281,7 @@ module lfnst_lane_tb;
     read_status(status);
     if (status[STATUS_KERNEL_VALID] !== 1'b0)
       fail($sformatf("KERNEL_VALID set after the core reset (STATUS %08h)", status));
+    sweep_core_reset();
 
     // A normal load then works
     load_set("short_b");
@@ -1311,6 +1436,31 @@ module lfnst_lane_tb;
     if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== 8'hC3)
       fail($sformatf("IDCODE scan through Pause-DR gave %010h", captured[39:0]));
 
+    // Capture-DR straight to Exit1-DR leaves IDCODE selected
+    tap.scan_dr(0, 64'h0, captured);
+    check_idcode("after an empty data scan");
+
+    // A trst_n pulse that no rising edge of tck sees leaves the scan intact
+    tap.scan_dr(40, 64'h003C, captured, 0, 17);
+    if (captured[31:0] !== IDCODE_VALUE || captured[39:32] !== 8'h3C)
+      fail($sformatf("IDCODE scan across a trst_n pulse gave %010h", captured[39:0]));
+
+    // Capture-IR straight to Exit1-IR updates the captured 0101, a BYPASS code
+    tap.scan_ir(IDCODE, ir_captured, 0, 0);
+    check_bypass("after an empty instruction scan");
+
+    // Instruction scans through Pause-IR, back to Shift-IR and on to Update-IR
+    tap.scan_ir(MBIST_STATUS, ir_captured, 2);
+    if (ir_captured !== 4'b0101)
+      fail($sformatf("Capture-IR through Pause-IR gave %b, expected 0101", ir_captured));
+    tap.scan_dr(20, 64'hA5, captured);
+    if (captured[11:0] !== 12'h0 || captured[19:12] !== 8'hA5)
+      fail($sformatf("MBIST_STATUS loaded through Pause-IR, scan gave %05h", captured[19:0]));
+    tap.scan_ir(IDCODE, ir_captured, 4);
+    if (ir_captured !== 4'b0101)
+      fail($sformatf("Capture-IR ending in Pause-IR gave %b, expected 0101", ir_captured));
+    check_idcode("IDCODE loaded through Exit2-IR");
+
     // BYPASS, and every code that is not implemented
     tap.load_ir(BYPASS);
     check_bypass("BYPASS");
@@ -1356,6 +1506,152 @@ module lfnst_lane_tb;
     tap.reset_by_mode();
   endtask
 
+  function automatic logic [63:0] pair_header(input int pair);
+    for (int beat = 0; beat < coef_total; beat++) begin
+      if (beat_pair[beat] == pair)
+        return coef_beats[beat];
+    end
+    return '0;
+  endfunction
+
+  // Marks the word of input 0 in every macro for the set and class of each
+  // pair from first_pair on, so that a change of these words changes the
+  // products of those pairs
+  logic word_marked [KERNEL_WORDS];
+
+  task automatic mark_input_words(input int first_pair, output int marked);
+    logic [63:0] header;
+    int          word;
+    for (int index = 0; index < KERNEL_WORDS; index++)
+      word_marked[index] = 1'b0;
+    for (int beat = 0; beat < result_total; beat++) begin
+      if (result_offset[beat] == 0 && result_pair[beat] >= first_pair) begin
+        header = pair_header(result_pair[beat]);
+        word   = 64 * int'(result_beats[beat][3:2]);
+        if (header[20:19] == 2'd0 || header[22:21] == 2'd0)
+          word += 48;
+        for (int macro = 0; macro < 4; macro++)
+          word_marked[256 * macro + word] = 1'b1;
+      end
+    end
+    marked = 0;
+    for (int index = 0; index < KERNEL_WORDS; index++)
+      marked += int'(word_marked[index]);
+  endtask
+
+  // The w0 writes are lost while scan_en is 1, so up(r0, w1) reads the old
+  // words. A macro known to hold a nonzero word in its first LOST_WORDS must
+  // fail: the kernel macros, map bank 0 with the map of short_b (the only
+  // CTU since the last BIST) and each level macro when the last pair of
+  // short_b is codable at its index. Map bank 1 is still all zero and must
+  // pass. The coefficient macros are not judged.
+  task automatic bist_under_scan_enable();
+    logic [11:0] expected;
+    logic [11:0] checked;
+    logic [11:0] bist_status;
+    logic [63:0] header;
+    int          polls;
+
+    expected = 12'b01_0000100000;
+    checked  = 12'b11_0000100000;
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int word = 0; word < LOST_WORDS; word++) begin
+        if (kernels[256 * macro + word] != 64'h0)
+          checked[macro] = 1'b1;
+      end
+    end
+    for (int word = 0; word < LOST_WORDS; word++) begin
+      if (lmap_words[word] != 32'h0)
+        checked[4] = 1'b1;
+    end
+    for (int beat = 0; beat < result_total; beat++) begin
+      if (result_offset[beat] == 0 && result_pair[beat] == pair_total - 1)
+        header = result_beats[beat];
+    end
+    checked[8] = header[8];
+    checked[9] = header[9];
+    if (checked[9:8] == 2'b00)
+      fail("BIST under scan_en: the last pair of short_b is codable at neither index");
+
+    scan_en = 1'b1;
+    wait_cycles(4);
+    tap.load_ir(MBIST_START);
+    wait_cycles(SCAN_HOLD_CYCLES);
+    scan_en = 1'b0;
+    tap.load_ir(MBIST_STATUS);
+    polls = 0;
+    tap.read_status(bist_status);
+    while (bist_status[10] !== 1'b1 && polls < 100) begin
+      tap.read_status(bist_status);
+      polls++;
+    end
+    $display("bench: BIST under scan_en: MBIST_STATUS %03h, checked bits %03h", bist_status,
+             checked);
+    if ((bist_status & checked) !== (expected & checked))
+      fail($sformatf("BIST under scan_en: MBIST_STATUS %03h, expected %03h in bits %03h",
+                     bist_status, expected, checked));
+  endtask
+
+  task automatic run_scan_hold();
+    logic [31:0] status;
+    logic [11:0] bist_status;
+    int          marked;
+
+    // Kernel writes under scan_en, in mid-traffic under the grant
+    load_set("short_a");
+    start_set();
+    while (coef_sent < PAIR_BEATS + 6)
+      next_cycle();
+    write_okay(ADDRESS_CTRL, 32'h1, "load request under traffic");
+    poll_status(STATUS_GRANT, 1'b1, 4000, "grant under traffic");
+    coef_block        = 1'b1;
+    coef_block_reason = "grant high";
+
+    // The writes end with OKAY and are lost. The words are ones that the
+    // pairs still to come read, so the results show a word that changed.
+    mark_input_words(pairs_accepted, marked);
+    if (marked == 0)
+      fail("scan_en writes: no pair of short_a is left after the grant");
+    scan_en = 1'b1;
+    for (int index = 0; index < KERNEL_WORDS; index++) begin
+      if (word_marked[index])
+        write_kernel_word(index, ~kernels[index], "kernel write under scan_en");
+    end
+    scan_en = 1'b0;
+    for (int index = 0; index < KERNEL_WORDS; index++) begin
+      if (word_marked[index])
+        check_kernel_word(index, kernels[index], "word written under scan_en");
+    end
+    $display("bench: %0d kernel words written under scan_en", marked);
+    write_okay(ADDRESS_KCMD, 32'h1, "KCMD after scan_en writes");
+    write_okay(ADDRESS_CTRL, 32'h0, "release after scan_en writes");
+    coef_block = 1'b0;
+    poll_status(STATUS_GRANT, 1'b0, 200, "release after scan_en writes");
+    read_expect(ADDRESS_STATUS, 32'h2, "STATUS after scan_en writes");
+    finish_set();
+
+    // A normal BIST leaves every macro at zero, then short_b fills map bank 0
+    test_mode = 1'b1;
+    wait_cycles(20);
+    tap.load_ir(MBIST_START);
+    poll_status(STATUS_BIST_DONE, 1'b1, 4000, "BIST before scan_en");
+    tap.load_ir(MBIST_STATUS);
+    tap.read_status(bist_status);
+    if (bist_status !== 12'h7FF)
+      fail($sformatf("MBIST_STATUS %03h before scan_en, expected 7FF", bist_status));
+    load_kernels("reload before BIST under scan_en");
+    run_set("short_b");
+    bist_under_scan_enable();
+
+    // The March leaves zeros, so a reload brings traffic back
+    read_status(status);
+    if (status !== 32'h8)
+      fail($sformatf("STATUS %08h after BIST under scan_en, expected 8", status));
+    load_kernels("reload after BIST under scan_en");
+    run_set("short_b");
+    test_mode = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Main sequence
   // --------------------------------------------------------------------------
@@ -1383,6 +1679,7 @@ module lfnst_lane_tb;
       "kernel":       watchdog_us = 300;
       "bist":         watchdog_us = 300;
       "tap":          watchdog_us = 200;
+      "scan_hold":    watchdog_us = 200;
       default:        abort_run($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
@@ -1400,6 +1697,7 @@ module lfnst_lane_tb;
       "reset_tap":    run_reset_tap();
       "kernel":       run_kernel();
       "bist":         run_bist();
+      "scan_hold":    run_scan_hold();
       default:        run_tap();
     endcase
     finish_run();

@@ -115,6 +115,71 @@ module lfnst_tb_ahb (
       fail($sformatf("unknown response or read data at 0x%04h", address));
   endtask
 
+  // Two word transfers back to back: the address phase of the second one
+  // lies in the data phase of the first, as AHB-Lite pipelines them. The
+  // second one goes on after an ERROR of the first.
+  task automatic transfer_pair(input  logic        first_write,
+                               input  logic [15:0] first_address,
+                               input  logic [31:0] first_data,
+                               input  logic        second_write,
+                               input  logic [15:0] second_address,
+                               input  logic [31:0] second_data,
+                               output logic [31:0] first_read,
+                               output logic        first_error,
+                               output logic [31:0] second_read,
+                               output logic        second_error);
+    // First address phase
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = NONSEQ;
+    haddr  = first_address;
+    hwrite = first_write;
+    hsize  = WORD;
+    #(SAMPLE_NS);
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+      #(SAMPLE_NS);
+    end
+
+    // First data phase, second address phase
+    @(negedge hclk);
+    data_phase = 1'b1;
+    haddr  = second_address;
+    hwrite = second_write;
+    hwdata = first_write ? first_data : 32'h0;
+    #(SAMPLE_NS);
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+      #(SAMPLE_NS);
+    end
+    first_read  = hrdata;
+    first_error = hresp;
+
+    // Second data phase
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hwdata = second_write ? second_data : 32'h0;
+    #(SAMPLE_NS);
+    while (hready !== 1'b1) begin
+      @(negedge hclk);
+      #(SAMPLE_NS);
+    end
+    second_read  = hrdata;
+    second_error = hresp;
+    data_phase   = 1'b0;
+    if (trace)
+      $display("bench: %0.1f ns ahb pair %b 0x%04h response %b, %b 0x%04h response %b",
+               $realtime, first_write, first_address, first_error, second_write,
+               second_address, second_error);
+    if ($isunknown({first_error, second_error}) ||
+        (!first_write && !first_error && $isunknown(first_read)) ||
+        (!second_write && !second_error && $isunknown(second_read)))
+      fail($sformatf("unknown response or read data at 0x%04h and 0x%04h", first_address,
+                     second_address));
+  endtask
+
   task automatic read(input logic [15:0] address, output logic [31:0] data, output logic error);
     int waits;
     transfer(NONSEQ, 1'b0, address, WORD, 32'h0, data, error, waits);

@@ -14,6 +14,7 @@ module lfnst_tb_tap (
 );
 
   localparam real HALF_PERIOD_NS = 10.0;
+  localparam real SETTLE_NS      = 0.1;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
@@ -37,7 +38,9 @@ module lfnst_tb_tap (
   int         error_count = 0;
   tap_state_t state       = TEST_LOGIC_RESET;
   logic       model_valid = 1'b0;
+  logic       clock_on    = 1'b0;
   realtime    last_fall   = -1.0;
+  realtime    last_reset  = -1.0;
 
   task automatic fail(input string message);
     error_count++;
@@ -48,19 +51,33 @@ module lfnst_tb_tap (
   // Test clock
   // --------------------------------------------------------------------------
 
+  // tck starts high and stopped for two periods, with trst_n low, so that
+  // tdo and tdo_en are seen before any falling edge has loaded their
+  // registers. The clock keeps its phase while stopped, at either level.
   initial begin
-    tck    = 1'b0;
-    trst_n = 1'b0;
-    tms    = 1'b1;
-    tdi    = 1'b0;
+    trst_n     = 1'b0;
+    last_reset = $realtime;
+    tms        = 1'b1;
+    tdi        = 1'b0;
+    tck        = 1'b1;
+    #(4 * HALF_PERIOD_NS);
+    clock_on = 1'b1;
     forever begin
       #(HALF_PERIOD_NS);
-      tck = 1'b1;
+      if (clock_on)
+        tck = 1'b1;
       #(HALF_PERIOD_NS);
-      last_fall = $realtime;
-      tck = 1'b0;
+      if (clock_on) begin
+        last_fall = $realtime;
+        tck = 1'b0;
+      end
     end
   end
+
+  task automatic drive_reset(input logic level);
+    last_reset = $realtime;
+    trst_n     = level;
+  endtask
 
   // --------------------------------------------------------------------------
   // Controller model
@@ -91,8 +108,8 @@ module lfnst_tb_tap (
   // next rising edge it must show whether that state was a shift state.
   always @(posedge tck) begin
     if (model_valid) begin
-      if (tdo_en !== (state == SHIFT_DR || state == SHIFT_IR))
-        fail($sformatf("tdo_en is %b in state %s", tdo_en, state.name()));
+      if (tdo_en !== (trst_n === 1'b1 && (state == SHIFT_DR || state == SHIFT_IR)))
+        fail($sformatf("tdo_en is %b in state %s with trst_n %b", tdo_en, state.name(), trst_n));
       if (tdo_en === 1'b0 && tdo !== 1'b0)
         fail("tdo is not 0 while tdo_en is 0");
     end
@@ -104,10 +121,23 @@ module lfnst_tb_tap (
     end
   end
 
-  // tdo and tdo_en may change only at a falling edge of tck
+  // tdo and tdo_en may change only at a falling edge of tck, or as trst_n
+  // falls or rises
   always @(tdo or tdo_en) begin
-    if (model_valid && !(tck === 1'b0 && $realtime == last_fall))
-      fail("tdo or tdo_en changed away from a falling edge of tck");
+    if (model_valid && !(tck === 1'b0 && $realtime == last_fall) && $realtime != last_reset)
+      fail("tdo or tdo_en changed away from a falling edge of tck and from trst_n");
+  end
+
+  // Both are held at 0 while trst_n is 0, from power-up on, whether tck runs
+  // or not
+  always begin
+    wait (trst_n === 1'b0);
+    #(SETTLE_NS);
+    while (trst_n === 1'b0) begin
+      if (tdo !== 1'b0 || tdo_en !== 1'b0)
+        fail($sformatf("tdo %b and tdo_en %b while trst_n is 0", tdo, tdo_en));
+      #1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -137,10 +167,34 @@ module lfnst_tb_tap (
 
   task automatic reset_port(input int cycles);
     @(negedge tck);
-    trst_n = 1'b0;
-    tms    = 1'b1;
+    drive_reset(1'b0);
+    tms = 1'b1;
     repeat (cycles) @(negedge tck);
-    trst_n = 1'b1;
+    drive_reset(1'b1);
+  endtask
+
+  // A trst_n pulse while tck is stopped high. No rising edge sees it, so
+  // the controller goes on, and only the outputs drop for its length.
+  task automatic reset_pulse_stopped();
+    logic data_before;
+    clock_on = 1'b0;
+    #(HALF_PERIOD_NS);
+    data_before = tdo;
+    if (tdo_en !== 1'b1)
+      fail($sformatf("tdo_en is %b before the trst_n pulse, expected 1", tdo_en));
+    drive_reset(1'b0);
+    #(SETTLE_NS);
+    if (tdo !== 1'b0 || tdo_en !== 1'b0)
+      fail($sformatf("tdo %b and tdo_en %b just after trst_n fell, expected 0 at once", tdo,
+                     tdo_en));
+    #(5 * HALF_PERIOD_NS);
+    drive_reset(1'b1);
+    #(SETTLE_NS);
+    if (tdo !== data_before || tdo_en !== 1'b1)
+      fail($sformatf("tdo %b and tdo_en %b after the trst_n pulse, expected %b and 1", tdo,
+                     tdo_en, data_before));
+    #(HALF_PERIOD_NS);
+    clock_on = 1'b1;
   endtask
 
   task automatic reset_by_mode();
@@ -156,15 +210,33 @@ module lfnst_tb_tap (
       fail($sformatf("driver expected Run-Test/Idle, model in %s", state.name()));
   endtask
 
-  // Instruction scan from Run-Test/Idle back to Run-Test/Idle
-  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
+  // From Exit1 to Pause, held there, then to Exit2 and back to Shift
+  task automatic pause(input logic resume);
+    walk(1'b0);
+    walk(1'b0);
+    walk(1'b1);
+    if (resume)
+      walk(1'b0);
+  endtask
+
+  // Instruction scan from Run-Test/Idle back to Run-Test/Idle. A length of
+  // 0 goes from Capture-IR straight to Exit1-IR. With pause_at > 0 the scan
+  // pauses after that many bits, and one paused after its last bit goes on
+  // from Exit2-IR to Update-IR.
+  task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured,
+                         input int pause_at = 0, input int length = 4);
+    captured = '0;
     to_idle();
     walk(1'b1);
     walk(1'b1);
     walk(1'b0);
-    walk(1'b0);
-    for (int bit_index = 0; bit_index < 4; bit_index++)
-      step(bit_index == 3, code[bit_index], captured[bit_index]);
+    walk(length == 0);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      step(bit_index == length - 1 || bit_index == pause_at - 1, code[bit_index],
+           captured[bit_index]);
+      if (bit_index == pause_at - 1)
+        pause(bit_index != length - 1);
+    end
     walk(1'b1);
     walk(1'b0);
   endtask
@@ -176,23 +248,23 @@ module lfnst_tb_tap (
       fail($sformatf("Capture-IR gave %b, expected 0101", captured));
   endtask
 
-  // Data scan of up to 64 bits, through Pause-DR once when pause_at > 0
+  // Data scan of up to 64 bits, in the same way as scan_ir. With
+  // pulse_at > 0, trst_n is pulsed with tck stopped after that many bits.
   task automatic scan_dr(input int length, input logic [63:0] data_in,
-                         output logic [63:0] data_out, input int pause_at = 0);
+                         output logic [63:0] data_out, input int pause_at = 0,
+                         input int pulse_at = 0);
     data_out = '0;
     to_idle();
     walk(1'b1);
     walk(1'b0);
-    walk(1'b0);
+    walk(length == 0);
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       step(bit_index == length - 1 || bit_index == pause_at - 1,
            data_in[bit_index], data_out[bit_index]);
-      if (bit_index == pause_at - 1 && bit_index != length - 1) begin
-        walk(1'b0);
-        walk(1'b0);
-        walk(1'b1);
-        walk(1'b0);
-      end
+      if (bit_index == pulse_at - 1)
+        reset_pulse_stopped();
+      if (bit_index == pause_at - 1)
+        pause(bit_index != length - 1);
     end
     walk(1'b1);
     walk(1'b0);
