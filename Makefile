@@ -126,7 +126,7 @@ ci-function:
 ci-early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
 
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci: model-check ci-function place equiv-place ci-early check-layout
 	@echo "ci: 6 passed, 0 failed"
