@@ -16,7 +16,7 @@ through it and reported only faults that it could show with a failing case.
 A second reading of the plan added six cases (section 3). Every finding below
 was fixed in the specification or answered with a reason, and each row names
 the testbench run (``+test=NAME``) or flow run that covers it. A cover marked
-"planned" does not exist yet.
+"open" still fails.
 
 2. First review
 ===============
@@ -43,17 +43,18 @@ L2    transfer in the first cycle after            high      ``hresetn`` is the 
 L3    BIST during traffic deadlocks or leaves      high      ``coef_ready`` falls, accepted pairs finish,     bench ``bist``
       pairs on cleared kernels                               kernel-valid cleared, banks emptied
 L4    map banks cannot be released or told apart   high      as O2                                            as O2
-L5    TDO budget broken with ``tck`` at 10 ns in   medium    TAP off the chains, ``tck`` keeps 20 ns in       sign-off timing, mode ``shift``
-      shift mode                                             shift mode                                       (planned)
+L5    TDO budget broken with ``tck`` at 10 ns in   medium    TAP off the chains, ``tck`` keeps 20 ns in       sign-off timing, mode ``shift``,
+      shift mode                                             shift mode                                       run r06
 B1    map and coefficient macros do not fit one    high      two columns back to back, band widths summed     floorplan check in CI; global
       column                                                 from LEF sizes                                   placement
 B2    shift mode breaks the TDO budget             high      as L5                                            as L5
 B3    a mode without all three clocks leaves       medium    every mode creates all three clocks              ``signoff run --early`` in CI
       registers unclocked
-B4    static IR drop fails with one source point   medium    several points under each bump, M8 over M6,      sign-off ``ir`` on the routed
-      a bump                                                 denser straps over the kernel macros             layout (planned)
-R1    BIST started by an unreset TAP while         medium    start only on a 0-to-1 change of the request     four-state reset simulation
-      ``tck`` is stopped                                     with ``test_mode`` at 1, copy loaded in reset    (planned); bench ``bist``
+B4    static IR drop fails with one source point   medium    several points under each bump, M8 over M6,      sign-off ``ir``, run r06 (fails,
+      a bump                                                 denser straps over the kernel macros             open)
+R1    BIST started by an unreset TAP while         medium    start only on a 0-to-1 change of the request     ``make check-xprop`` (four
+      ``tck`` is stopped                                     with ``test_mode`` at 1, copy loaded in reset    states, ``tck`` stopped); bench
+                                                                                                              ``bist``
 R2    ``COLUMNS`` chosen by cell count alone       medium    not taken: the count is chosen within 8 to 32    cell count in runs/
                                                              by trial synthesis, and 32 columns serve
                                                              throughput
@@ -78,11 +79,12 @@ S2    ``rst_core_n`` during a waiting kernel       high      the grant stays low
                                                              stale request is never taken after reset
 S3    ``hresetn`` cuts a kernel reload short and   high      the first kernel write under each grant clears   bench ``reset_fabric``
       pairs run on mixed kernels                             kernel-valid; only ``KCMD`` sets it
-S4    scan shift overwrites the macros, so the     medium    each wrapper holds its enables at 0 while        four-state shift simulation
-      kernel-to-column paths have no at-speed                ``scan_en`` is 1                                 (planned)
+S4    scan shift overwrites the macros, so the     medium    each wrapper holds its enables at 0 while        bench ``scan_hold`` (RTL)
+      kernel-to-column paths have no at-speed                ``scan_en`` is 1
       test
-S5    clock gates forced open in every test mode   medium    the gates' test enable is ``scan_en`` alone      sign-off timing, mode
-      hide enable defects                                                                                     ``capture`` (planned)
+S5    clock gates forced open in every test mode   medium    the gates' test enable is ``scan_en`` alone      bench ``bist`` (pairs evaluated
+      hide enable defects                                                                                     with ``test_mode`` at 1 through
+                                                                                                              gated registers)
 S6    ``trst_n`` after BIST restarts BIST and      high      start only on a 0-to-1 change of the request;    bench ``reset_tap``
       erases the kernels                                     the request falls when the instruction is left
 ====  ===========================================  ========  ===============================================  ================================
