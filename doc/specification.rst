@@ -379,9 +379,13 @@ BIST multiplexer, and every output is registered beside its pins, so a read
 returns its data in the third cycle after its request. While ``scan_en`` is
 1 each wrapper holds its macro's chip enable and write enables at 0 after the
 multiplexer, so that shifting leaves the contents alone and a launch-on-capture
-pattern can read known kernel words. The platform's simulation models are
-replaced by the project's own for all four types, because the shipped ones OR
-each write into the old word or have the wrong ports.
+pattern can read known kernel words. Each macro clock pin is driven through its
+own clock gate, which the enable of its port opens, because the Liberty views
+charge clock-pin power on every edge, most macros are idle in most cycles, and
+that power would otherwise set the lane's static IR drop. The platform's
+simulation models are replaced by the project's own for all four types,
+because the shipped ones OR each write into the old word or have the wrong
+ports.
 
 6. Test
 =======

@@ -26,17 +26,16 @@ module kernel_ram
   logic [63:0] write_data_q;
 
   logic        bist_select_q;
-  logic        bist_read_q;
-  logic        bist_write_q;
   logic [7:0]  bist_address_q;
   logic        bist_write_bit_q;
 
+  // The enables pass the BIST multiplexer ahead of their registers, because
+  // the chip enable also opens the macro's clock gate and must reach it one
+  // gate after a register.
   always_ff @(posedge clk) begin
-    ce_q          <= ce;
-    we_q          <= we;
+    ce_q          <= bist.select ? (bist.read | bist.write) : ce;
+    we_q          <= bist.select ? bist.write : we;
     bist_select_q <= bist.select;
-    bist_read_q   <= bist.read;
-    bist_write_q  <= bist.write;
   end
 
   always_ff @(posedge clk) begin
@@ -62,15 +61,24 @@ module kernel_ram
   logic [63:0] macro_write_data;
   logic [63:0] macro_read_data;
 
-  // The enables are forced low after the multiplexer while scan_en is high,
-  // so that shifting never disturbs the contents.
-  assign macro_ce         = ~scan_en & (bist_select_q ? (bist_read_q | bist_write_q) : ce_q);
-  assign macro_we         = ~scan_en & (bist_select_q ? bist_write_q : we_q);
+  // The enables are forced low while scan_en is high, so that shifting never
+  // disturbs the contents.
+  assign macro_ce         = ~scan_en & ce_q;
+  assign macro_we         = ~scan_en & we_q;
   assign macro_address    = bist_select_q ? bist_address_q : address_q;
   assign macro_write_data = bist_select_q ? {64{bist_write_bit_q}} : write_data_q;
 
+  logic macro_clk;
+
+  clock_gate u_clock_gate_clk (
+    .clk       (clk),
+    .enable    (macro_ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_address),

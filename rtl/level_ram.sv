@@ -28,17 +28,16 @@ module level_ram
   logic [63:0] write_data_q;
 
   logic        bist_select_q;
-  logic        bist_read_q;
-  logic        bist_write_q;
   logic [5:0]  bist_address_q;
   logic        bist_write_bit_q;
 
+  // The enables pass the BIST multiplexer ahead of their registers, because
+  // each one also opens its port's clock gate and must reach it one gate
+  // after a register.
   always_ff @(posedge clk) begin
-    read_enable_q  <= read_enable;
-    write_enable_q <= write_enable;
+    read_enable_q  <= bist.select ? bist.read : read_enable;
+    write_enable_q <= bist.select ? bist.write : write_enable;
     bist_select_q  <= bist.select;
-    bist_read_q    <= bist.read;
-    bist_write_q   <= bist.write;
   end
 
   always_ff @(posedge clk) begin
@@ -66,20 +65,37 @@ module level_ram
   logic [63:0] macro_write_data;
   logic [63:0] macro_read_data;
 
-  // The enables are forced low after the multiplexer while scan_en is high,
-  // so that shifting never disturbs the contents.
-  assign macro_read_enable   = ~scan_en & (bist_select_q ? bist_read_q : read_enable_q);
-  assign macro_write_enable  = ~scan_en & (bist_select_q ? bist_write_q : write_enable_q);
+  // The enables are forced low while scan_en is high, so that shifting never
+  // disturbs the contents.
+  assign macro_read_enable   = ~scan_en & read_enable_q;
+  assign macro_write_enable  = ~scan_en & write_enable_q;
   assign macro_read_address  = bist_select_q ? bist_address_q : read_address_q;
   assign macro_write_address = bist_select_q ? bist_address_q : write_address_q;
   assign macro_write_data    = bist_select_q ? {64{bist_write_bit_q}} : write_data_q;
 
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_clock_gate_read (
+    .clk       (clk),
+    .enable    (macro_read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  clock_gate u_clock_gate_write (
+    .clk       (clk),
+    .enable    (macro_write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (macro_read_enable),
     .raddr_in  (macro_read_address),
     .rdata_out (macro_read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (macro_write_enable),
     .waddr_in  (macro_write_address),
     .wdata_in  (macro_write_data),
