@@ -1,5 +1,5 @@
 # ============================================================================
-# check_layout.tcl : floorplan, scan and layer rules of the placed lane
+# check_layout.tcl : floorplan, scan and layer rules of the layout
 # ============================================================================
 # openroad -exit scripts/check_layout.tcl, with LAYOUT_DEF naming another DEF
 
@@ -47,13 +47,8 @@ foreach inst [$block getInsts] {
 # Utilization
 # ----------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
-}
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+# Fill and decap cells do not count
+set utilization [dict get [design_figures] utilization]
 result utilization [expr {abs($utilization - 100 * $core_utilization) <= 2.0}] \
   [format "%.1f %% of the core, planned %.0f %% +-2" $utilization [expr {100 * $core_utilization}]]
 
@@ -159,15 +154,28 @@ result band-order [expr {[llength $order_faults] == 0}] \
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Clock of every register, through buffers, inverters and clock gates
+proc is_lockup {inst} {
+  expr {[[$inst getMaster] getName] eq $::lockup_master}
+}
+proc is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUFx* $name] || [string match {HB[0-9]x*} $name]}
+}
+proc is_inverter {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match INVx* $name] || [string match CKINVDC* $name]}
+}
+
+# Clock port and inversion of every register, through buffers, inverters and clock gates
 set clock_of {}
 foreach port $scan_clock_ports {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
-  set nets [list [$bterm getNet]]
+  set nets [list [list [$bterm getNet] 0]]
   set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
@@ -176,59 +184,67 @@ foreach port $scan_clock_ports {
       set master [$inst getMaster]
       if {[$master isBlock]} continue
       if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set clock_of [$inst getName] $port }
+        if {[[$iterm getMTerm] getName] eq "CLK"} { dict set clock_of [$inst getName] [list $port $inverted] }
         continue
       }
+      set next [expr {$inverted ^ [is_inverter $inst]}]
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [list [$output getNet] $next] }
       }
     }
   }
 }
-
-proc is_lockup {inst} {
-  expr {[[$inst getMaster] getName] eq $::lockup_master}
-}
-proc is_buffer {inst} {
-  string match BUF* [[$inst getMaster] getName]
+proc clock_of {inst} {
+  if {[dict exists $::clock_of [$inst getName]]} { return [dict get $::clock_of [$inst getName]] }
+  return {none 0}
 }
 
-# Next scan cell from a net, through buffers: a scan input or a lockup latch's data pin
+# Net after a buffer or inverter, with the inverters counted
+proc through {inst inverters} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return {} }
+  list [list [$output getNet] [expr {$inverters + [is_inverter $inst]}]]
+}
+
+# Next scan cells from a net, through buffers and inverters: each a scan input or a
+# lockup latch's data pin, with the inverters on the way
 proc next_scan {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverters
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" || ($pin eq "D" && [is_lockup $inst])} {
-        lappend found $inst
-      } elseif {[is_buffer $inst]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        lappend found [list $inst $inverters]
+      } elseif {[is_buffer $inst] || [is_inverter $inst]} {
+        lappend nets {*}[through $inst $inverters]
       }
     }
   }
   return $found
 }
 
-proc reaches_port {net port} {
-  set nets [list $net]
+# Inverters from a net to a port, or -1 when the port is not reached
+proc port_inverters {net port} {
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverters
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return 1 }
+      if {[$bterm getName] eq $port} { return $inverters }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_buffer $inst] || [is_inverter $inst])} {
+        lappend nets {*}[through $inst $inverters]
       }
     }
   }
-  return 0
+  return -1
 }
 
 set lengths {}
@@ -237,6 +253,7 @@ set hop_faults {}
 set lockup_faults {}
 set worst_hop 0.0
 set lockups 0
+set inverters 0
 set on_chain {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "${scan_in_port}\[$chain\]"]
@@ -244,8 +261,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chain_faults "chain $chain has no scan input"
     continue
   }
+  # The stitch joins cells directly, so every hop must keep its polarity. An inverter
+  # that timing repair adds on a scan path comes with a second one.
   set net [$bterm getNet]
   set elements {}
+  set odd_hops 0
   while {1} {
     set next [next_scan $net]
     if {[llength $next] == 0} break
@@ -253,20 +273,27 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       lappend chain_faults "chain $chain forks after [llength $elements] cells"
       break
     }
-    set inst [lindex $next 0]
+    lassign [lindex $next 0] inst hop_inverters
     if {[dict exists $on_chain [$inst getName]]} {
       lappend chain_faults "chain $chain meets [$inst getName] twice"
       break
     }
+    incr inverters $hop_inverters
+    if {$hop_inverters % 2} { incr odd_hops }
     dict set on_chain [$inst getName] $chain
     lappend elements $inst
     set output [expr {[is_lockup $inst] ? "Q" : "QN"}]
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} break
   }
-  if {$net eq "NULL" || ![reaches_port $net "${scan_out_port}\[$chain\]"]} {
+  set hop_inverters [expr {$net eq "NULL" ? -1 : [port_inverters $net "${scan_out_port}\[$chain\]"]}]
+  if {$hop_inverters < 0} {
     lappend chain_faults "chain $chain does not reach its scan output"
+  } else {
+    incr inverters $hop_inverters
+    if {$hop_inverters % 2} { incr odd_hops }
   }
+  if {$odd_hops} { lappend chain_faults "chain $chain has $odd_hops hops through an odd number of inverters" }
 
   set flops {}
   foreach inst $elements {
@@ -285,7 +312,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$hop > $scan_max_hop} { lappend hop_faults "[format %.1f $hop] um before [[lindex $elements $i] getName]" }
   }
 
-  # Each change of clock between flops has a lockup latch clocked like the launching flop.
+  # Each change of clock between flops has a lockup latch on the launching flop's clock
+  # and edge. The clock tree splits the nets, so the clock is compared at its port.
   set previous {}
   set latch {}
   foreach inst $elements {
@@ -294,7 +322,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       incr lockups
       continue
     }
-    set clock [expr {[dict exists $clock_of [$inst getName]] ? [dict get $clock_of [$inst getName]] : "none"}]
+    set clock [lindex [clock_of $inst] 0]
     if {$clock in $scan_free_clocks || $clock eq "none"} {
       lappend chain_faults "[$inst getName] on $clock is on chain $chain"
     }
@@ -303,7 +331,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {$clock ne $previous_clock && $latch eq ""} {
         lappend lockup_faults "no latch from [$previous_inst getName] to [$inst getName]"
       }
-      if {$latch ne "" && [[$latch findITerm CLK] getNet] ne [[$previous_inst findITerm CLK] getNet]} {
+      if {$latch ne "" && [clock_of $latch] ne [clock_of $previous_inst]} {
         lappend lockup_faults "[$latch getName] not clocked like [$previous_inst getName]"
       }
     }
@@ -315,14 +343,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # Every core and fabric register is on a chain, the test clock's none.
 set missing {}
 dict for {name clock} $clock_of {
-  if {$clock in $scan_free_clocks} continue
+  if {[lindex $clock 0] in $scan_free_clocks} continue
   set inst [$block findInst $name]
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   if {![dict exists $on_chain $name]} { lappend missing $name }
 }
 set unswapped {}
 dict for {name clock} $clock_of {
-  if {$clock in $scan_free_clocks} continue
+  if {[lindex $clock 0] in $scan_free_clocks} continue
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} { lappend unswapped $name }
@@ -330,7 +358,7 @@ dict for {name clock} $clock_of {
 
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 result chains [expr {[llength $lengths] == $scan_chains && [llength $chain_faults] == 0 && [llength $missing] == 0 && [llength $unswapped] == 0}] \
-  "[llength $lengths] chains, [llength $chain_faults] faults [lrange $chain_faults 0 1], [llength $missing] scan flops off the chains, [llength $unswapped] plain flops on core or fabric clocks"
+  "[llength $lengths] chains, $inverters inverters on the scan paths, [llength $chain_faults] faults [lrange $chain_faults 0 1], [llength $missing] scan flops off the chains, [llength $unswapped] plain flops on core or fabric clocks"
 result chain-balance [expr {$spread >= 0 && $spread <= 1}] \
   "lengths [lsort -integer -unique $lengths]"
 result scan-hops [expr {[llength $lengths] && [llength $hop_faults] == 0}] \
@@ -349,38 +377,57 @@ foreach range [list $routing_layers $clock_layers] {
   if {[layer_number $high] > 7} { lappend layer_faults "flow routes up to $high" }
 }
 
+proc via_top {via} { layer_number [[$via getTopLayer] getName] }
+
+# Every step of a routed wire, patches included, with a via counted at its top layer
 set signal_top 0
+set routed 0
+set patches_m7 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} continue
-      set number [layer_number [[$box getTechLayer] getName]]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set number [via_top $via]
+      } else {
+        set number [layer_number [[$box getTechLayer] getName]]
+      }
       if {!$supply && $number > 7} { lappend layer_faults "[$net getName] has a special wire on M$number" }
     }
   }
   if {$supply} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set shape [odb::dbShape]
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      set layer [$shape getTechLayer]
-      if {[$layer getType] eq "ROUTING"} {
-        set signal_top [expr {max($signal_top, [layer_number [$layer getName]])}]
+    incr routed
+    set net_top 0
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$step == $odb::dbWireDecoder_TECH_VIA} {
+        set number [via_top [$decoder getTechVia]]
+      } elseif {$step == $odb::dbWireDecoder_VIA} {
+        set number [via_top [$decoder getVia]]
+      } else {
+        set number [layer_number [[$decoder getLayer] getName]]
+        if {$step == $odb::dbWireDecoder_RECT && "M$number" eq $reserved_layer} { incr patches_m7 }
       }
+      set net_top [expr {max($net_top, $number)}]
     }
+    if {$net_top > 7} { lappend layer_faults "[$net getName] is routed up to M$net_top" }
+    set signal_top [expr {max($signal_top, $net_top)}]
   }
   foreach bterm [$net getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
-        set signal_top [expr {max($signal_top, [layer_number [[$box getTechLayer] getName]])}]
+        set number [layer_number [[$box getTechLayer] getName]]
+        if {$number > 7} { lappend layer_faults "pin [$bterm getName] on M$number" }
+        set signal_top [expr {max($signal_top, $number)}]
       }
     }
   }
 }
-if {$signal_top > 7} { lappend layer_faults "signal wires or pins up to M$signal_top" }
 foreach name [list $power_net $ground_net] {
   set net [$block findNet $name]
   set layers {}
@@ -394,7 +441,7 @@ foreach name [list $power_net $ground_net] {
   }
 }
 result routing-layers [expr {[llength $layer_faults] == 0}] \
-  "signals up to M$signal_top, [llength $layer_faults] faults [lrange $layer_faults 0 2]"
+  "$routed routed nets, signals up to M$signal_top, [llength $layer_faults] faults [lrange $layer_faults 0 2]"
 
 # ----------------------------------------------------------------------------
 # Reserved M7 tracks
@@ -422,9 +469,10 @@ foreach origin $origins {
 }
 set half [expr {[$layer getWidth] / 2}]
 
+# First reserved track whose band ends right of x_low; a shape that only touches a band passes
 proc on_reserved {x_low x_high} {
   global reserved_origin step half
-  set k [expr {int(ceil(double($x_low - $half - $reserved_origin) / $step))}]
+  set k [expr {int(floor(double($x_low - $half - $reserved_origin) / $step)) + 1}]
   expr {$reserved_origin + $k * $step - $half < $x_high}
 }
 
@@ -434,6 +482,10 @@ proc check_box {x_low x_high where} {
   }
 }
 
+# Patches of routed wires cannot be read here and are left to the check of the GDS.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 set shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -455,13 +507,25 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
-  $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape getTechLayer] ne $layer} continue
-    incr shapes
-    check_box [$shape xMin] [$shape xMax] "wire of [$net getName]"
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        if {[$shape getTechLayer] ne $layer} continue
+        incr shapes
+        check_box [$shape xMin] [$shape xMax] "wire of [$net getName]"
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set vx [[$path_shape cget -point] getX]
+      foreach part [$via getBoxes] {
+        if {[$part getTechLayer] ne $layer} continue
+        incr shapes
+        check_box [expr {$vx + [$part xMin]}] [expr {$vx + [$part xMax]}] "via of [$net getName]"
+      }
+    }
   }
 }
 foreach bterm [$block getBTerms] {
@@ -474,7 +538,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 result reserved-tracks [expr {[llength $track_faults] == 0}] \
-  "$shapes shapes on $reserved_layer, [llength $track_faults] on reserved tracks [lrange $track_faults 0 2]"
+  "$shapes shapes on $reserved_layer, [llength $track_faults] on reserved tracks, $patches_m7 patches left to the GDS [lrange $track_faults 0 2]"
 
 # ----------------------------------------------------------------------------
 # Verdict
