@@ -278,7 +278,20 @@ $(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/11_views.sum
 	    || { tail -30 $(VIEW_DIR)/11_views_$$corner.log; exit 1; }; \
 	done
 
+# Every shape of the final GDS on M7 and its cuts, fill included, is held off
+# the reserved tracks, which the routed DEF gives. Both are read where they stand.
+M7_GDS     ?= $(FLOW_DIR)/final.gds
+M7_DEF     ?= $(FLOW_DIR)/final.def
+PYTHON_EXE ?= python3
+
+.PHONY: check-m7
+check-m7:
+	@test -f $(M7_GDS) -a -f $(M7_DEF) || { echo "no $(M7_GDS) or $(M7_DEF)"; exit 1; }
+	$(PYTHON_EXE) scripts/check_m7.py $(M7_GDS) --def $(M7_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 # The whole sign-off, after the project's own checks, from whatever the build
-# folder lacks
-signoff: layout check-layout check-scan check-xprop check-netlist-bist check-netlist-tap
+# folder lacks. The layout checks run on the routed layout too.
+signoff: layout check-layout check-m7 check-scan check-xprop check-netlist-bist check-netlist-tap
+	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
 	$(SIGNOFF)
