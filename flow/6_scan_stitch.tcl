@@ -12,221 +12,368 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Scan flops in serpentine order
+# Scan flops
 # ----------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set strip [expr {round($scan_strip * $dbu)}]
 set limit [expr {round(($scan_max_hop - $scan_hop_margin) * $dbu)}]
+set step [expr {round($scan_bucket * $dbu)}]
+set penalty [expr {round($scan_clock_penalty * $dbu)}]
+set die [$block getDieArea]
+set rings [expr {max([$die dx], [$die dy]) / $step + 1}]
+set reach [expr {$limit / $step + 1}]
 
-set flops {}
+set total 0
 foreach inst [$block getInsts] {
   set clock [odb::dbStringProperty_find $inst scan_clock]
   if {$clock eq "NULL"} continue
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict lappend flops [$clock getValue] [list $inst $x $y [$clock getValue]]
+  set flop_inst($total) $inst
+  set flop_x($total) [expr {([$box xMin] + [$box xMax]) / 2}]
+  set flop_y($total) [expr {([$box yMin] + [$box yMax]) / 2}]
+  set flop_clock($total) [$clock getValue]
+  lappend grid([expr {$flop_x($total) / $step}],[expr {$flop_y($total) / $step}]) $total
+  incr total
 }
+if {$total < $scan_chains} { error "only $total scan flops for $scan_chains chains" }
 
 proc distance {a b} {
-  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+  global flop_x flop_y
+  expr {abs($flop_x($a) - $flop_x($b)) + abs($flop_y($a) - $flop_y($b))}
 }
 
-proc widest_gap {members} {
-  set gap 0
-  for {set i 1} {$i < [llength $members]} {incr i} {
-    set gap [expr {max($gap, [lindex $members $i 1] - [lindex $members $i-1 1])}]
-  }
-  return $gap
+# A change of clock costs a lockup latch, so a flop of the same clock is preferred.
+proc cost {a b} {
+  global flop_clock penalty
+  if {$a < 0 || $b < 0} { return 0 }
+  expr {[distance $a $b] + ($flop_clock($a) eq $flop_clock($b) ? 0 : $penalty)}
 }
 
-# Macro columns too wide for one hop cut the core into bands at their middles, so that
-# no strip crosses them; one band runs north and the next south, and they meet above or
-# below the macros.
-set spans {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend spans [list [$box xMin] [$box xMax]]
-}
-set halo [expr {round($macro_halo * $dbu)}]
-set columns {}
-foreach span [lsort -integer -index 0 $spans] {
-  if {[llength $columns] && [lindex $span 0] <= [lindex $columns end 1] + 2 * $halo} {
-    lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
-  } else {
-    lappend columns $span
+# Grid buckets at one Chebyshev radius around a flop's bucket
+proc ring {id radius} {
+  global flop_x flop_y step
+  set column [expr {$flop_x($id) / $step}]
+  set row [expr {$flop_y($id) / $step}]
+  if {$radius == 0} { return [list $column,$row] }
+  set keys {}
+  for {set i -$radius} {$i <= $radius} {incr i} {
+    lappend keys [expr {$column + $i}],[expr {$row - $radius}] [expr {$column + $i}],[expr {$row + $radius}]
   }
-}
-set cuts {}
-foreach column $columns {
-  lassign $column left right
-  if {$right - $left > $limit / 2} { lappend cuts [expr {($left + $right) / 2}] }
+  for {set j [expr {1 - $radius}]} {$j < $radius} {incr j} {
+    lappend keys [expr {$column - $radius}],[expr {$row + $j}] [expr {$column + $radius}],[expr {$row + $j}]
+  }
+  return $keys
 }
 
-# Strips of one band; a strip with a gap too wide for one hop joins its neighbour,
-# where that closes the gap.
-proc band_strips {cells} {
-  global core strip limit
-  set by_strip {}
-  foreach cell $cells {
-    dict lappend by_strip [expr {([lindex $cell 2] - [$core yMin]) / $strip}] $cell
-  }
-  set strips {}
-  foreach row [lsort -integer [dict keys $by_strip]] {
-    lappend strips [lsort -integer -index 1 [dict get $by_strip $row]]
-  }
-  set i 0
-  while {$i < [llength $strips]} {
-    set members [lindex $strips $i]
-    if {[widest_gap $members] <= $limit} { incr i; continue }
-    set best {}
-    set best_gap [expr {$limit - 2 * $strip}]
-    foreach neighbour [list [expr {$i - 1}] [expr {$i + 1}]] {
-      if {$neighbour < 0 || $neighbour >= [llength $strips]} continue
-      set merged [lsort -integer -index 1 [concat $members [lindex $strips $neighbour]]]
-      set gap [widest_gap $merged]
-      if {$gap <= $best_gap} {
-        set best_gap $gap
-        set best [list $neighbour $merged]
+# Flops within one hop of a flop, nearest first
+proc neighbours {id} {
+  global grid reach limit near
+  if {[info exists near($id)]} { return $near($id) }
+  set found {}
+  for {set radius 0} {$radius <= $reach} {incr radius} {
+    foreach key [ring $id $radius] {
+      if {![info exists grid($key)]} continue
+      foreach other $grid($key) {
+        set gap [distance $id $other]
+        if {$other != $id && $gap <= $limit} { lappend found [list $gap $other] }
       }
     }
-    if {![llength $best]} { incr i; continue }
-    lassign $best neighbour merged
-    set first [expr {min($i, $neighbour)}]
-    set strips [lreplace $strips $first [expr {$first + 1}] $merged]
-    set i $first
   }
-  return $strips
+  set near($id) [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
 }
 
-# Every band starts at its west end and, with an odd number of strips, ends at its east
-# end, next to the following band.
-proc serpentine {cells} {
-  global cuts
-  set by_band {}
-  foreach cell $cells {
-    set band 0
-    foreach cut $cuts {
-      if {[lindex $cell 1] >= $cut} { incr band }
+# ----------------------------------------------------------------------------
+# Spanning tree
+# ----------------------------------------------------------------------------
+
+# Kruskal over each flop's nearest neighbours, then the cheapest link out of every
+# group but the largest until one tree remains.
+set edges {}
+for {set id 0} {$id < $total} {incr id} {
+  set found {}
+  for {set radius 0} {$radius <= $rings} {incr radius} {
+    if {[llength $found] >= $scan_tree_degree
+        && ($radius - 1) * $step > [lindex $found [expr {$scan_tree_degree - 1}] 0]} break
+    foreach key [ring $id $radius] {
+      if {![info exists grid($key)]} continue
+      foreach other $grid($key) {
+        if {$other != $id} { lappend found [list [cost $id $other] $other] }
+      }
     }
-    dict lappend by_band $band $cell
+    set found [lsort -integer -index 0 $found]
   }
-  set order {}
-  set north 1
-  for {set band 0} {$band <= [llength $cuts]} {incr band} {
-    if {![dict exists $by_band $band]} continue
-    set strips [band_strips [dict get $by_band $band]]
-    if {!$north} { set strips [lreverse $strips] }
-    set north [expr {!$north}]
-    if {[llength $strips] % 2 == 0} {
-      set strips [lreplace $strips 0 1 [lsort -integer -index 1 [concat {*}[lrange $strips 0 1]]]]
-    }
-    set east 1
-    foreach members $strips {
-      if {!$east} { set members [lreverse $members] }
-      set east [expr {!$east}]
-      lappend order {*}$members
-    }
+  foreach pair [lrange $found 0 [expr {$scan_tree_degree - 1}]] {
+    lappend edges [list [lindex $pair 0] $id [lindex $pair 1]]
   }
-  return $order
 }
 
-proc long_hops {order} {
+for {set id 0} {$id < $total} {incr id} {
+  set parent($id) $id
+  set tree($id) {}
+}
+proc root {id} {
+  global parent
+  while {$parent($id) != $id} {
+    set parent($id) $parent($parent($id))
+    set id $parent($id)
+  }
+  return $id
+}
+proc link {a b} {
+  global parent tree
+  set parent([root $a]) [root $b]
+  lappend tree($a) $b
+  lappend tree($b) $a
+}
+
+set longest_edge 0
+foreach edge [lsort -integer -index 0 $edges] {
+  lassign $edge value a b
+  if {[root $a] == [root $b]} continue
+  link $a $b
+  set longest_edge [expr {max($longest_edge, [distance $a $b])}]
+}
+
+while 1 {
+  set groups {}
+  for {set id 0} {$id < $total} {incr id} { dict lappend groups [root $id] $id }
+  if {[dict size $groups] == 1} break
+  set largest [lindex [lsort -integer -decreasing -index 1 [lmap {group ids} $groups { list $group [llength $ids] }]] 0 0]
+  set links {}
+  dict for {group ids} $groups {
+    if {$group == $largest} continue
+    set best {}
+    foreach id $ids {
+      for {set radius 0} {$radius <= $rings} {incr radius} {
+        if {[llength $best] && ($radius - 1) * $step > [lindex $best 0]} break
+        foreach key [ring $id $radius] {
+          if {![info exists grid($key)]} continue
+          foreach other $grid($key) {
+            if {[root $other] == $group} continue
+            set value [cost $id $other]
+            if {![llength $best] || $value < [lindex $best 0]} { set best [list $value $id $other] }
+          }
+        }
+      }
+    }
+    lappend links $best
+  }
+  foreach best [lsort -integer -index 0 $links] {
+    lassign $best value a b
+    if {[root $a] == [root $b]} continue
+    link $a $b
+    set longest_edge [expr {max($longest_edge, [distance $a $b])}]
+  }
+}
+puts [format "Scan: spanning tree of %d flops, longest edge %.1f um" $total [expr {$longest_edge / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+
+# A depth-first walk from the flop nearest the south-west corner takes flops at even
+# depth on the way down and flops at odd depth on the way back. Consecutive flops are
+# then at most three tree edges apart, and every subtree is one run of the order.
+set start 0
+for {set id 1} {$id < $total} {incr id} {
+  if {$flop_x($id) + $flop_y($id) < $flop_x($start) + $flop_y($start)} { set start $id }
+}
+set order {}
+set top 0
+set stack(0) [list $start -1 0 down]
+while {$top >= 0} {
+  lassign $stack($top) id from depth direction
+  incr top -1
+  if {$direction eq "up"} {
+    if {$depth % 2} { lappend order $id }
+    continue
+  }
+  if {$depth % 2 == 0} { lappend order $id }
+  set stack([incr top]) [list $id $from $depth up]
+  foreach child [lreverse $tree($id)] {
+    if {$child != $from} { set stack([incr top]) [list $child $id [expr {$depth + 1}] down] }
+  }
+}
+
+proc long_hops {} {
+  global order limit
   set hops {}
   for {set i 0} {$i < [llength $order] - 1} {incr i} {
-    if {[distance [lindex $order $i] [lindex $order $i+1]] > $::limit} { lappend hops $i }
+    if {[distance [lindex $order $i] [lindex $order $i+1]] > $limit} { lappend hops $i }
   }
   return $hops
 }
+puts "Scan: [llength [long_hops]] hops over [expr {$limit / double($dbu)}] um after the walk"
 
-# Best place for a run of flops: the pair of neighbours whose longer hop to it is least
-proc insert_run {order run} {
-  set best {}
-  set best_cost 1e18
-  for {set i -1} {$i < [llength $order]} {incr i} {
-    foreach candidate [list $run [lreverse $run]] {
-      set cost 0
-      if {$i >= 0} { set cost [distance [lindex $order $i] [lindex $candidate 0]] }
-      if {$i + 1 < [llength $order]} {
-        set cost [expr {max($cost, [distance [lindex $candidate end] [lindex $order $i+1]])}]
-      }
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best [list $i $candidate]
-      }
-    }
+# ----------------------------------------------------------------------------
+# Repair of long hops
+# ----------------------------------------------------------------------------
+
+# A tree edge across an empty region can leave hops over the limit. Each move below
+# replaces a long hop by short ones and never lengthens another hop past the limit.
+for {set i 0} {$i < $total} {incr i} { set position([lindex $order $i]) $i }
+
+proc at {i} {
+  global order
+  if {$i < 0 || $i >= [llength $order]} { return -1 }
+  lindex $order $i
+}
+
+proc reverse {first last} {
+  global order position
+  set order [lreplace $order $first $last {*}[lreverse [lrange $order $first $last]]]
+  for {set i $first} {$i <= $last} {incr i} { set position([lindex $order $i]) $i }
+}
+
+# Two-opt: the long hop after position i and one other hop become two short ones, and
+# the flops between them run backwards. An open end of the order serves as a hop too.
+proc two_opt {i} {
+  global order position limit
+  set a [at $i]
+  set b [at [expr {$i + 1}]]
+  set moves [list [list [expr {$i + 1}] [expr {[llength $order] - 1}]] [list 0 $i]]
+  foreach c [neighbours $a] {
+    set p $position($c)
+    if {$p > $i + 1} { lappend moves [list [expr {$i + 1}] $p] }
+    if {$p < $i} { lappend moves [list [expr {$p + 1}] $i] }
   }
-  lassign $best i candidate
-  return [list [linsert $order [expr {$i + 1}] {*}$candidate] $best_cost]
+  foreach c [neighbours $b] {
+    set p $position($c)
+    if {$p > $i + 1} { lappend moves [list [expr {$i + 1}] [expr {$p - 1}]] }
+    if {$p < $i} { lappend moves [list $p $i] }
+  }
+  set best {}
+  foreach move $moves {
+    lassign $move first last
+    if {$first >= $last} continue
+    set before [at [expr {$first - 1}]]
+    set after [at [expr {$last + 1}]]
+    set head [at $first]
+    set tail [at $last]
+    if {$before >= 0 && [distance $before $tail] > $limit} continue
+    if {$after >= 0 && [distance $head $after] > $limit} continue
+    set gain [expr {[cost $before $head] + [cost $tail $after] - [cost $before $tail] - [cost $head $after]}]
+    if {![llength $best] || $gain > [lindex $best 0]} { set best [list $gain $first $last] }
+  }
+  if {![llength $best]} { return 0 }
+  reverse {*}[lrange $best 1 2]
+  return 1
 }
 
-# A run that fits nowhere whole is halved until its parts fit.
-proc place_run {order run} {
-  lassign [insert_run $order $run] result cost
-  if {$cost <= $::limit || [llength $run] == 1} { return $result }
-  set middle [expr {[llength $run] / 2}]
-  set order [place_run $order [lrange $run 0 $middle-1]]
-  place_run $order [lrange $run $middle end]
-}
-
-# Runs between long hops, where a strip crosses an empty region, move to where they fit,
-# if closing the gap that they leave is itself short enough.
-proc repair {order} {
-  global scan_repair_rounds scan_chains limit
-  set moves 0
-  for {set round 0} {$round < $scan_repair_rounds} {incr round} {
-    set last [expr {[llength $order] - 1}]
-    set hops [long_hops $order]
-    set bounds [list -1 {*}$hops $last]
-    set moved 0
-    foreach start [lrange $bounds 0 end-1] {
-      foreach stop [lrange $bounds [expr {[lsearch $bounds $start] + 1}] end] {
-        if {$stop - $start > [llength $order] / $scan_chains} break
-        if {$start >= 0 && $stop < $last
-            && [distance [lindex $order $start] [lindex $order $stop+1]] > $limit} continue
-        set run [lrange $order [expr {$start + 1}] $stop]
-        lassign [insert_run [lreplace $order [expr {$start + 1}] $stop] $run] result cost
-        if {$cost <= $limit} {
-          set order $result
-          set moved 1
-          incr moves
-          break
+# Or-opt: a run that starts or ends at the long hop leaves its place, whose two sides
+# must then be one hop apart, and goes either way round between two neighbours that
+# lie within one hop of its ends.
+proc move_run {i} {
+  global order position limit scan_candidates
+  set last [expr {[llength $order] - 1}]
+  set runs [list [list [expr {$i + 1}] $last] [list 0 $i]]
+  foreach c [neighbours [at $i]] {
+    set p $position($c)
+    if {$p > $i + 1} { lappend runs [list [expr {$i + 1}] [expr {$p - 1}]] }
+  }
+  foreach c [neighbours [at [expr {$i + 1}]]] {
+    set p $position($c)
+    if {$p < $i} { lappend runs [list [expr {$p + 1}] $i] }
+  }
+  set best {}
+  foreach run [lsort -unique $runs] {
+    lassign $run first final
+    if {$first > $final} continue
+    set before [at [expr {$first - 1}]]
+    set after [at [expr {$final + 1}]]
+    if {$before >= 0 && $after >= 0 && [distance $before $after] > $limit} continue
+    set head [at $first]
+    set tail [at $final]
+    set closed [expr {[cost $before $after] - [cost $before $head] - [cost $tail $after]}]
+    foreach end [list $head $tail] {
+      foreach c [lrange [neighbours $end] 0 [expr {$scan_candidates - 1}]] {
+        set q $position($c)
+        if {$q >= $first && $q <= $final} continue
+        foreach gap [list [expr {$q - 1}] $q] {
+          if {$gap >= $first - 1 && $gap <= $final} continue
+          set left [at $gap]
+          set right [at [expr {$gap + 1}]]
+          foreach {enter leave} [list $head $tail $tail $head] {
+            if {$left >= 0 && [distance $left $enter] > $limit} continue
+            if {$right >= 0 && [distance $leave $right] > $limit} continue
+            set value [expr {[cost $left $enter] + [cost $leave $right] - [cost $left $right] + $closed}]
+            if {![llength $best] || $value < [lindex $best 0]} {
+              set best [list $value $first $final $gap [expr {$enter != $head}]]
+            }
+          }
         }
       }
-      if {$moved} break
     }
-    if {!$moved} break
   }
-  puts "Scan: $moves runs moved, [llength [long_hops $order]] hops left over [expr {$limit / double($::dbu)}] um"
-  return $order
+  if {![llength $best]} { return 0 }
+  lassign $best value first final gap backwards
+  set members [lrange $order $first $final]
+  if {$backwards} { set members [lreverse $members] }
+  set rest [lreplace $order $first $final]
+  if {$gap > $final} { incr gap [expr {$first - $final - 1}] }
+  set order [linsert $rest [expr {$gap + 1}] {*}$members]
+  for {set k 0} {$k < [llength $order]} {incr k} { set position([lindex $order $k]) $k }
+  return 1
 }
 
-# The clock with most flops sets the order. The others join it as runs, each between
-# two lockup latches, at the places where they fit best.
-set clocks [lsort -command {apply {{a b} {
-  expr {[llength [dict get $::flops $b]] - [llength [dict get $::flops $a]]}
-}}} [dict keys $flops]]
-set order [repair [serpentine [dict get $flops [lindex $clocks 0]]]]
-foreach clock [lrange $clocks 1 end] {
-  set runs {}
-  set run {}
-  foreach cell [serpentine [dict get $flops $clock]] {
-    if {[llength $run] && [distance [lindex $run end] $cell] > $limit} {
-      lappend runs $run
-      set run {}
+# Rotation: either end of the long hop moves, by one two-opt step at a time, to the
+# neighbour that brings the two ends closest, until they are one hop apart.
+proc rotate {i} {
+  global order position limit scan_rotations
+  for {set turn 0} {$turn < $scan_rotations} {incr turn} {
+    set a [at $i]
+    set b [at [expr {$i + 1}]]
+    set best {}
+    set best_gap [distance $a $b]
+    if {$best_gap <= $limit} { return 1 }
+    foreach c [neighbours $a] {
+      set p $position($c)
+      if {$p < $i && [distance [at [expr {$p + 1}]] $b] < $best_gap} {
+        set best [list [expr {$p + 1}] $i]
+        set best_gap [distance [at [expr {$p + 1}]] $b]
+      }
     }
-    lappend run $cell
+    foreach c [neighbours $b] {
+      set p $position($c)
+      if {$p > $i + 1 && [distance $a [at [expr {$p - 1}]]] < $best_gap} {
+        set best [list [expr {$i + 1}] [expr {$p - 1}]]
+        set best_gap [distance $a [at [expr {$p - 1}]]]
+      }
+    }
+    if {![llength $best]} { return 0 }
+    reverse {*}$best
   }
-  lappend runs $run
-  foreach run $runs {
-    set order [place_run $order $run]
-  }
-  puts "Scan: [llength [dict get $flops $clock]] flops on $clock join in [llength $runs] runs"
+  expr {[distance [at $i] [at [expr {$i + 1}]]] <= $limit}
 }
-set total [llength $order]
-if {$total < $scan_chains} { error "only $total scan flops for $scan_chains chains" }
+
+set repairs 0
+while {[llength [set hops [long_hops]]] && $repairs < $scan_repair_rounds} {
+  set mended 0
+  foreach i $hops {
+    if {[two_opt $i] || [move_run $i] || [rotate $i]} {
+      set mended 1
+      break
+    }
+  }
+  if {!$mended} break
+  incr repairs
+}
+puts "Scan: $repairs repairs, [llength [long_hops]] hops left over [expr {$limit / double($dbu)}] um"
+foreach i [long_hops] {
+  set a [lindex $order $i]
+  set b [lindex $order $i+1]
+  puts [format "Scan: hop of %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" [expr {[distance $a $b] / double($dbu)}] \
+    [expr {$flop_x($a) / double($dbu)}] [expr {$flop_y($a) / double($dbu)}] \
+    [expr {$flop_x($b) / double($dbu)}] [expr {$flop_y($b) / double($dbu)}]]
+}
+
+set changes 0
+set wire 0
+for {set i 1} {$i < $total} {incr i} {
+  if {$flop_clock([lindex $order $i]) ne $flop_clock([lindex $order $i-1])} { incr changes }
+  incr wire [distance [lindex $order $i] [lindex $order $i-1]]
+}
+puts [format "Scan: %d changes of clock, %.0f um from flop to flop" $changes [expr {$wire / double($dbu)}]]
+set order [lmap id $order { list $flop_inst($id) $flop_x($id) $flop_y($id) $flop_clock($id) }]
 
 # ----------------------------------------------------------------------------
 # Chains of equal length

@@ -232,9 +232,16 @@ set bump_pad            16.0
 
 set scan_chains         16
 set scan_max_hop        30.0
-set scan_strip          4.0
 set scan_hop_margin     3.0
-set scan_repair_rounds  200
+
+# Order: spanning tree over each flop's nearest neighbours, and the repair of long hops
+set scan_bucket         5.0
+set scan_clock_penalty  20.0
+set scan_tree_degree    6
+set scan_candidates     48
+set scan_rotations      60
+set scan_repair_rounds  2000
+
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
