@@ -146,7 +146,7 @@ equiv-place: $(FLOW_DIR)/7_place.v
 NETLIST     ?= $(FLOW_DIR)/final.v
 CHECK_DIR   ?= build/checks
 CELL_MODELS := $(CHECK_DIR)/cells/cells.v
-SIM_MODELS  := tb/cells/ICGx1_ASAP7_75t_R.sv $(sort $(wildcard tb/macros/*.sv))
+SIM_MODELS  := $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard tb/macros/*.sv))
 gate_files   = $(CELL_MODELS) $(SIM_MODELS) $(CHECK_DIR)/$(1)/netlist.v
 BENCH_FILES := tb/lfnst_tb_ahb.sv tb/lfnst_tb_tap.sv tb/lfnst_lane_tb.sv
 CHAIN_FILE  := $(CHECK_DIR)/chains/lfnst_lane.chains

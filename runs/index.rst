@@ -22,6 +22,7 @@ r03    c9514ae  clock tree   +15.5     0         +14.6     --        --   --    
 r04    c9514ae  route        --        --        --        0         181   --            ``r04_first_route.rst``
 r05    c9514ae  GDS          +34.7     0         +12.8     0         0     8,311         ``r05_port_buffers.rst``
 r06    c9514ae  sign-off     +34.7     0         +12.8     0         0     8,311         ``r06_first_signoff.rst``
+r07    781d7bb  GDS, IR      +17.6     0         +8.6      0         0     --            ``r07_clock_gates_and_ir.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``.
