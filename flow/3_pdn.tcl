@@ -35,14 +35,16 @@ dict with strap_m6 {
   add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
-# M8 lies over M6 of its own net at three M6 pitches, so every M6-M8 stack stands on
-# two straps and needs no M7 wiring.
+# M8 lies over M6 of its own net at a whole number of M6 pitches, so every M6-M8 stack
+# stands on two straps and needs no M7 wiring.
 set m6_width [dict get $strap_m6 width]
 set m6_pitch [dict get $strap_m6 pitch]
 set m6_offset [dict get $strap_m6 offset]
 set m8_width [dict get $strap_m8 width]
 set m8_pitch [dict get $strap_m8 pitch]
-if {abs($m6_width + [dict get $strap_m6 spacing] - $m6_pitch / 2.0) > 1e-6 || abs($m8_pitch - 3 * $m6_pitch) > 1e-6} {
+set m6_per_m8 [expr {round($m8_pitch / $m6_pitch)}]
+if {abs($m6_width + [dict get $strap_m6 spacing] - $m6_pitch / 2.0) > 1e-6 || $m6_per_m8 < 1
+    || abs($m8_pitch - $m6_per_m8 * $m6_pitch) > 1e-6} {
   error "M8 straps would miss the M6 straps of their net"
 }
 set power_middle [expr {$m6_offset + $m6_pitch + $m6_width / 2.0}]
@@ -63,18 +65,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The kernel macros draw the most, so they get M5 straps of their own at a finer pitch.
-define_pdn_grid -name kernel -macro -cells fakeram_256x64 -voltage_domains CORE \
+# The core's M5 straps pass an SRAM only twice, which left 40 mV across its M5 at the
+# full clock power, so each SRAM gets M5 straps of its own at a finer pitch.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [lrepeat 4 $macro_grid_halo]
-dict with strap_m5_kernel {
-  add_pdn_stripe -grid kernel -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+dict with strap_m5_macro {
+  add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
-add_pdn_connect -grid kernel -layers {M4 M5}
-add_pdn_connect -grid kernel -layers {M5 M6}
-
-define_pdn_grid -name buffers -macro -cells {fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} \
-  -voltage_domains CORE -halo [lrepeat 4 $macro_grid_halo]
-add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -207,24 +207,28 @@ set rail_pitch          0.54
 set strap_m5            {width 0.12  spacing 0.072 pitch 5.4  offset 0.30}
 # M6 alternates power and ground every half pitch, so M8 can lie over either net
 set strap_m6            {width 0.288 spacing 2.412 pitch 5.4  offset 0.513}
-set strap_m8            {width 1.6   pitch 16.2}
-set strap_m9            {width 1.6   spacing 3.8   pitch 10.8 offset 1.0}
+# M8 and M9 carry no signals, so their straps take all the width that the spacing rules leave
+set strap_m8            {width 1.6   pitch 5.4}
+set strap_m9            {width 2.0   spacing 1.0   pitch 6.0  offset 1.0}
 
-# The kernel macros draw the most and get M5 straps at a finer pitch
-set strap_m5_kernel     {width 0.12  spacing 0.072 pitch 2.16 offset 0.30}
+# Every SRAM gets M5 straps of its own at a finer pitch over its M4 supply pins
+set strap_m5_macro      {width 0.12  spacing 0.072 pitch 2.16 offset 0.30}
 set macro_grid_halo     0.54
 
-# M6-M8 stacks: one a kept-track group, two cuts high, padded on M7 to its least area
-set stack_pitch         0.192
+# M6-M8 stacks: one every fourth kept-track group, two cuts high, padded on M7 to its least area
+set stack_pitch         0.768
 set stack_row_offset    0.06
 set stack_pad_extension 0.027
 
 # Via pitch that the rule deck needs between M8 and M9
 set cut_pitch_m8_m9     0.114
 
-# Bumps for the drop analysis
+# Bumps for the drop analysis: the first of each rail, half a pitch apart, so that
+# four columns of each fit on the die and the SRAM bands lie between them
 set bump_pitch          50.0
 set bump_pad            16.0
+set bump_point_step     4.0
+set bump_offsets        {VDD {11.0 16.0} VSS {36.0 41.0}}
 
 # ----------------------------------------------------------------------------
 # Scan

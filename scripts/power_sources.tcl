@@ -29,22 +29,16 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # Bumps
 # ----------------------------------------------------------------------------
 
-# Each rail has a bump every pitch in both directions; ground sits half a pitch off power.
-# The pattern is centred on the die, and only pads that lie wholly on it are kept.
+# Each rail has a bump every pitch in both directions, from the offset of its first
+# bump; only pads that lie wholly on the die are kept.
 set half_pad [expr {$bump_pad / 2.0}]
 proc bump_sites {offset} {
   global bump_pitch half_pad die_width die_height
+  lassign $offset x0 y0
   set sites {}
-  set columns [expr {int(floor($die_width / $bump_pitch)) + 2}]
-  set rows [expr {int(floor($die_height / $bump_pitch)) + 2}]
-  set x0 [expr {$die_width / 2.0 - $bump_pitch * ($columns / 2) + $offset}]
-  set y0 [expr {$die_height / 2.0 - $bump_pitch * ($rows / 2) + $offset}]
-  for {set i 0} {$i <= $columns} {incr i} {
-    for {set j 0} {$j <= $rows} {incr j} {
-      set x [expr {$x0 + $i * $bump_pitch}]
-      set y [expr {$y0 + $j * $bump_pitch}]
-      if {$x - $half_pad < 0 || $x + $half_pad > $die_width} continue
-      if {$y - $half_pad < 0 || $y + $half_pad > $die_height} continue
+  for {set x $x0} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y0} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      if {$x - $half_pad < 0 || $y - $half_pad < 0} continue
       lappend sites [list $x $y]
     }
   }
@@ -52,7 +46,7 @@ proc bump_sites {offset} {
 }
 
 # ----------------------------------------------------------------------------
-# Feed points on the straps under each pad
+# Feed points under each pad
 # ----------------------------------------------------------------------------
 
 proc straps {net_name layer_name} {
@@ -68,27 +62,37 @@ proc straps {net_name layer_name} {
   return $found
 }
 
+# The pad lands on the M9 straps beneath it, so each of them gets a point every
+# bump_point_step along the pad, and each M8 strap one at every crossing with them.
 set output [open $sources_file w]
-set offsets [list $power_net 0.0 $ground_net [expr {$bump_pitch / 2.0}]]
-dict for {net offset} $offsets {
+dict for {net offset} $bump_offsets {
   set points {}
   set bumps 0
+  set m9 [straps $net M9]
+  set m8 [straps $net M8]
   foreach site [bump_sites $offset] {
     lassign $site x y
-    set before [llength $points]
-    foreach box [straps $net M9] {
+    set columns {}
+    foreach box $m9 {
       lassign $box left bottom right top
       set middle [expr {($left + $right) / 2.0}]
-      if {$middle < $x - $half_pad || $middle > $x + $half_pad || $y < $bottom || $y > $top} continue
-      lappend points [format {["M9", %.3f, %.3f]} $middle $y]
+      if {$middle < $x - $half_pad || $middle > $x + $half_pad} continue
+      lappend columns $middle
+      for {set along [expr {$y - $half_pad + $bump_point_step / 2.0}]} {$along < $y + $half_pad} {set along [expr {$along + $bump_point_step}]} {
+        if {$along < $bottom || $along > $top} continue
+        lappend points [format {["M9", %.3f, %.3f]} $middle $along]
+      }
     }
-    foreach box [straps $net M8] {
+    if {![llength $columns]} { error "bump of $net at $x, $y has no M9 strap under its pad" }
+    foreach box $m8 {
       lassign $box left bottom right top
       set middle [expr {($bottom + $top) / 2.0}]
-      if {$middle < $y - $half_pad || $middle > $y + $half_pad || $x < $left || $x > $right} continue
-      lappend points [format {["M8", %.3f, %.3f]} $x $middle]
+      if {$middle < $y - $half_pad || $middle > $y + $half_pad} continue
+      foreach column $columns {
+        if {$column < $left || $column > $right} continue
+        lappend points [format {["M8", %.3f, %.3f]} $column $middle]
+      }
     }
-    if {[llength $points] == $before} { error "bump of $net at $x, $y has no strap under its pad" }
     incr bumps
   }
   puts "$net: $bumps bumps, [llength $points] feed points"
