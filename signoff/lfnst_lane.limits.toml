@@ -124,3 +124,10 @@ max = 200
 [[goal]]
 figure = "bench_pair_latency_cycles"
 max = 232
+
+# Outline fixed at RTL freeze: a 3:2 die at 52% utilization, about 26,350 um2,
+# with room for snapping the die to the rows and sites
+[[goal]]
+figure = "die_area_um2"
+min = 26100
+max = 26500
