@@ -408,19 +408,36 @@ Memory BIST and the TAP are given in the interface document, sections 6 and 7.
 7.1 Outline
 -----------
 
-The outline is a 3:2 rectangle, wider than tall, so that data flows west to
-east. It is sized from the measured area: the placed cells of run r02 cover
-7,996 um2 and the ten macros 4,541 um2, and 52% utilization of cells, taps and
-macros over the core gives a core of 24,296 um2.
+The outline is a 3:2 die, wider than tall, so that data flows west to east.
+It was derived once, from the area of the netlist at RTL freeze (commit
+``781d7bb``), and is fixed in the flow's settings since:
 
-=====================  ======================
+* cells 8,124 um2, with every flop counted at the size of its scan cell,
+  plus 2% for the repair buffers and lockup latches that placement adds;
+* the ten macros 4,541 um2 and the tap cells 139 um2;
+* 52% utilization of cells, taps and macros over the core then asks for a
+  core of 24,935 um2;
+* the core is inset by 2.16 um on every side (8 rows of 0.27 um, 40 sites of
+  0.054 um), so a 3:2 die of core height *h* has a core width of
+  1.5 *h* + 2.16 um: *h* = 128.21 um, snapped to 475 rows (128.25 um);
+* the die is then 132.57 um tall and 3:2 asks for 198.855 um of width; the
+  core takes the 3,602 sites that leave the die 0.027 um short of it, within
+  one site.
+
+=====================  ======================================
 Item                   Size
-=====================  ======================
-core                   191.05 x 127.17 um
-core margin            2.16 um on each side
-die                    195.37 x 131.49 um
-utilization            52.1% (run r02)
-=====================  ======================
+=====================  ======================================
+core                   194.508 x 128.250 um (3,602 sites, 475 rows)
+core origin            (2.16, 2.16) um
+die                    198.828 x 132.570 um = 26,358.6 um2
+die ratio              1.4998
+utilization            52.0% predicted at the floorplan
+=====================  ======================================
+
+The floorplan measures the netlist on every run and stops, rather than
+resizing, when cells, taps and macros no longer fill 52% +-2% of this core.
+The layout check holds the die and the core to these figures and the die to
+3:2 within one site and one row.
 
 7.2 Bands
 ---------

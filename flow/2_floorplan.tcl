@@ -45,31 +45,29 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Taps come one per tap distance in every row, and two at the row ends.
+# The outline is fixed; its rows and sites must be the kit's.
 set site [[$db findMaster $tap_master] getSite]
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
-set grown_area [expr {$cell_area * (1.0 + $placement_growth) + $macro_area}]
-set core_area [expr {$grown_area / $core_utilization}]
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set taps_per_row [expr {ceil($core_height * $core_aspect / $tap_distance) + 2}]
-set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
-set core_area [expr {($grown_area + $tap_area) / $core_utilization}]
+foreach {name value kit} [list row_height $row_height [microns [$site getHeight]] \
+                               site_width $site_width [microns [$site getWidth]]] {
+  if {abs($value - $kit) > 1e-6} { error "settings give $name $value um, the kit's site has $kit um" }
+}
 
-# Core corners land on rows and sites, which the margin also keeps.
-set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {int(round($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Taps come one per tap distance in every row, and two at the row ends.
+set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
+set tap_area [expr {$core_rows * $taps_per_row * [master_area $tap_master]}]
+set grown_area [expr {$cell_area * (1.0 + $placement_growth) + $macro_area + $tap_area}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {$grown_area / $core_area}]
 
 puts [format "Floorplan: cells %.1f um2 (%d flops at scan size), macros %.1f um2, taps %.1f um2" \
   $cell_area $flops $macro_area $tap_area]
-puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2), utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {100 * $utilization}]]
+
+if {abs($utilization - $core_utilization) > $utilization_window} {
+  error [format "the netlist fills %.1f%% of the fixed core, outside %.0f%% +-%.0f: the outline must be derived again" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_window}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

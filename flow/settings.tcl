@@ -144,9 +144,25 @@ proc design_figures {} {
 # ----------------------------------------------------------------------------
 
 set site_name           asap7sc7p5t
-set core_utilization    0.52
-set core_aspect         1.5
+
+# Outline fixed at RTL freeze (specification, section 7.1): a core of whole rows and
+# sites, inset by 2.16 um (8 rows, 40 sites) on every side, in a 3:2 die that is
+# exact to within one site in width and one row in height
+set core_rows           475
+set core_sites          3602
+set row_height          0.270
+set site_width          0.054
 set core_margin         2.16
+set die_aspect          1.5
+set core_width          [expr {$core_sites * $site_width}]
+set core_height         [expr {$core_rows * $row_height}]
+set die_width           [expr {$core_width + 2 * $core_margin}]
+set die_height          [expr {$core_height + 2 * $core_margin}]
+
+# The netlist must fill the fixed core to the planned utilization; the floorplan
+# fails rather than resizes when it no longer does
+set core_utilization    0.52
+set utilization_window  0.02
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
 set macro_halo          1.08

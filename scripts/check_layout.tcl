@@ -49,8 +49,37 @@ foreach inst [$block getInsts] {
 
 # Fill and decap cells do not count
 set utilization [dict get [design_figures] utilization]
-result utilization [expr {abs($utilization - 100 * $core_utilization) <= 2.0}] \
-  [format "%.1f %% of the core, planned %.0f %% +-2" $utilization [expr {100 * $core_utilization}]]
+result utilization [expr {abs($utilization - 100 * $core_utilization) <= 100 * $utilization_window}] \
+  [format "%.1f %% of the core, planned %.0f %% +-%.0f" $utilization [expr {100 * $core_utilization}] [expr {100 * $utilization_window}]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Die and core are the fixed outline of the settings, and the die is 3:2 to within
+# one site in width and one row in height.
+proc box_text {box} {
+  format "%s x %s um at (%s, %s)" [microns [$box dx]] [microns [$box dy]] [microns [$box xMin]] [microns [$box yMin]]
+}
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+set die_box [$block getDieArea]
+set core_box [$block getCoreArea]
+set outline_faults {}
+foreach {label box x0 y0 x1 y1} [list \
+    die $die_box 0 0 $die_width $die_height \
+    core $core_box $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] {
+  if {[$box xMin] != [dbu $x0] || [$box yMin] != [dbu $y0] || [$box xMax] != [dbu $x1] || [$box yMax] != [dbu $y1]} {
+    lappend outline_faults "$label [box_text $box], fixed [format %.3f [expr {$x1 - $x0}]] x [format %.3f [expr {$y1 - $y0}]] um"
+  }
+}
+set die_dx [expr {double([$die_box dx]) / $dbu}]
+set die_dy [expr {double([$die_box dy]) / $dbu}]
+if {abs($die_dx - $die_aspect * $die_dy) > $site_width + 1e-6 && abs($die_dy - $die_dx / $die_aspect) > $row_height + 1e-6} {
+  lappend outline_faults [format "die ratio %.4f, not 3:2" [expr {$die_dx / $die_dy}]]
+}
+result outline [expr {[llength $outline_faults] == 0}] \
+  [format "die %.3f x %.3f um (%.1f um2, ratio %.4f), %d faults %s" $die_dx $die_dy [expr {$die_dx * $die_dy}] \
+    [expr {$die_dx / $die_dy}] [llength $outline_faults] [lrange $outline_faults 0 1]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs
