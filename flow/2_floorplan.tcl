@@ -215,29 +215,66 @@ set snap_y [expr {8 * $row_height}]
 proc snap_x {x} { expr {$::core_margin + round(($x - $::core_margin) / $::site_width) * $::site_width} }
 proc snap_y {y} { expr {$::core_margin + round(($y - $::core_margin) / $::snap_y) * $::snap_y} }
 
-# Two macros of a role stacked about the core's middle, first name to the north
+# Edge pins are 24 nm squares off the track grid. The router reaches one through a
+# regfile's open M4 strip only with an M3 track inside it, else its patches meet the
+# ends of the macro's M4 supply stripes, so a column steps east by up to three sites
+# until a track crosses its pins.
+set pin_track_grid [$block findTrackGrid [$tech findLayer $pin_track_layer]]
+lassign [$pin_track_grid getGridPatternX 0] track_origin track_count track_pitch
+proc pin_on_track {role x orientation} {
+  global db macro_roles track_origin track_pitch dbu
+  set master [$db findMaster [lindex [dict get $macro_roles $role] 0]]
+  set width [$master getWidth]
+  set origin [expr {round($x * $dbu)}]
+  set pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    if {$orientation eq "MY"} {
+      set low [expr {$origin + $width - [$box xMax]}]
+      set high [expr {$origin + $width - [$box xMin]}]
+    } else {
+      set low [expr {$origin + [$box xMin]}]
+      set high [expr {$origin + [$box xMax]}]
+    }
+    set track [expr {$track_origin + int(ceil(double($low - $track_origin) / $track_pitch)) * $track_pitch}]
+    if {$track > $high} { return 0 }
+    incr pins
+  }
+  if {$pins == 0} { error "$role has no signal pin" }
+  return 1
+}
+
+# Two macros of a role stacked about the core's middle, first name to the north; the
+# column's x is returned
 proc place_stack {role x names orientation} {
-  global core_margin core_height roles
+  global core_margin core_height roles site_width pin_track_steps
   set height [dict get $roles $role height]
   set middle [snap_y [expr {$core_margin + $core_height / 2.0}]]
   set south_y [expr {$middle - ceil($height / $::snap_y) * $::snap_y}]
+  set x [snap_x $x]
+  for {set step 0} {![pin_on_track $role $x $orientation]} {incr step} {
+    if {$step == $pin_track_steps} { error "no M3 track crosses the pins of $role within $step sites" }
+    set x [expr {$x + $site_width}]
+  }
   lassign $names north south
-  place_macro -macro_name $north -location [list [snap_x $x] $middle] -orientation $orientation -exact
-  place_macro -macro_name $south -location [list [snap_x $x] $south_y] -orientation $orientation -exact
+  place_macro -macro_name $north -location [list $x $middle] -orientation $orientation -exact
+  place_macro -macro_name $south -location [list $x $south_y] -orientation $orientation -exact
+  return $x
 }
 
 set x [expr {$core_margin + [dict get $band_widths ingress] + $lmap_channel}]
-place_stack lmap $x [dict get $roles lmap names] [dict get $roles lmap orientations]
-set x [expr {[snap_x $x] + $lmap_width + $macro_pair_gap}]
-place_stack coef $x [dict get $roles coef names] [dict get $roles coef orientations]
-set x [expr {[snap_x $x] + $coef_width + $coef_channel}]
+set x [place_stack lmap $x [dict get $roles lmap names] [dict get $roles lmap orientations]]
+set x [expr {$x + $lmap_width + $macro_pair_gap}]
+set x [place_stack coef $x [dict get $roles coef names] [dict get $roles coef orientations]]
+set x [expr {$x + $coef_width + $coef_channel}]
 
 lassign [dict get $roles kernel names] kernel0 kernel1 kernel2 kernel3
 lassign [dict get $roles kernel orientations] orient0 orient1
-place_stack kernel $x [list $kernel0 $kernel2] $orient0
-set x [expr {[snap_x $x] + $kernel_width + $kernel_channel + [dict get $band_widths mac] + $kernel_channel}]
-place_stack kernel $x [list $kernel1 $kernel3] $orient1
-set x [expr {[snap_x $x] + $kernel_width + [dict get $band_widths eval] + $level_channel}]
+set x [place_stack kernel $x [list $kernel0 $kernel2] $orient0]
+set x [expr {$x + $kernel_width + $kernel_channel + [dict get $band_widths mac] + $kernel_channel}]
+set x [place_stack kernel $x [list $kernel1 $kernel3] $orient1]
+set x [expr {$x + $kernel_width + [dict get $band_widths eval] + $level_channel}]
 place_stack level $x [dict get $roles level names] [dict get $roles level orientations]
 
 foreach inst [$block getInsts] {

@@ -167,6 +167,10 @@ set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
 set macro_halo          1.08
 
+# Macro columns step east until a track of this layer crosses their edge pins
+set pin_track_layer     M3
+set pin_track_steps     3
+
 # Back-to-back macros stand four sites apart: their edge shapes on M1 to M4 break
 # the spacing rules at the 10 nm that snapping to sites leaves
 set macro_pair_gap      0.216
