@@ -42,6 +42,21 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # ----------------------------------------------------------------------------
+# Installed tools
+# ----------------------------------------------------------------------------
+
+# Commands that continuous integration calls, named here so that the rest of
+# the project names none of them
+TOOL_COMMANDS := signoff gatesyn laypnr eqcheck openroad verilator python3 perl
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: $(words $(TOOL_COMMANDS)) commands found"
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
