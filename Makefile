@@ -146,7 +146,8 @@ equiv-place: $(FLOW_DIR)/7_place.v
 NETLIST     ?= $(FLOW_DIR)/final.v
 CHECK_DIR   ?= build/checks
 CELL_MODELS := $(CHECK_DIR)/cells/cells.v
-SIM_MODELS  := $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard tb/macros/*.sv))
+GATE_MODELS := $(CHECK_DIR)/cells/clock_gates.v
+SIM_MODELS  := $(GATE_MODELS) $(sort $(wildcard tb/macros/*.sv))
 gate_files   = $(CELL_MODELS) $(SIM_MODELS) $(CHECK_DIR)/$(1)/netlist.v
 BENCH_FILES := tb/lfnst_tb_ahb.sv tb/lfnst_tb_tap.sv tb/lfnst_lane_tb.sv
 CHAIN_FILE  := $(CHECK_DIR)/chains/lfnst_lane.chains
@@ -154,11 +155,16 @@ TAP_FILE    := $(CHECK_DIR)/chains/lfnst_lane.tap
 
 .PHONY: chains check-scan check-xprop check-xprop-rtl check-xprop-netlist check-netlist-bist check-netlist-tap
 
-# Cell models from the slow-corner Liberty. The clock gate has no function
-# there and comes from tb/cells with the macro models.
+# Cell models from the slow-corner Liberty. The clock gates have no function
+# there, so each gets a latch model of its own, whatever size timing repair
+# gave it.
 $(CELL_MODELS): $(CELL_LIBS)
 	@mkdir -p $(@D)
 	yosys -q -l $@.log -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+$(GATE_MODELS): $(CELL_LIBS) scripts/clock_gate_models.py
+	@mkdir -p $(@D)
+	python3 scripts/clock_gate_models.py $(CELL_LIBS) --out $@
 
 # Each check takes its own copy of the netlist, without the tap cells, which
 # have no pins and no model.
@@ -177,7 +183,7 @@ define run_check
 	@echo "$(4): $(5)"
 endef
 
-chains: $(CELL_MODELS)
+chains: $(CELL_MODELS) $(GATE_MODELS)
 	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
 	@mkdir -p $(dir $(CHAIN_FILE))
 	python3 scripts/scan_chains.py $(NETLIST) --models $(CELL_MODELS) $(SIM_MODELS) \
@@ -185,7 +191,7 @@ chains: $(CELL_MODELS)
 	  --probe $(CHECK_DIR)/chains/scan_cell_probe.sv
 	python3 scripts/tap_description.py --out $(TAP_FILE)
 
-check-scan: chains $(CELL_MODELS)
+check-scan: chains $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,scan)
 	{ printf '%s\n' $(call gate_files,scan) $(CHECK_DIR)/chains/scan_cell_probe.sv tb/scan_shift_tb.sv; \
 	  cat $(CHECK_DIR)/chains/shift.f; } > $(CHECK_DIR)/scan/files.f
@@ -193,22 +199,22 @@ check-scan: chains $(CELL_MODELS)
 
 check-xprop: check-xprop-rtl check-xprop-netlist
 
-check-xprop-rtl:
+check-xprop-rtl: $(GATE_MODELS)
 	@mkdir -p $(CHECK_DIR)/xprop
 	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tb/reset_xprop_tb.sv > $(CHECK_DIR)/xprop/rtl.f
 	$(call run_check,$(CHECK_DIR)/xprop/rtl.f,reset_xprop_tb,,$(CHECK_DIR)/xprop/rtl.log,XPROP PASS)
 
-check-xprop-netlist: $(CELL_MODELS)
+check-xprop-netlist: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,xprop)
 	printf '%s\n' $(call gate_files,xprop) tb/reset_xprop_tb.sv > $(CHECK_DIR)/xprop/netlist.f
 	$(call run_check,$(CHECK_DIR)/xprop/netlist.f,reset_xprop_tb,,$(CHECK_DIR)/xprop/netlist.log,XPROP PASS)
 
-check-netlist-bist: $(CELL_MODELS)
+check-netlist-bist: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,bist)
 	printf '%s\n' $(call gate_files,bist) $(BENCH_FILES) > $(CHECK_DIR)/bist/files.f
 	$(call run_check,$(CHECK_DIR)/bist/files.f,lfnst_lane_tb,+test=bist +period_ns=0.909,$(CHECK_DIR)/bist/sim.log,BENCH PASS)
 
-check-netlist-tap: $(CELL_MODELS)
+check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,tap)
 	printf '%s\n' $(call gate_files,tap) $(BENCH_FILES) > $(CHECK_DIR)/tap/files.f
 	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=0.909,$(CHECK_DIR)/tap/sim.log,BENCH PASS)
