@@ -84,16 +84,18 @@ $(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-# OpenROAD draws the picture from the DEF, which the layout tool writes beside its
-# database, and ImageMagick cuts it to 16 colours to keep it small.
-$(STAMP_DIR)/picture.sum: flow/picture.tcl $(SETTINGS) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
+# KLayout draws the cells of the final DEF coloured by unit, with the macros and
+# pins but no routing. The picture has few colours, so ImageMagick stores it with
+# a palette and loses none of them.
+$(STAMP_DIR)/picture.sum: scripts/picture.py $(SETTINGS) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
 doc/layout.png: $(STAMP_DIR)/picture.sum
-	LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PNG=$(CURDIR)/$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --settings $(SETTINGS) \
+	  --out $(FLOW_DIR)/layout_full.png > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	convert $(FLOW_DIR)/layout_full.png -colors 16 png8:$@
-	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 kB"; exit 1; }
+	convert $(FLOW_DIR)/layout_full.png png8:$@.part
+	@test $$(stat -c %s $@.part) -lt 204800 || { echo "$@ is over 200 kB"; rm $@.part; exit 1; }
+	mv $@.part $@
 
 check-layout: $(FLOW_DIR)/7_place.odb
 	openroad -no_splash -exit scripts/check_layout.tcl

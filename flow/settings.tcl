@@ -344,5 +344,5 @@ set view_mode           func
 # Picture
 # ----------------------------------------------------------------------------
 
-# Microns a pixel; cells smaller than a pixel are not drawn
+# Microns a pixel
 set picture_resolution  0.25
