@@ -265,6 +265,14 @@ $(STAMP_DIR)/12_eco.sum: flow/12_eco.tcl $(SETTINGS) $(SDC_FILE) $(STAMP_DIR)/10
 $(FLOW_DIR)/12_eco.time: $(STAMP_DIR)/12_eco.sum $(FLOW_DIR)/final.odb
 	$(call stage,12_eco,$(PNR_ROUTE))
 
+# Clock and placement figures of the final layout, in every mode
+.PHONY: figures
+figures: $(FLOW_DIR)/13_figures.time
+$(STAMP_DIR)/13_figures.sum: flow/13_figures.tcl scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
+	$(stamp)
+$(FLOW_DIR)/13_figures.time: $(STAMP_DIR)/13_figures.sum
+	$(call stage,13_figures)
+
 # KLayout streams the DEF with the kit's cell layouts; the macros, which have
 # none, stay empty cells.
 $(STAMP_DIR)/gds.sum: flow/merge_gds.py $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
