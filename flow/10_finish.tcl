@@ -72,6 +72,6 @@ report_checks -path_delay max -scene slow -group_path_count 10 -fields {slew cap
   -digits 3 > $report.setup.rpt
 report_checks -path_delay min -scene fast -group_path_count 5 -digits 3 > $report.hold.rpt
 report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 >> $report.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+with_test_nets_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt }
 
 if {[llength $faults]} { error "final checks: [join $faults {, }]" }

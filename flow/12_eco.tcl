@@ -33,8 +33,11 @@ proc violations {} {
     if {[sta::worst_slack -max -scene $scene] < 0} { lappend found "setup $scene" }
     if {[sta::worst_slack -min -scene $scene] < 0} { lappend found "hold $scene" }
   }
-  foreach {kind count} [list slew [sta::max_slew_violation_count] \
-      capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]] {
+  set counts [with_test_nets_free {
+    list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+      fanout [sta::max_fanout_violation_count]
+  }]
+  foreach {kind count} $counts {
     if {$count > 0} { lappend found "$count $kind" }
   }
   return $found
@@ -76,7 +79,7 @@ foreach pin $eco_buffers {
   insert_buffer -buffer_cell $eco_buffer_master -load_pins [get_pins $pin] \
     -buffer_name eco_buffer_$count -net_name eco_net_$count
 }
-repair_design
+with_test_nets_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -29,7 +29,7 @@ if {$added > $incremental_cells} {
 }
 
 estimate_parasitics -placement
-repair_design
+with_test_nets_free { repair_design }
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -114,7 +114,7 @@ puts [exec cat $report.summary.txt]
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} \
   -digits 3 > $report.setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $report.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+with_test_nets_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt }
 check_setup -verbose > $report.check_setup.rpt
 set stream [open $report.check_setup.rpt]
 set open_ends [llength [lsearch -all [split [read $stream] \n] "  *"]]

@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 timing_line "global route"
 
 global_route -start_incremental
-repair_design
+with_test_nets_free { repair_design }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

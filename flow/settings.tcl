@@ -93,6 +93,19 @@ proc read_modes {modes} {
   source $platform_dir/setRC.tcl
 }
 
+# Every mode holds scan_en and test_mode by case analysis, which leaves their
+# trees without slews, so electrical repair and its count lift that first. The
+# current mode must be func, which holds both at 0.
+set test_case_ports {scan_en test_mode}
+
+proc with_test_nets_free {script} {
+  set ports [get_ports $::test_case_ports]
+  unset_case_analysis $ports
+  set result [uplevel 1 $script]
+  set_case_analysis 0 $ports
+  return $result
+}
+
 # Worst setup and hold slack of every scene on one line of the log
 proc timing_line {label} {
   set line [format "%-14s" $label]
