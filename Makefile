@@ -311,3 +311,11 @@ check-m7:
 signoff: layout check-layout check-m7 check-scan check-xprop check-netlist-bist check-netlist-tap
 	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
 	$(SIGNOFF)
+
+# Worst paths and slacks of the last whole sign-off run, for the committed
+# excerpt; RUN_LABEL names the run and its commit
+SIGNOFF_RUN ?= build/signoff/lfnst_lane
+RUN_LABEL   ?= the last sign-off run
+.PHONY: timing-excerpt
+timing-excerpt:
+	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN) --label "$(RUN_LABEL)" --out signoff/reports/timing_paths.txt
