@@ -50,8 +50,9 @@ B1    map and coefficient macros do not fit one    high      two columns back to
 B2    shift mode breaks the TDO budget             high      as L5                                            as L5
 B3    a mode without all three clocks leaves       medium    every mode creates all three clocks              ``signoff run --early`` in CI
       registers unclocked
-B4    static IR drop fails with one source point   medium    several points under each bump, M8 over M6,      sign-off ``ir``, run r06 (fails,
-      a bump                                                 denser straps over the kernel macros             open)
+B4    static IR drop fails with one source point   medium    several points under each bump, M8 over M6,      sign-off ``ir``, run r06 failed
+      a bump                                                 M5 straps of its own over every SRAM, gated      at 6.10%; runs r07 (1.87%) and
+                                                             SRAM clocks                                      r08 (0.69%) pass
 R1    BIST started by an unreset TAP while         medium    start only on a 0-to-1 change of the request     ``make check-xprop`` (four
       ``tck`` is stopped                                     with ``test_mode`` at 1, copy loaded in reset    states, ``tck`` stopped); bench
                                                                                                               ``bist``
