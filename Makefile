@@ -227,6 +227,7 @@ check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 
 VIEW_DIR     := $(FLOW_DIR)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift capture mbist tap
 BLACK_BOXES  := fake(ram|regfile).*
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -284,27 +285,54 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sum
 	mv $@.part $@
 	@tail -1 $(FLOW_DIR)/gds.log
 
-$(STAMP_DIR)/11_views.sum: flow/11_views.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
+# A view session runs one script with its settings in the environment and, like
+# a stage, fails on a constraint that matches nothing.
+view_session = $(3) $(STAGE_ENV) $(PNR) flow/$(1).tcl > $(VIEW_DIR)/$(2).log 2>&1 \
+	  || { tail -30 $(VIEW_DIR)/$(2).log; exit 1; }; \
+	if grep -E "$(UNMATCHED)" $(VIEW_DIR)/$(2).log; then echo "$(2): a constraint matches nothing"; exit 1; fi
+
+# Each corner's session writes its parasitics, delays and functional model, and
+# the typical one the abstract and netlist. The shift model and the constraints
+# of every mode follow on the slow corner's parasitics. The views are also
+# written again whenever the final database is newer, since the hand-off
+# refuses views older than the layout.
+$(STAMP_DIR)/11_views.sum: flow/11_views.tcl flow/11_mode_sdc.tcl $(SETTINGS) $(SDC_FILE) \
+                           $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
-$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/11_views.sum
+$(VIEW_DIR)/$(TOP).lef: $(STAMP_DIR)/11_views.sum $(FLOW_DIR)/final.odb
 	@mkdir -p $(VIEW_DIR)
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner $(STAGE_ENV) $(PNR) flow/11_views.tcl > $(VIEW_DIR)/11_views_$$corner.log 2>&1 \
-	    || { tail -30 $(VIEW_DIR)/11_views_$$corner.log; exit 1; }; \
+	  $(call view_session,11_views,11_views_$$corner,VIEW_CORNER=$$corner); \
 	done
+	@echo "views: shift model, slow"
+	@$(call view_session,11_views,11_views_shift_slow,VIEW_CORNER=slow VIEW_MODE=shift)
+	@for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode constraints"; \
+	  $(call view_session,11_mode_sdc,11_mode_sdc_$$mode,VIEW_MODE=$$mode); \
+	done
+	@grep -h "^Abstract:" $(VIEW_DIR)/11_views_typical.log
+
+# Written beside the abstract
+VIEW_FILES := $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_shift_slow.lib \
+              $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEW_DIR)/$(TOP)_$(corner),.lib .spef .sdf)) \
+              $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+$(VIEW_FILES): $(VIEW_DIR)/$(TOP).lef
 
 # Every shape of the final GDS on M7 and its cuts, fill included, is held off
 # the reserved tracks, which the routed DEF gives. Both are read where they stand.
+# The abstract, brought up to date first, must leave each reserved track its
+# spacing on M7 and still cover all M7 metal of the GDS.
 M7_GDS     ?= $(FLOW_DIR)/final.gds
 M7_DEF     ?= $(FLOW_DIR)/final.def
+M7_LEF     ?= $(VIEW_DIR)/$(TOP).lef
 PYTHON_EXE ?= python3
 
 .PHONY: check-m7
-check-m7:
+check-m7: $(M7_LEF)
 	@test -f $(M7_GDS) -a -f $(M7_DEF) || { echo "no $(M7_GDS) or $(M7_DEF)"; exit 1; }
 	$(PYTHON_EXE) scripts/check_m7.py $(M7_GDS) --def $(M7_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --abstract $(M7_LEF)
 
 # The whole sign-off, after the project's own checks, from whatever the build
 # folder lacks. The layout checks run on the routed layout too.
@@ -319,3 +347,60 @@ RUN_LABEL   ?= the last sign-off run
 .PHONY: timing-excerpt
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN) --label "$(RUN_LABEL)" --out signoff/reports/timing_paths.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR   := build/handoff
+SDC_VIEWS     ?= $(VIEW_DIR)
+SDC_CHECK_DIR := $(CHECK_DIR)/sdc
+SDC_SPEF      ?= $(VIEW_DIR)/$(TOP)_slow.spef
+SDC_REFERENCE ?=
+
+.PHONY: check-sdc handoff
+
+# OpenROAD reads each mode's written constraints alone, in a session of its
+# own, on the final DEF (it cannot read the layout tool's database), the slow
+# Liberty and the slow parasitics of the views. A constraint that matches
+# nothing, an unclean check_setup or a crash fails the mode. SDC_REFERENCE may
+# name sign-off's report.json, or a CSV of figure and value, whose slow-corner
+# worst slacks must then agree within 1 ps. The layout tool's extraction and
+# sign-off's differ by a few picoseconds, so such a comparison takes that run's
+# own parasitics as SDC_SPEF (parasitics/SS.spef in its folder).
+SDC_INPUTS := $(foreach mode,$(VIEW_MODES),$(SDC_VIEWS)/$(TOP)_$(mode).sdc) $(FLOW_DIR)/final.def $(SDC_SPEF)
+
+check-sdc: $(SDC_INPUTS)
+	@rm -rf $(SDC_CHECK_DIR)
+	@mkdir -p $(SDC_CHECK_DIR)
+	@for mode in $(VIEW_MODES); do \
+	  echo "check-sdc: $$mode"; \
+	  CHECK_MODE=$$mode CHECK_SDC=$(SDC_VIEWS)/$(TOP)_$$mode.sdc CHECK_DEF=$(FLOW_DIR)/final.def \
+	  CHECK_SPEF=$(SDC_SPEF) CHECK_DIR=$(SDC_CHECK_DIR) CHECK_REFERENCE=$(SDC_REFERENCE) \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/check_sdc.tcl > $(SDC_CHECK_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(SDC_CHECK_DIR)/$$mode.log; exit 1; }; \
+	  if grep -E "$(UNMATCHED)" $(SDC_CHECK_DIR)/$$mode.log; then echo "$$mode: a constraint matches nothing"; exit 1; fi; \
+	  test -s $(SDC_CHECK_DIR)/$$mode.txt || { echo "$$mode: no figures"; exit 1; }; \
+	  grep -h "^Check: .* reference" $(SDC_CHECK_DIR)/$$mode.log || true; \
+	done
+	@printf "%-8s %10s %10s %10s %10s   (ps, slow corner)\n" mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"
+	@cat $(foreach mode,$(VIEW_MODES),$(SDC_CHECK_DIR)/$(mode).txt)
+
+# Each piece names the target that builds it and, where it differs, its name
+# in the hand-off folder.
+HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
+                  views:$(VIEW_DIR)/$(TOP).lef \
+                  $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+                  views:$(VIEW_DIR)/$(TOP)_shift_slow.lib \
+                  $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).spef) \
+                  $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).sdf) \
+                  views:$(VIEW_DIR)/$(TOP).v \
+                  $(foreach mode,$(VIEW_MODES),views:$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+                  chains:$(CHAIN_FILE) chains:$(TAP_FILE)
+
+# The views and the GDS are brought up to date and checked first. The chain and
+# TAP descriptions are rebuilt from the final netlist. A piece that is missing, empty or
+# older than the final database fails the hand-off.
+handoff: views gds chains check-m7 check-sdc
+	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --layout $(FLOW_DIR)/final.odb \
+	  $(addprefix --piece ,$(HANDOFF_PIECES))

@@ -10,21 +10,66 @@ Chroma LFNST Decision Lane: Integration Notes
 1. Hand-off
 ===========
 
-The lane is delivered as one hard block. ``make`` builds every view from the
-repository; the views are listed below.
+The lane is delivered as one hard block. ``make handoff`` brings the views and
+the GDS up to date, runs the M7 and constraint checks and copies the files
+below into ``build/handoff``, each with the target that builds it. CORNER
+stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
+``shift``, ``capture``, ``mbist`` and ``tap``.
 
-==================  ==================================  =====================
-View                Content                             Target
-==================  ==================================  =====================
-GDS                 the block with the kit's cells      ``make gds``
-LEF                 abstract with pins and blockages    ``make views``
-Liberty             slow, typical and fast models       ``make views``
-netlist             final Verilog, scan stitched        ``make views``
-SPEF                parasitics for each corner          ``make views``
-SDC                 ``sdc/lfnst_lane.sdc``, five modes  in the repository
-chain description   cells of each chain in shift order  ``make chains``
-TAP description     instructions and registers          ``make chains``
-==================  ==================================  =====================
+=================================  ==========================================  =================
+File                               Content                                     Target
+=================================  ==========================================  =================
+``lfnst_lane.gds``                 the block with the kit's cells              ``make gds``
+``lfnst_lane.lef``                 abstract with pins, supply pins on M8       ``make views``
+                                   and M9, and obstructions
+``lfnst_lane_CORNER.lib``          timing model in functional mode             ``make views``
+``lfnst_lane_shift_slow.lib``      timing model in shift mode, slow corner     ``make views``
+``lfnst_lane_CORNER.spef``         parasitics                                  ``make views``
+``lfnst_lane_CORNER.sdf``          delays for simulation                       ``make views``
+``lfnst_lane.v``                   final netlist, scan stitched                ``make views``
+``lfnst_lane_MODE.sdc``            constraints of one mode, standing alone     ``make views``
+``lfnst_lane.chains``              cells of each chain in shift order          ``make chains``
+``lfnst_lane.tap``                 instructions and registers                  ``make chains``
+``manifest.json``                  commit, and size, SHA-256 and target of     ``make handoff``
+                                   each file
+=================================  ==========================================  =================
+
+The commit in the manifest carries ``-dirty`` when the working tree differs
+from it. The hand-off fails when a file is missing or empty, or was written
+before ``build/flow/final.odb``, which every stage that changes the layout
+rewrites. The chain and TAP descriptions are made again from the final
+netlist by ``make chains`` before they are copied.
+
+Each mode's SDC is written on the final layout from ``sdc/lfnst_lane.sdc``
+with its port budgets, case analysis, derates and exceptions resolved and the
+clocks propagated, so that any timer reads it alone. A port budget counts
+from the register whose clock arrives nearest the mean at the slow corner,
+which the SDC names by ``-reference_pin``. ``make check-sdc`` reads each SDC
+alone in OpenROAD on the final DEF with the slow corner's Liberty and
+parasitics, fails on a name that matches nothing or on an unclean
+``check_setup``, and reports the worst and total setup and hold slack of each
+mode. Given sign-off's ``report.json`` as ``SDC_REFERENCE``, it also fails
+when a worst slack differs from that run's figure at the slow corner
+(``setup_slack_MODE_SS_ns`` and ``hold_slack_MODE_SS_ns``) by more than
+1 ps. The views' parasitics come from the layout tool's extraction, which
+differs from sign-off's by a few picoseconds of slack, so that comparison
+reads the sign-off run's own parasitics, given as ``SDC_SPEF``.
+
+The timing models are written from each mode's constraints without
+``set_driving_cell``, because a model would count the driver into every arc,
+and the ``comment`` of each library names its mode and corner. The shift model
+holds the scan paths at the ports, with ``clk_core`` and ``hclk`` as the one
+shift clock of section 5. The SDF files are written with the functional models'
+constraints, and hold delays for the arcs that case analysis leaves unused,
+so that the slow SDF also serves simulation of scan shift and BIST.
+
+The abstract obstructs every layer that the block uses over the whole die,
+except M7. There the obstructions cover only the kept tracks, so each
+reserved track stays open for its width and the layer's spacing on both sides,
+and they are marked with the layer's least width as their design rule width.
+``make check-m7`` fails when an M7 pin or obstruction of the abstract comes
+within that spacing of a reserved track, or when M7 metal of the GDS lies
+outside the abstract's M7 shapes.
 
 2. Clocks and Resets
 ====================

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_m7.py : reserved M7 tracks held on the final GDS
+# check_m7.py : reserved M7 tracks held on the GDS and abstract
 # ============================================================================
 
 import argparse
@@ -43,17 +43,16 @@ def gds_layers(lyt):
     return layers
 
 
-# Pitch and least width in microns from the technology LEF
+# Pitch, least width and least spacing in microns from the technology LEF
 def layer_rules(lef):
     text = open(lef).read()
     block = re.search(rf"^LAYER {LAYER}\s*$(.*?)^END {LAYER}", text, re.M | re.S)
     if not block:
         fail(f"{lef} has no layer {LAYER}")
-    pitch = re.search(r"^\s*PITCH ([\d.]+)", block.group(1), re.M)
-    width = re.search(r"^\s*WIDTH ([\d.]+)", block.group(1), re.M)
-    if not pitch or not width:
-        fail(f"{lef} gives {LAYER} no pitch or width")
-    return float(pitch.group(1)), float(width.group(1))
+    rules = [re.search(rf"^\s*{word} ([\d.]+)", block.group(1), re.M) for word in ("PITCH", "WIDTH", "SPACING")]
+    if not all(rules):
+        fail(f"{lef} gives {LAYER} no pitch, width or spacing")
+    return [float(rule.group(1)) for rule in rules]
 
 
 # Design name, units, die and the vertical track patterns of the layer, read
@@ -102,21 +101,56 @@ def reserved_tracks(patterns, pitch):
     return [origin + phase * pitch for phase in phases], step
 
 
+# Rectangles of the block's pins and obstructions on the layer, in microns
+# from the block's origin, read from its LEF abstract
+def abstract_shapes(path, design):
+    shapes = {"pin": [], "obstruction": []}
+    found, inside, section, layer = False, False, None, None
+    origin = (0.0, 0.0)
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = words[1] == design
+                found = found or inside
+            elif not inside:
+                continue
+            elif words[0] == "END" and words[1:] == [design]:
+                inside = False
+            elif words[0] == "ORIGIN":
+                origin = (float(words[1]), float(words[2]))
+            elif words[0] in ("PIN", "OBS"):
+                section, layer = ("pin" if words[0] == "PIN" else "obstruction"), None
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif layer == LAYER and words[0] == "RECT":
+                x_low, y_low, x_high, y_high = (float(word) for word in words[-4:])
+                shapes[section].append((x_low + origin[0], y_low + origin[1], x_high + origin[0], y_high + origin[1]))
+            elif layer == LAYER and words[0] in ("POLYGON", "PATH", "VIA", "ITERATE"):
+                fail(f"{path}:{number}: a {words[0]} on {LAYER} is not read")
+    if not found:
+        fail(f"{path} has no macro {design}")
+    return shapes
+
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Reserved M7 tracks on a GDS")
+    parser = argparse.ArgumentParser(description="Reserved M7 tracks on a GDS and its abstract")
     parser.add_argument("gds")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the track statements")
     parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
     parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--abstract", help="the block's LEF abstract, held off the reserved tracks too")
     parser.add_argument("--show", type=int, default=5, help="offending shapes to list")
     args = parser.parse_args()
 
     layers = gds_layers(args.lyt)
-    pitch_um, width_um = layer_rules(args.lef)
+    pitch_um, width_um, spacing_um = layer_rules(args.lef)
     design, units, die, patterns = def_tracks(args.def_file)
     pitch = round(pitch_um * units)
     reserved, step = reserved_tracks(patterns, pitch)
@@ -131,21 +165,26 @@ def main():
     # DEF units to GDS units; the widened band must land on the GDS grid.
     scale = 1.0 / (units * layout.dbu)
     half = width_um / 2.0 / layout.dbu
-    if abs(scale - round(scale)) > 1e-9 or abs(half - round(half)) > 1e-9:
-        fail(f"GDS grid {layout.dbu} um does not hold the DEF units or the band")
-    scale, half = round(scale), round(half)
+    spacing = spacing_um / layout.dbu
+    if any(abs(value - round(value)) > 1e-9 for value in (scale, half, spacing)):
+        fail(f"GDS grid {layout.dbu} um does not hold the DEF units, the band or the spacing")
+    scale, half, spacing = round(scale), round(half), round(spacing)
 
-    frame = top.bbox()
-    low_y, high_y = frame.bottom - 1, frame.top + 1
-    bands = db.Region()
-    for origin in reserved:
-        x = origin
-        while x * scale - half < frame.right:
-            centre = x * scale
-            if centre + half > frame.left:
-                bands.insert(db.Box(centre - half, low_y, centre + half, high_y))
-            x += step
-    bands.merged_semantics = False
+    frame = top.bbox() + db.Box(*(corner * scale for corner in die))
+
+    def track_bands(half_width):
+        bands = db.Region()
+        for origin in reserved:
+            x = origin
+            while x * scale - half_width < frame.right:
+                centre = x * scale
+                if centre + half_width > frame.left:
+                    bands.insert(db.Box(centre - half_width, frame.bottom - 1, centre + half_width, frame.top + 1))
+                x += step
+        bands.merged_semantics = False
+        return bands
+
+    bands = track_bands(half)
 
     # Every datatype of the metal and cut layers counts: drawing, pins, fill.
     checked = 0
@@ -177,7 +216,49 @@ def main():
               f"y {box.bottom * layout.dbu:.4f} to {box.top * layout.dbu:.4f} um")
     if offenders:
         fail(f"{len(offenders)} of {checked} shapes on reserved tracks")
-    print(f"check_m7: PASS, none of {checked} shapes on a reserved track")
+    print(f"check_m7: none of {checked} shapes on a reserved track")
+    if args.abstract:
+        check_abstract(args, layout, top, layers, design, units, die, scale, track_bands(half + spacing))
+    print("check_m7: PASS")
+
+
+# The abstract must leave each reserved track open for its band and the
+# layer's spacing on both sides, and must still cover every shape of the
+# layer in the GDS, or the chip's router would meet metal it cannot see.
+def check_abstract(args, layout, top, layers, design, units, die, scale, clearances):
+    shapes = abstract_shapes(args.abstract, design)
+
+    def to_gds(rect):
+        x_low, y_low, x_high, y_high = (round((micron * units + offset) * scale)
+                                        for micron, offset in zip(rect, (die[0], die[1], die[0], die[1])))
+        return db.Box(x_low, y_low, x_high, y_high)
+
+    offenders = []
+    cover = db.Region()
+    for section, rects in shapes.items():
+        region = db.Region([to_gds(rect) for rect in rects])
+        region.merged_semantics = False
+        cover += region
+        offenders += [(section, polygon.bbox()) for polygon in region.overlapping(clearances).each()]
+    print(f"check_m7: {args.abstract}, {LAYER} pin shapes {len(shapes['pin'])}, obstructions {len(shapes['obstruction'])}")
+    for section, box in offenders[:args.show]:
+        print(f"  {section} x {box.left * layout.dbu:.4f} to {box.right * layout.dbu:.4f}, "
+              f"y {box.bottom * layout.dbu:.4f} to {box.top * layout.dbu:.4f} um")
+    if offenders:
+        fail(f"{len(offenders)} {LAYER} shapes of the abstract within the spacing of a reserved track")
+
+    metal = db.Region()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer == layers[LAYER]:
+            metal += db.Region(top.begin_shapes_rec(index))
+    hidden = metal - cover
+    for polygon in list(hidden.each())[:args.show]:
+        box = polygon.bbox()
+        print(f"  uncovered x {box.left * layout.dbu:.4f} to {box.right * layout.dbu:.4f}, "
+              f"y {box.bottom * layout.dbu:.4f} to {box.top * layout.dbu:.4f} um")
+    if not hidden.is_empty():
+        fail(f"the abstract leaves {hidden.count()} pieces of {LAYER} metal in the GDS uncovered")
+    print(f"check_m7: abstract clear of the reserved tracks and covering the {LAYER} metal")
 
 
 if __name__ == "__main__":
