@@ -65,6 +65,12 @@ tools-check:
 SIM_FLAGS := --timescale 1ns/1ps --seed 1
 simulate   = $(SIM) $(SIM_FLAGS) -f $(1) --top $(2) $(3) > $(4) 2>&1
 
+# $(call annotate,SCOPE,SDF,REPORT) adds the maximum delays of an SDF file to
+# the instance SCOPE of a run and lists every failed timing check in REPORT.
+# Poppy applies only the unconditional entries and reports timing checks
+# without enforcing them.
+annotate = -sdf max:$(1)=$(2) -tchk_report $(3)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
