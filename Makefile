@@ -152,10 +152,17 @@ GATE_MODELS := $(CHECK_DIR)/cells/clock_gates.v
 SIM_MODELS  := $(GATE_MODELS) $(sort $(wildcard tb/macros/*.sv))
 gate_files   = $(CELL_MODELS) $(SIM_MODELS) $(CHECK_DIR)/$(1)/netlist.v
 BENCH_FILES := tb/lfnst_tb_ahb.sv tb/lfnst_tb_tap.sv tb/lfnst_lane_tb.sv
-CHAIN_FILE  := $(CHECK_DIR)/chains/lfnst_lane.chains
-TAP_FILE    := $(CHECK_DIR)/chains/lfnst_lane.tap
+CHAIN_DIR   := $(CHECK_DIR)/chains
+CHAIN_FILE  := $(CHAIN_DIR)/lfnst_lane.chains
+TAP_FILE    := $(CHAIN_DIR)/lfnst_lane.tap
+NETLIST_SUM := $(CHAIN_DIR)/netlist.sum
+IDCODE_LOG  := $(CHAIN_DIR)/idcode.log
+TAP_SOURCES := rtl/tap_ctrl.sv rtl/lfnst_lane.sv rtl/lfnst_pkg.sv rtl/mbist_ctrl.sv rtl/bit_sync.sv \
+               rtl/core_control.sv rtl/kernel_store.sv rtl/lmap_store.sv doc/interface.rst \
+               doc/specification.rst
 
-.PHONY: chains check-scan check-xprop check-xprop-rtl check-xprop-netlist check-netlist-bist check-netlist-tap
+.PHONY: chains check-scan check-tap-description check-xprop check-xprop-rtl check-xprop-netlist \
+        check-netlist-bist check-netlist-tap check-netlist-bist-sdf check-netlist-tap-sdf
 
 # Cell models from the slow-corner Liberty. The clock gates have no function
 # there, so each gets a latch model of its own, whatever size timing repair
@@ -185,19 +192,62 @@ define run_check
 	@echo "$(4): $(5)"
 endef
 
-chains: $(CELL_MODELS) $(GATE_MODELS)
-	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
-	@mkdir -p $(dir $(CHAIN_FILE))
-	python3 scripts/scan_chains.py $(NETLIST) --models $(CELL_MODELS) $(SIM_MODELS) \
-	  --description $(CHAIN_FILE) --plusargs $(CHECK_DIR)/chains/shift.f \
-	  --probe $(CHECK_DIR)/chains/scan_cell_probe.sv
-	python3 scripts/tap_description.py --out $(TAP_FILE)
+# ----------------------------------------------------------------------------
+# Chain and TAP descriptions
+# ----------------------------------------------------------------------------
 
-check-scan: chains $(CELL_MODELS) $(GATE_MODELS)
+# The descriptions are remade when the netlist's content changes, and not
+# when its date alone does. The checks below read them as they stand, so a
+# description edited by hand is checked, not overwritten.
+$(NETLIST_SUM): FORCE
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@mkdir -p $(@D)
+	@{ echo $(NETLIST); sha256sum < $(NETLIST); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
+
+chains: $(CHAIN_FILE) $(TAP_FILE)
+
+$(CHAIN_FILE): $(NETLIST_SUM) scripts/scan_chains.py $(CELL_MODELS) $(SIM_MODELS)
+	python3 scripts/scan_chains.py describe $(NETLIST) --models $(CELL_MODELS) $(SIM_MODELS) \
+	  --description $@
+
+# The IDCODE of the description is read back from the netlist
+$(IDCODE_LOG): $(NETLIST_SUM) tb/tap_description_tb.sv $(CELL_MODELS) $(SIM_MODELS)
+	$(call copy_netlist,idcode)
+	printf '%s\n' $(call gate_files,idcode) tb/tap_description_tb.sv > $(CHECK_DIR)/idcode/files.f
+	$(call run_check,$(CHECK_DIR)/idcode/files.f,tap_description_tb,+read_idcode,$(CHECK_DIR)/idcode/sim.log,TAP READ PASS)
+	cp $(CHECK_DIR)/idcode/sim.log $@
+
+$(TAP_FILE): $(IDCODE_LOG) scripts/tap_description.py $(TAP_SOURCES)
+	python3 scripts/tap_description.py describe --idcode-log $(IDCODE_LOG) --netlist $(NETLIST) --out $@
+
+# ----------------------------------------------------------------------------
+# Checks of the descriptions
+# ----------------------------------------------------------------------------
+
+# Shift through every chain, with the stimulus, the expected scan_out and
+# the probe of every cell taken from the chain description
+check-scan: $(CHAIN_FILE) $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,scan)
-	{ printf '%s\n' $(call gate_files,scan) $(CHECK_DIR)/chains/scan_cell_probe.sv tb/scan_shift_tb.sv; \
-	  cat $(CHECK_DIR)/chains/shift.f; } > $(CHECK_DIR)/scan/files.f
+	python3 scripts/scan_chains.py bench $(CHAIN_FILE) --netlist $(NETLIST) \
+	  --plusargs $(CHECK_DIR)/scan/shift.f --probe $(CHECK_DIR)/scan/scan_cell_probe.sv
+	{ printf '%s\n' $(call gate_files,scan) $(CHECK_DIR)/scan/scan_cell_probe.sv tb/scan_shift_tb.sv; \
+	  cat $(CHECK_DIR)/scan/shift.f; } > $(CHECK_DIR)/scan/files.f
 	$(call run_check,$(CHECK_DIR)/scan/files.f,scan_shift_tb,,$(CHECK_DIR)/scan/sim.log,SCAN PASS)
+
+# Every opcode's register length and capture, the IDCODE and the BIST count
+# of the TAP description, measured through tdo
+check-tap-description: $(TAP_FILE) $(CELL_MODELS) $(GATE_MODELS)
+	$(call copy_netlist,tap_description)
+	python3 scripts/tap_description.py bench $(TAP_FILE) --netlist $(NETLIST) \
+	  --plusargs $(CHECK_DIR)/tap_description/expected.f
+	{ printf '%s\n' $(call gate_files,tap_description) tb/tap_description_tb.sv; \
+	  cat $(CHECK_DIR)/tap_description/expected.f; } > $(CHECK_DIR)/tap_description/files.f
+	$(call run_check,$(CHECK_DIR)/tap_description/files.f,tap_description_tb,,$(CHECK_DIR)/tap_description/sim.log,TAP DESCRIPTION PASS)
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
 
 check-xprop: check-xprop-rtl check-xprop-netlist
 
@@ -220,6 +270,29 @@ check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,tap)
 	printf '%s\n' $(call gate_files,tap) $(BENCH_FILES) > $(CHECK_DIR)/tap/files.f
 	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=0.909,$(CHECK_DIR)/tap/sim.log,BENCH PASS)
+
+# The same two runs with the delays of the slow corner, at its period. The
+# simulator's option that reads the delays, $(call annotate,SCOPE,SDF,REPORT),
+# comes from the tools' make include, and REPORT lists the timing checks that
+# failed.
+SDF_FILE      ?= $(VIEW_DIR)/$(TOP)_slow.sdf
+SDF_PERIOD_NS ?= 0.909
+SDF_SCOPE     := lfnst_lane_tb.dut
+sdf_options    = $(call annotate,$(SDF_SCOPE),$(SDF_FILE),$(CHECK_DIR)/$(1)_sdf/timing_checks.txt)
+
+define check_sdf
+	@test -f $(SDF_FILE) || { echo "no delays $(SDF_FILE)"; exit 1; }
+	@test -n "$(call sdf_options,$(1))" || { echo "tools/tools.mk defines no annotate"; exit 1; }
+	$(call copy_netlist,$(1)_sdf)
+	printf '%s\n' $(call gate_files,$(1)_sdf) $(BENCH_FILES) > $(CHECK_DIR)/$(1)_sdf/files.f
+	$(call run_check,$(CHECK_DIR)/$(1)_sdf/files.f,lfnst_lane_tb,+test=$(1) +period_ns=$(SDF_PERIOD_NS) $(call sdf_options,$(1)),$(CHECK_DIR)/$(1)_sdf/sim.log,BENCH PASS)
+endef
+
+check-netlist-bist-sdf: $(CELL_MODELS) $(GATE_MODELS)
+	$(call check_sdf,bist)
+
+check-netlist-tap-sdf: $(CELL_MODELS) $(GATE_MODELS)
+	$(call check_sdf,tap)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing, finish and views
@@ -336,7 +409,7 @@ check-m7: $(M7_LEF)
 
 # The whole sign-off, after the project's own checks, from whatever the build
 # folder lacks. The layout checks run on the routed layout too.
-signoff: layout check-layout check-m7 check-scan check-xprop check-netlist-bist check-netlist-tap
+signoff: layout figures check-layout check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap
 	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
 	$(SIGNOFF)
 

@@ -157,19 +157,80 @@ budgeted by the chip on top of it.
 5. Test
 =======
 
-Scan has 16 chains of 608 or 609 cells. ``scan_en`` and ``test_mode`` are 1
-during shift, at 100 MHz on ``clk_core`` and ``hclk``, which the tester drives
-as one clock. Chains that pass between the core and fabric clocks hold a
-lockup latch at each change. The chains of ASAP7's scan cells invert, so the
-chain description gives each chain's polarity. In launch-on-capture
-``scan_en`` stays at 0 and ``test_mode`` at 1, and the clock gates follow
-their functional enables. The SRAMs hold their contents while ``scan_en`` is
-1, so known kernel words can be loaded over AHB before the patterns.
+5.1 Scan
+--------
 
-Memory BIST runs through the TAP with ``test_mode`` at 1: select
-``MBIST_START``, wait about 2,600 core cycles after accepted pairs have
-drained, and read ``MBIST_STATUS`` until done is 1. Every macro holds zeros
-afterwards, so the kernels must be reloaded before the next pair.
+The lane has 16 scan chains of 658 or 659 cells, 10,530 in all, which hold
+every register of the core and fabric domains. The TAP's registers, clocked
+by ``tck``, are not on the chains. ASAP7's scan cells have an inverted output
+only, so each chain has a polarity of its own, which the chain description
+gives. Four lockup latches sit where chains pass between ``clk_core`` and
+``hclk``.
 
-The TAP has no boundary register. EXTEST and SAMPLE/PRELOAD select BYPASS.
-The IDCODE is a parameter of the RTL and must be set before hardening.
+The two scan phases are set as follows.
+
+==================  =========  ===========  ===================================
+Phase               scan_en    test_mode    Clocks
+==================  =========  ===========  ===================================
+shift               1          1            ``clk_core`` and ``hclk`` driven as
+                                            one tester clock of up to 100 MHz
+launch-on-capture   0          1            two pulses on ``clk_core`` at
+                                            1.1 GHz or on ``hclk`` at 400 MHz,
+                                            one domain in each pattern
+==================  =========  ===========  ===================================
+
+``scan_en`` changes only while the clocks are stopped. In launch-on-capture
+the clock gates follow their functional enables. The TAP must stay in
+Test-Logic-Reset throughout. Because ``trst_n`` acts only at a rising edge of
+``tck``, the tester holds ``trst_n`` low for at least one full ``tck`` cycle
+before the first shift and keeps it low, and ``tck`` may stop after that.
+
+The macro wrappers hold every enable low while ``scan_en`` is 1, so the
+SRAMs keep their contents through shift. Known contents are set before the
+patterns by memory BIST, which leaves every word at 0, and then by kernel
+words written over AHB under ``CTRL.LOAD``. Pattern generation must model
+the macros with these contents or mask the registers that read them. It must
+also mask the first stages of the synchronizers and the core register that
+samples the TAP's BIST request. The chain description lists every such
+register.
+
+5.2 Memory BIST and TAP
+-----------------------
+
+Memory BIST runs through the TAP with ``test_mode`` at 1. Select
+``MBIST_START``, then ``MBIST_STATUS``, and read the status until done is 1.
+Done is set 2,575 core cycles (2.34 us at 1.1 GHz) after the first core
+clock edge that sees the request, when the lane has drained, and 0x7FF is a
+pass of all ten macros. Every macro holds zeros afterwards, so the kernels
+must be reloaded before the next pair.
+
+The block has no boundary register, so EXTEST and SAMPLE/PRELOAD are not
+implemented as IEEE 1149.1 defines them, and every code that the RTL does
+not name, 0000 included, selects BYPASS. This is a deviation for the chip's
+boundary-scan plan to list, not a claim of compliance. The IDCODE is a parameter of the RTL, set before hardening. The
+RTL at freeze gives 0x14C46001 (version 1, part 0x4C46, manufacturer field
+0). A manufacturer field of 0 is not a JEDEC code, so the chip's description
+must carry it as it is or the block must be hardened again with the chip's
+code.
+
+5.3 Descriptions
+----------------
+
+``make chains`` writes two plain-text descriptions from the final netlist
+into ``build/checks/chains``, or from another netlist given as ``NETLIST=``.
+They are remade when the netlist's content changes. Each check simulates the
+netlist with its stimulus and expected values read from the description
+itself, and fails on a description of another netlist. The files and their
+checks are listed below.
+
+=====================  =================================================  ================================
+File                   Content                                            Check
+=====================  =================================================  ================================
+``lfnst_lane.chains``  ports, length, inversion, segments, lockup         ``make check-scan``
+                       latches and cells of each chain, with the shift,
+                       capture and memory set-up and the registers to
+                       mask
+``lfnst_lane.tap``     every opcode with its register, length and         ``make check-tap-description``
+                       capture, the IDCODE read from the netlist, the
+                       status bits and the BIST sequence and cycle count
+=====================  =================================================  ================================

@@ -6,11 +6,14 @@
 
 module scan_shift_tb;
 
-  localparam int  CHAINS     = 16;
-  localparam int  MAX_LENGTH = 4096;
-  localparam real PERIOD_NS  = 10.0;
-  localparam real SKEW_NS    = 2.0;
-  localparam int  MARGIN     = 32;
+  localparam int  CHAINS           = 16;
+  localparam int  MAX_LENGTH       = 4096;
+  localparam real PERIOD_NS        = 10.0;
+  localparam real SKEW_NS          = 2.0;
+  localparam int  MARGIN           = 32;
+  localparam real TCK_PERIOD_NS    = 20.0;
+  localparam int  TAP_RESET_CYCLES = 5;
+  localparam int  DOMAIN_PULSES    = 3;
 
   // --------------------------------------------------------------------------
   // Lane in shift mode
@@ -19,6 +22,8 @@ module scan_shift_tb;
   logic        tester_clock = 1'b0;
   logic        clk_core     = 1'b0;
   logic        hclk         = 1'b0;
+  logic        tck          = 1'b0;
+  logic        trst_n       = 1'b0;
   logic [15:0] scan_in      = '0;
   logic [15:0] scan_out;
   logic        coef_ready;
@@ -55,8 +60,8 @@ module scan_shift_tb;
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .hrdata     (hrdata),
-    .tck        (1'b0),
-    .trst_n     (1'b0),
+    .tck        (tck),
+    .trst_n     (trst_n),
     .tms        (1'b1),
     .tdi        (1'b0),
     .tdo        (tdo),
@@ -73,13 +78,28 @@ module scan_shift_tb;
 
   // Each domain clock follows the tester clock after its own delay. Running
   // one domain late puts every lockup latch in the path of a hold race.
-  real core_delay_ns   = 0.0;
-  real fabric_delay_ns = 0.0;
+  real  core_delay_ns   = 0.0;
+  real  fabric_delay_ns = 0.0;
+  logic core_on         = 1'b1;
+  logic fabric_on       = 1'b1;
 
   always @(tester_clock) begin
-    clk_core <= #(core_delay_ns) tester_clock;
-    hclk     <= #(fabric_delay_ns) tester_clock;
+    clk_core <= #(core_delay_ns) tester_clock & core_on;
+    hclk     <= #(fabric_delay_ns) tester_clock & fabric_on;
   end
+
+  // --------------------------------------------------------------------------
+  // TAP held in reset
+  // --------------------------------------------------------------------------
+
+  // trst_n acts only on a rising edge of tck, so a few cycles run with it low
+  // before the first shift clock, and tck then stops.
+  task automatic reset_tap();
+    repeat (TAP_RESET_CYCLES) begin
+      #(TCK_PERIOD_NS / 2.0) tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0) tck = 1'b0;
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Expected chains
@@ -141,7 +161,7 @@ module scan_shift_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Scan cells
+  // Scan cells and lockup latches
   // --------------------------------------------------------------------------
 
   scan_cell_probe probe ();
@@ -149,27 +169,80 @@ module scan_shift_tb;
   int cell_errors;
   int cells_checked;
 
+  task automatic cell_error(input string message);
+    if (cell_errors < 8)
+      $display("scan: %s", message);
+    cell_errors++;
+  endtask
+
   // Before clock n, the cell at position p holds the bit driven for clock
-  // n - p, inverted as the description gives, and shows its complement on QN.
+  // n - p, inverted as the description gives, and shows its complement on
+  // QN. A lockup latch after position p is open while its clock is low and
+  // holds the same bit. The check waits for the late clock to fall.
   task automatic check_cells(input int clock);
+    #(SKEW_NS + 1.0);
     for (int index = 0; index < probe.CELLS; index++) begin
       logic expected;
       expected = ~(driven[clock - probe.position[index]][probe.chain[index]]
                    ^ probe.load_inversion[index]);
-      if (probe.qn[index] !== expected) begin
-        if (cell_errors < 8)
-          $display("scan: chain %0d, position %0d, before clock %0d: QN %b, expected %b",
-                   probe.chain[index], probe.position[index], clock, probe.qn[index], expected);
-        cell_errors++;
-      end
+      if (probe.qn[index] !== expected)
+        cell_error($sformatf("chain %0d, position %0d, before clock %0d: QN %b, expected %b",
+                             probe.chain[index], probe.position[index], clock, probe.qn[index],
+                             expected));
       cells_checked++;
     end
+    for (int index = 0; index < probe.USED_LATCHES; index++) begin
+      logic expected;
+      expected = driven[clock - probe.latch_after[index]][probe.latch_chain[index]]
+                 ^ probe.latch_inversion[index];
+      if (probe.q[index] !== expected)
+        cell_error($sformatf("chain %0d, lockup after %0d, before clock %0d: Q %b, expected %b",
+                             probe.latch_chain[index], probe.latch_after[index], clock,
+                             probe.q[index], expected));
+      cells_checked++;
+    end
+  endtask
+
+  // A pulse of one domain alone moves every cell of that domain one place on
+  // and leaves every other cell as it was, which checks the domain of each
+  // cell in the description.
+  task automatic domain_pulse(input int domain);
+    logic [15:0] bits;
+    logic        earlier [];
+    earlier = new[probe.CELLS];
+    for (int index = 0; index < probe.CELLS; index++)
+      earlier[index] = probe.qn[index];
+    bits      = next_bits();
+    scan_in   = bits;
+    core_on   = (domain == 0);
+    fabric_on = (domain == 1);
+    #(PERIOD_NS / 2.0) tester_clock = 1'b1;
+    #(PERIOD_NS / 2.0) tester_clock = 1'b0;
+    #(SKEW_NS + 1.0);
+    for (int index = 0; index < probe.CELLS; index++) begin
+      logic expected;
+      if (probe.domain[index] != domain)
+        expected = earlier[index];
+      else if (probe.previous[index] < 0)
+        expected = ~(bits[probe.chain[index]] ^ probe.load_inversion[index]);
+      else
+        expected = earlier[probe.previous[index]] ^ probe.load_inversion[probe.previous[index]]
+                   ^ probe.load_inversion[index];
+      if (probe.qn[index] !== expected)
+        cell_error($sformatf("chain %0d, position %0d, %s alone: QN %b, expected %b",
+                             probe.chain[index], probe.position[index],
+                             domain == 0 ? "clk_core" : "hclk", probe.qn[index], expected));
+      cells_checked++;
+    end
+    core_on   = 1'b1;
+    fabric_on = 1'b1;
   endtask
 
   initial begin
     int clock;
     int failed;
 
+    reset_tap();
     #(PERIOD_NS);
     clock = 1;
 
@@ -184,6 +257,17 @@ module scan_shift_tb;
       check_cells(clock);
     end
     shift_cycle(clock);
+
+    // Each domain alone, with the other clock held low
+    core_delay_ns   = 0.0;
+    fabric_delay_ns = 0.0;
+    for (int pulse = 0; pulse < DOMAIN_PULSES; pulse++) begin
+      domain_pulse(0);
+      domain_pulse(1);
+    end
+
+    if (tdo !== 1'b0 || tdo_en !== 1'b0)
+      cell_error($sformatf("tdo %b and tdo_en %b with the TAP in reset", tdo, tdo_en));
 
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
