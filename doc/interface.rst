@@ -175,6 +175,30 @@ filling. The encoder must therefore send a full map for every CTU, whether or
 not the CTU has a CCLM pair. While a pair or marker waits, the messages behind
 it wait too, but the map port keeps accepting words.
 
+When ``lmap_ready`` is 0 because the next word goes to a complete bank, it
+rises in the cycle after the marker of that bank's CTU leaves the lookup
+stage. The lookup stage and the hand-off register in front of the
+multiply-accumulate array hold one pair each. A marker with pairs waiting
+ahead of it therefore leaves one cycle before the array issues the last input
+of the third pair ahead of it. That pair's result header is valid 19 cycles
+after this issue (specification, section 4.3) when the result port is idle,
+that is when ``res_valid`` was 0 in the three cycles before the header.
+``lmap_ready`` is then 1 from the later of the two cycles in the table below,
+counted in ``clk_core`` cycles from the cycle in which the event is seen at
+the ports.
+
+=====================================================  =========================
+Event                                                  ``lmap_ready`` 1 from
+=====================================================  =========================
+the marker is transferred                              3 cycles after it
+the result header of the third pair ahead of the       19 cycles before it
+marker is first valid, on an idle result port
+=====================================================  =========================
+
+With fewer than three pairs ahead of the marker, only the first row applies.
+A result port still busy with an earlier result delays the header, but not
+``lmap_ready``.
+
 4. Result stream
 ================
 
@@ -251,6 +275,13 @@ given in the specification, section 3.4.
   half. The transfer waits until the core returns it.
 * Every kernel-window access and every ``KCMD`` write needs the grant. Without
   it the transfer ends at once with an ERROR response and has no effect.
+
+A transfer that waits for the core crosses a two-stage synchronizer in each
+direction and, for a kernel word, the three-cycle read of the macro. At the
+nominal clocks of section 1 it completes after six to eight wait states, eight
+only directly behind another such transfer. A core reset that cuts it off can
+add one more before the ERROR response. No transfer has more than nine wait
+states, counting the first cycle of an ERROR response.
 
 5.4 Load sequence
 -----------------
@@ -363,10 +394,8 @@ Reset           Outcome
                 register: pairs in flight and a result being sent are lost,
                 both map banks are empty, the CTU count is 0, kernel-valid is
                 0, the grant is 0 and the BIST status is 0. The macros keep
-                their contents. ``coef_ready``, ``lmap_ready`` and
-                ``res_valid`` fall within three core cycles after
-                ``rst_core_n`` falls, and stay 0 until at least two cycles
-                after it rises. A kernel
+                their contents. The stream ports follow it on the edges given
+                below. A kernel
                 access waiting in the bridge ends with ERROR. After the reset
                 the core raises the grant again only when ``CTRL.LOAD`` is 1
                 and the fabric side has seen the grant low.
@@ -379,6 +408,28 @@ Reset           Outcome
                 ``IDCODE`` selected and the BIST request at 0. The core is not
                 affected.
 ==============  ==============================================================
+
+The stream outputs follow ``rst_core_n`` on the rising edges of ``clk_core``
+listed below. Edge 1 is the first edge that samples ``rst_core_n`` at 0, and
+for the release the first that samples it at 1 again. The count runs on
+whatever ``rst_core_n`` does after edge 1, and the edges hold for a reset of
+any length from one edge. A reset of one edge holds ``lmap_ready`` at 0 for a
+single cycle.
+
+==================================  ======  ==================================
+Output                              Level   From
+==================================  ======  ==================================
+``coef_ready``, ``lmap_ready``,     0       edge 3 of the reset
+``res_valid``
+``lmap_ready``                      1       edge 3 of the release
+``coef_ready``                      1       once the kernels are loaded again
+                                            (section 5.4)
+``res_valid``                       1       with the first result
+==================================  ======  ==================================
+
+A core reset that meets memory BIST stops it in any cycle, the last cycle of
+the test included, and leaves the BIST status, done included, at 0.
+``lmap_ready`` then rises on edge 3 of the release, as after any other reset.
 
 9. Requests that meet
 =====================

@@ -44,11 +44,22 @@ module lfnst_lane_tb;
   localparam int SETTLE_PAIRS   = 8;
 
   // The bench drives core inputs at the falling edge, samples outputs
-  // SAMPLE_NS later and lets the sequence act after ACT_NS.
-  localparam real SAMPLE_NS = 0.1;
-  localparam real ACT_NS    = 0.2;
+  // sample_ns later and lets the sequence act ACT_NS after that. A run with cell
+  // delays moves the sample towards the next rising edge (+sample_ns), since
+  // the outputs then settle up to the block's share of the period after the
+  // registers' clock.
+  localparam real ACT_NS    = 0.1;
+  real            sample_ns = 0.1;
 
   localparam logic [63:0] EMPTY_BEAT = 64'hDEAD_BEEF_0BAD_F00D;
+
+  // Stream timing of the interface document, in clk_core cycles and edges
+  localparam int RESET_EDGES      = 3;
+  localparam int MARKER_TO_READY  = 3;
+  localparam int READY_TO_HEADER  = 19;
+  localparam int HEADER_IDLE      = 3;
+  localparam int PAIRS_IN_FRONT   = 3;
+  localparam int EDGE_COUNT_LIMIT = 1000;
 
   // Core reset sweep step, finer than an hclk cycle
   localparam real SWEEP_STEP_NS = 0.4;
@@ -271,6 +282,7 @@ module lfnst_lane_tb;
   int    latency_beat  = 0;
   int    beat_pair     [COEF_DEPTH];
   int    marker_beat   [CTU_DEPTH];
+  int    marker_pairs  [CTU_DEPTH];
   int    result_pair   [RESULT_DEPTH];
   int    result_offset [RESULT_DEPTH];
   int    pair_length   [PAIR_DEPTH];
@@ -333,8 +345,10 @@ module lfnst_lane_tb;
     while (beat < coef_total) begin
       if (coef_beats[beat][6:0] == 7'd127) begin
         beat_pair[beat] = -1;
-        if (ctus < CTU_DEPTH)
-          marker_beat[ctus] = beat;
+        if (ctus < CTU_DEPTH) begin
+          marker_beat[ctus]  = beat;
+          marker_pairs[ctus] = pairs;
+        end
         ctus++;
         beat++;
       end else begin
@@ -389,6 +403,8 @@ module lfnst_lane_tb;
   logic lmap_hold         = 1'b0;
   logic lmap_late         = 1'b0;
   int   late_delay        = 400;
+  logic marker_late       = 1'b0;
+  int   marker_delay      = 300;
 
   // Checks switched on by the sequence
   logic  coef_block        = 1'b0;
@@ -407,6 +423,9 @@ module lfnst_lane_tb;
   int   coef_wait       = 0;
   int   map_release     = -1;
   int   map_release_ctu = -1;
+  int   markers_taken   = 0;
+  int   marker_release  = -1;
+  int   marker_held     = -1;
   int   accept_cycle    [PAIR_DEPTH];
   int   latency_cycles  = -1;
   logic at_boundary     = 1'b1;
@@ -417,16 +436,52 @@ module lfnst_lane_tb;
 
   // Core reset window
   int      reset_rise         = -1;
-  realtime reset_fall_time    = 0.0;
   realtime reset_rise_time    = 0.0;
   logic    core_outputs_known = 1'b0;
+  int      reset_edges        = 0;
+  int      release_edges      = 0;
+  logic    lmap_ready_seen    = 1'bx;
+  int      lmap_fall_cycle    = -1;
+  int      lmap_rise_cycle    = -1;
+
+  // Bank wait rule, indexed by the marker that frees the bank
+  logic map_rule_on        = 1'b0;
+  logic map_ready_last     = 1'bx;
+  int   marker_cycle       [CTU_DEPTH];
+  int   map_boundary       [CTU_DEPTH];
+  logic map_boundary_ready [CTU_DEPTH];
+  int   map_rise           [CTU_DEPTH];
+  int   header_cycle       [PAIR_DEPTH];
+  logic header_idle        [PAIR_DEPTH];
+  int   last_valid_cycle   = -100;
+  int   map_rises_checked  = 0;
+  int   map_rises_marker   = 0;
+
+  // A late marker is offered marker_delay cycles after the map of the CTU
+  // behind it is complete, so that it finds the lane idle and both banks full
+  function automatic logic marker_allowed();
+    int words;
+    if (!marker_late || markers_taken >= ctu_total || coef_sent != marker_beat[markers_taken])
+      return 1'b1;
+    words = MAP_WORDS * (markers_taken + 2);
+    if (words > lmap_total)
+      words = lmap_total;
+    if (lmap_sent < words)
+      return 1'b0;
+    if (marker_held != markers_taken) begin
+      marker_held    = markers_taken;
+      marker_release = cycle + marker_delay;
+    end
+    return cycle >= marker_release;
+  endfunction
 
   task automatic drive_coef();
     if (coef_valid === 1'b1 && !coef_taken && stream_on)
       return;
     coef_valid = 1'b0;
     coef_data  = {next_random(), next_random()};
-    if (stream_on && coef_sent < coef_total && lmap_sent >= coef_map_wait && chance(coef_rate)) begin
+    if (stream_on && coef_sent < coef_total && lmap_sent >= coef_map_wait && marker_allowed() &&
+        chance(coef_rate)) begin
       coef_valid = 1'b1;
       coef_data  = coef_beats[coef_sent];
     end
@@ -479,21 +534,129 @@ module lfnst_lane_tb;
     end
   endtask
 
-  task automatic check_reset_window();
-    logic in_window;
-    in_window = (rst_core_n === 1'b0 && $realtime >= reset_fall_time + 3.0 * period_ns) ||
-                (rst_core_n === 1'b1 && reset_rise >= 0 &&
-                 $realtime <= reset_rise_time + 2.0 * period_ns);
-    if (in_window && (coef_ready !== 1'b0 || lmap_ready !== 1'b0 || res_valid !== 1'b0))
-      fail($sformatf("core reset: coef_ready %b lmap_ready %b res_valid %b, all must be 0",
-                     coef_ready, lmap_ready, res_valid));
-    if (rst_core_n === 1'b1 && reset_rise >= 0 && cycle > reset_rise + 2)
-      core_outputs_known = 1'b1;
-    if (rst_core_n === 1'b0)
-      core_outputs_known = 1'b0;
+  // Edges are counted from 1 at the first edge that samples rst_core_n at 0,
+  // and again at the first that samples it at 1 after that
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      if (release_edges > 0)
+        reset_edges = 0;
+      release_edges = 0;
+    end else if (reset_edges > 0 && release_edges < EDGE_COUNT_LIMIT) begin
+      release_edges++;
+    end
+    if ((rst_core_n !== 1'b1 || reset_edges > 0) && reset_edges < EDGE_COUNT_LIMIT)
+      reset_edges++;
+  end
+
+  task automatic check_core_reset();
+    if (reset_edges >= RESET_EDGES && release_edges < RESET_EDGES &&
+        (coef_ready !== 1'b0 || lmap_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("core reset, edge %0d after the fall and %0d after the rise: coef_ready %b lmap_ready %b res_valid %b, all must be 0",
+                     reset_edges, release_edges, coef_ready, lmap_ready, res_valid));
+    if (release_edges == RESET_EDGES && lmap_ready !== 1'b1)
+      fail($sformatf("core reset: lmap_ready is %b on edge %0d after rst_core_n rose, where it must rise",
+                     lmap_ready, RESET_EDGES));
+    core_outputs_known = release_edges >= RESET_EDGES;
     if (core_outputs_known && $isunknown({coef_ready, lmap_ready, res_valid}))
       fail($sformatf("unknown stream control: coef_ready %b lmap_ready %b res_valid %b",
                      coef_ready, lmap_ready, res_valid));
+  endtask
+
+  task automatic note_lmap_edges();
+    if (lmap_ready === 1'b0 && lmap_ready_seen === 1'b1)
+      lmap_fall_cycle = cycle;
+    if (lmap_ready === 1'b1 && lmap_ready_seen === 1'b0)
+      lmap_rise_cycle = cycle;
+    lmap_ready_seen = lmap_ready;
+  endtask
+
+  // lmap_ready may be 0 only at the start of map k >= 2, while the bank of
+  // CTU k - 2 waits for its marker. Memory BIST can take the banks at any
+  // time while test_mode is 1, so the rule is left off from then to the end
+  // of the set.
+  task automatic check_map_ready();
+    int   marker;
+    logic waiting;
+    if (test_mode !== 1'b0)
+      map_rule_on = 1'b0;
+    if (!map_rule_on || !core_outputs_known) begin
+      map_ready_last = 1'bx;
+      return;
+    end
+    marker  = lmap_sent / MAP_WORDS - 2;
+    waiting = lmap_sent % MAP_WORDS == 0 && marker >= 0;
+    if (waiting && map_boundary[marker] < 0) begin
+      map_boundary[marker]       = cycle - 1;
+      map_boundary_ready[marker] = lmap_ready;
+    end
+    if (lmap_ready === 1'b0 && !waiting)
+      fail($sformatf("%s: lmap_ready is 0 at word %0d of map %0d, with no complete bank ahead",
+                     set_name, lmap_sent % MAP_WORDS, lmap_sent / MAP_WORDS));
+    else if (lmap_ready === 1'b0 && map_rise[marker] >= 0)
+      fail($sformatf("%s: lmap_ready fell again before map %0d", set_name, marker + 2));
+    if (lmap_ready === 1'b1 && map_ready_last === 1'b0 && map_rise[marker] < 0) begin
+      map_rise[marker] = cycle;
+      if (trace)
+        $display("bench: cycle %0d lmap_ready rises for map %0d", cycle, marker + 2);
+    end
+    map_ready_last = lmap_ready;
+  endtask
+
+  // The bank of CTU k is free from the later of two cycles: three after its
+  // marker is taken, and 19 before the result header of the third pair ahead
+  // of the marker, when the port was idle for three cycles before that
+  // header. A busy port only delays the header, which leaves a bound.
+  task automatic check_map_rule();
+    int   expected;
+    int   latest;
+    int   third;
+    int   header;
+    logic exact;
+    int   bounded;
+    if (!map_rule_on)
+      return;
+    map_rises_checked = 0;
+    map_rises_marker  = 0;
+    bounded           = 0;
+    for (int marker = 0; marker + 2 <= ctu_total && marker < CTU_DEPTH; marker++) begin
+      if (map_boundary[marker] < 0 || marker_cycle[marker] < 0)
+        continue;
+      expected = marker_cycle[marker] + MARKER_TO_READY;
+      latest   = expected;
+      exact    = 1'b1;
+      third    = marker_pairs[marker] - PAIRS_IN_FRONT;
+      header   = -1;
+      if (third >= 0) begin
+        header = header_cycle[third];
+        if (header < 0)
+          continue;
+        if (header_idle[third] && header - READY_TO_HEADER > expected)
+          expected = header - READY_TO_HEADER;
+        else if (!header_idle[third] && header - READY_TO_HEADER - 1 > latest)
+          latest = header - READY_TO_HEADER - 1;
+        exact = header_idle[third];
+      end
+      if (map_boundary_ready[marker] === 1'b1) begin
+        if (exact && expected > map_boundary[marker] + 1)
+          fail($sformatf("%s: lmap_ready stayed 1 after map %0d was complete at cycle %0d, expected 0 until cycle %0d",
+                         set_name, marker + 1, map_boundary[marker], expected));
+      end else if (exact) begin
+        if (map_rise[marker] != expected)
+          fail($sformatf("%s: lmap_ready rose at cycle %0d for map %0d, expected %0d (marker %0d taken at %0d, header of pair %0d at %0d)",
+                         set_name, map_rise[marker], marker + 2, expected, marker,
+                         marker_cycle[marker], third, header));
+        map_rises_checked++;
+        if (expected == marker_cycle[marker] + MARKER_TO_READY)
+          map_rises_marker++;
+      end else begin
+        if (map_rise[marker] < expected || map_rise[marker] > latest)
+          fail($sformatf("%s: lmap_ready rose at cycle %0d for map %0d, expected %0d to %0d with the result port busy",
+                         set_name, map_rise[marker], marker + 2, expected, latest));
+        bounded++;
+      end
+    end
+    $display("bench: set %s, %0d lmap_ready rises checked, %0d of them timed by the marker, %0d within bounds",
+             set_name, map_rises_checked, map_rises_marker, bounded);
   endtask
 
   logic last_coef_ready = 1'b0;
@@ -513,6 +676,11 @@ module lfnst_lane_tb;
     if (!coef_taken)
       return;
     pair = beat_pair[coef_sent];
+    if (markers_taken < ctu_total && markers_taken < CTU_DEPTH &&
+        coef_sent == marker_beat[markers_taken]) begin
+      marker_cycle[markers_taken] = cycle;
+      markers_taken++;
+    end
     if (pair >= 0) begin
       accept_cycle[pair] = cycle;
       pairs_accepted++;
@@ -568,6 +736,10 @@ module lfnst_lane_tb;
     offset = result_offset[results_seen];
     if (offset == 0 && pair == beat_pair[latency_beat] && latency_cycles < 0)
       latency_cycles = cycle - accept_cycle[pair];
+    if (offset == 0 && !hold_pending_before) begin
+      header_cycle[pair] = cycle;
+      header_idle[pair]  = last_valid_cycle < cycle - HEADER_IDLE;
+    end
     if (trace && offset == 0 && !hold_pending_before)
       $display("bench: cycle %0d result of pair %0d valid", cycle, pair);
     if (res_ready !== 1'b1)
@@ -586,11 +758,15 @@ module lfnst_lane_tb;
     drive_coef();
     drive_lmap();
     drive_result_ready();
-    #(SAMPLE_NS);
-    check_reset_window();
+    #(sample_ns);
+    check_core_reset();
+    check_map_ready();
+    note_lmap_edges();
     sample_coef();
     sample_lmap();
     sample_results();
+    if (res_valid === 1'b1)
+      last_valid_cycle = cycle;
   end
 
   // --------------------------------------------------------------------------
@@ -599,7 +775,7 @@ module lfnst_lane_tb;
 
   task automatic next_cycle();
     @(negedge clk_core);
-    #(ACT_NS);
+    #(sample_ns + ACT_NS);
   endtask
 
   task automatic wait_cycles(input int cycles);
@@ -624,8 +800,20 @@ module lfnst_lane_tb;
     map_release     = -1;
     map_release_ctu = -1;
     at_boundary     = 1'b1;
-    results_allowed = 1'b1;
-    stream_on       = 1'b1;
+    markers_taken   = 0;
+    marker_held     = -1;
+    for (int marker = 0; marker < CTU_DEPTH; marker++) begin
+      marker_cycle[marker] = -1;
+      map_boundary[marker] = -1;
+      map_rise[marker]     = -1;
+    end
+    for (int pair = 0; pair < PAIR_DEPTH; pair++)
+      header_cycle[pair] = -1;
+    last_valid_cycle = -100;
+    map_ready_last   = 1'bx;
+    map_rule_on      = 1'b1;
+    results_allowed  = 1'b1;
+    stream_on        = 1'b1;
   endtask
 
   function automatic logic set_complete();
@@ -648,7 +836,9 @@ module lfnst_lane_tb;
                      set_name, coef_sent, coef_total, lmap_sent, lmap_total, results_seen,
                      result_total, pairs_done));
     wait_cycles(40);
-    stream_on = 1'b0;
+    check_map_rule();
+    map_rule_on = 1'b0;
+    stream_on   = 1'b0;
     $display("bench: set %s checked, %0d pairs, %0d result beats", set_name, pairs_done,
              results_seen);
   endtask
@@ -671,14 +861,21 @@ module lfnst_lane_tb;
   endtask
 
   task automatic core_reset_assert();
-    rst_core_n      = 1'b0;
-    reset_fall_time = $realtime;
+    rst_core_n  = 1'b0;
+    map_rule_on = 1'b0;
   endtask
 
   task automatic core_reset_release();
     rst_core_n      = 1'b1;
     reset_rise      = cycle;
     reset_rise_time = $realtime;
+  endtask
+
+  // rst_core_n low for the given number of rising edges
+  task automatic pulse_core_reset(input int edges);
+    core_reset_assert();
+    wait_cycles(edges);
+    core_reset_release();
   endtask
 
   // --------------------------------------------------------------------------
@@ -885,6 +1082,9 @@ module lfnst_lane_tb;
     start_set();
     finish_set();
     coef_map_wait = 0;
+    if (map_rises_checked != ctu_total - 1)
+      fail($sformatf("workload: %0d lmap_ready rises checked against their markers, expected %0d",
+                     map_rises_checked, ctu_total - 1));
     longest      = -1;
     longest_pair = -1;
     for (int pair = SETTLE_PAIRS + 1; pair < pair_total; pair++) begin
@@ -925,6 +1125,13 @@ module lfnst_lane_tb;
     run_set("lmap");
     lmap_late = 1'b0;
     run_set("lmap");
+
+    // Markers that come after both banks are full
+    marker_late = 1'b1;
+    run_set("lmap");
+    marker_late = 1'b0;
+    if (map_rises_marker == 0)
+      fail("lmap: no lmap_ready rise was timed by a late marker");
   endtask
 
   task automatic run_reset_core();
@@ -968,6 +1175,85 @@ module lfnst_lane_tb;
     wait_cycles(20);
     load_kernels("reload after core reset");
     finish_set();
+
+    // Short resets, and resets that meet the end of memory BIST
+    sweep_reset_lengths();
+    load_kernels("reload after the reset sweep");
+    run_set("short_b");
+  endtask
+
+  // Returns the cycle in which the March takes lmap_ready low
+  task automatic start_march(output int start);
+    int previous_fall;
+    int waited;
+    previous_fall = lmap_fall_cycle;
+    tap.load_ir(IDCODE);
+    tap.load_ir(MBIST_START);
+    waited = 0;
+    while (lmap_fall_cycle == previous_fall && waited < 1000) begin
+      next_cycle();
+      waited++;
+    end
+    start = lmap_fall_cycle;
+    if (start == previous_fall)
+      fail("reset sweep: memory BIST did not take lmap_ready low");
+  endtask
+
+  // Core resets of one to three edges at idle, early in the March and swept
+  // across its last cycles, where the core reset must still stop it. Each
+  // reset is placed against the end that a whole March shows at lmap_ready.
+  task automatic sweep_reset_lengths();
+    logic [31:0] status;
+    int          start;
+    int          march_cycles;
+    int          waited;
+    int          offsets [12];
+
+    // At idle
+    for (int edges = 1; edges <= 3; edges++) begin
+      wait_cycles(5 + edges);
+      pulse_core_reset(edges);
+      wait_cycles(RESET_EDGES + 4);
+      coef_block        = 1'b1;
+      coef_block_reason = "kernel-valid cleared by the core reset";
+    end
+
+    // Length of a whole March
+    test_mode = 1'b1;
+    wait_cycles(20);
+    start_march(start);
+    waited = 0;
+    while (lmap_rise_cycle < start && waited < 4000) begin
+      next_cycle();
+      waited++;
+    end
+    march_cycles = lmap_rise_cycle - start;
+    if (lmap_rise_cycle < start)
+      fail("reset sweep: lmap_ready did not rise after the March");
+    $display("bench: March holds lmap_ready low for %0d cycles", march_cycles);
+
+    // Early in the March, then across its end
+    offsets[0] = -march_cycles / 2;
+    offsets[1] = -40;
+    for (int index = 2; index < 12; index++)
+      offsets[index] = index - 10;
+    for (int edges = 1; edges <= 3; edges++) begin
+      foreach (offsets[index]) begin
+        start_march(start);
+        while (cycle < start + march_cycles + offsets[index])
+          next_cycle();
+        pulse_core_reset(edges);
+        wait_cycles(RESET_EDGES + 4);
+        repeat (8) @(negedge hclk);
+        read_status(status);
+        if (status !== 32'h0)
+          fail($sformatf("reset sweep: STATUS %08h after a reset of %0d edges at %0d cycles from the end of the March, expected 0",
+                         status, edges, offsets[index]));
+      end
+    end
+    test_mode = 1'b0;
+    tap.load_ir(IDCODE);
+    $display("bench: core reset sweep over the end of the March done");
   endtask
 
   task automatic run_reset_fabric();
@@ -1663,6 +1949,7 @@ module lfnst_lane_tb;
       seed = 1;
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("sample_ns=%f", sample_ns));
     if (!$value$plusargs("vectors=%s", vector_dir))
       vector_dir = "tests/cases/vectors";
     random_state = random_state ^ (32'(seed) * 32'h9E37_79B9);
@@ -1673,7 +1960,7 @@ module lfnst_lane_tb;
       "random":       watchdog_us = 300;
       "extremes":     watchdog_us = 200;
       "lmap":         watchdog_us = 300;
-      "reset_core":   watchdog_us = 200;
+      "reset_core":   watchdog_us = 400;
       "reset_fabric": watchdog_us = 250;
       "reset_tap":    watchdog_us = 300;
       "kernel":       watchdog_us = 300;

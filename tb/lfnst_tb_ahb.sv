@@ -27,6 +27,10 @@ module lfnst_tb_ahb (
   localparam real SAMPLE_NS  = 0.3;
   localparam real MONITOR_NS = 0.5;
 
+  // Longest wait of any transfer at the nominal clocks, the first cycle of
+  // an ERROR response included (a bridge transfer cut off by a core reset)
+  localparam int WAIT_LIMIT = 9;
+
   int   error_count = 0;
   logic data_phase  = 1'b0;
   logic monitor_on  = 1'b0;
@@ -67,6 +71,29 @@ module lfnst_tb_ahb (
   endtask
 
   // --------------------------------------------------------------------------
+  // Wait states
+  // --------------------------------------------------------------------------
+
+  // Past the limit the slave is taken as hung, and the run stops here rather
+  // than at the watchdog.
+  task automatic wait_ready(input logic [15:0] address, output int waits);
+    waits = 0;
+    #(SAMPLE_NS);
+    while (hready !== 1'b1) begin
+      if (waits == WAIT_LIMIT) begin
+        fail($sformatf("wait limit: transfer at 0x%04h still waiting after %0d wait states",
+                       address, WAIT_LIMIT));
+        $display("BENCH FAIL ahb: run stopped at the wait limit");
+        $finish;
+        wait (error_count < 0);
+      end
+      @(negedge hclk);
+      #(SAMPLE_NS);
+      waits++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // One transfer
   // --------------------------------------------------------------------------
 
@@ -78,6 +105,8 @@ module lfnst_tb_ahb (
                           output logic [31:0] read_data,
                           output logic        error,
                           output int          waits);
+    int address_waits;
+
     // Address phase
     @(negedge hclk);
     hsel   = 1'b1;
@@ -85,11 +114,7 @@ module lfnst_tb_ahb (
     haddr  = address;
     hwrite = write;
     hsize  = size;
-    #(SAMPLE_NS);
-    while (hready !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-    end
+    wait_ready(address, address_waits);
 
     // Data phase
     @(negedge hclk);
@@ -98,13 +123,7 @@ module lfnst_tb_ahb (
     htrans = IDLE;
     hwrite = 1'b0;
     hwdata = write ? write_data : 32'h0;
-    waits  = 0;
-    #(SAMPLE_NS);
-    while (hready !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-      waits++;
-    end
+    wait_ready(address, waits);
     read_data  = hrdata;
     error      = hresp;
     data_phase = 1'b0;
@@ -128,6 +147,8 @@ module lfnst_tb_ahb (
                                output logic        first_error,
                                output logic [31:0] second_read,
                                output logic        second_error);
+    int waits;
+
     // First address phase
     @(negedge hclk);
     hsel   = 1'b1;
@@ -135,11 +156,7 @@ module lfnst_tb_ahb (
     haddr  = first_address;
     hwrite = first_write;
     hsize  = WORD;
-    #(SAMPLE_NS);
-    while (hready !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-    end
+    wait_ready(first_address, waits);
 
     // First data phase, second address phase
     @(negedge hclk);
@@ -147,11 +164,7 @@ module lfnst_tb_ahb (
     haddr  = second_address;
     hwrite = second_write;
     hwdata = first_write ? first_data : 32'h0;
-    #(SAMPLE_NS);
-    while (hready !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-    end
+    wait_ready(first_address, waits);
     first_read  = hrdata;
     first_error = hresp;
 
@@ -161,11 +174,7 @@ module lfnst_tb_ahb (
     htrans = IDLE;
     hwrite = 1'b0;
     hwdata = second_write ? second_data : 32'h0;
-    #(SAMPLE_NS);
-    while (hready !== 1'b1) begin
-      @(negedge hclk);
-      #(SAMPLE_NS);
-    end
+    wait_ready(second_address, waits);
     second_read  = hrdata;
     second_error = hresp;
     data_phase   = 1'b0;
