@@ -164,8 +164,9 @@ The lane has 16 scan chains of 658 or 659 cells, 10,530 in all, which hold
 every register of the core and fabric domains. The TAP's registers, clocked
 by ``tck``, are not on the chains. ASAP7's scan cells have an inverted output
 only, so each chain has a polarity of its own, which the chain description
-gives. Four lockup latches sit where chains pass between ``clk_core`` and
-``hclk``.
+gives. A lockup latch sits at each place where a chain passes between
+``clk_core`` and ``hclk``, two in the release layout, and the chain
+description gives their positions.
 
 The two scan phases are set as follows.
 
@@ -207,8 +208,10 @@ must be reloaded before the next pair.
 The block has no boundary register, so EXTEST and SAMPLE/PRELOAD are not
 implemented as IEEE 1149.1 defines them, and every code that the RTL does
 not name, 0000 included, selects BYPASS. This is a deviation for the chip's
-boundary-scan plan to list, not a claim of compliance. The IDCODE is a parameter of the RTL, set before hardening. The
-RTL at freeze gives 0x14C46001 (version 1, part 0x4C46, manufacturer field
+boundary-scan plan to list, not a claim of compliance.
+
+The IDCODE is a parameter of the RTL, set before hardening. The RTL at
+freeze gives 0x14C46001 (version 1, part 0x4C46, manufacturer field
 0). A manufacturer field of 0 is not a JEDEC code, so the chip's description
 must carry it as it is or the block must be hardened again with the chip's
 code.
