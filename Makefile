@@ -277,6 +277,14 @@ check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 # failed.
 SDF_FILE      ?= $(VIEW_DIR)/$(TOP)_slow.sdf
 SDF_PERIOD_NS ?= 0.909
+
+# With delays the bench samples the core outputs 0.25 ns after the falling
+# edge. That is 0.70 ns after the rising edge that launched them, later than
+# the slowest output at the slow corner (0.65 ns), and its inputs still change
+# 0.1 ns before the next rising edge. tdo may move for 2.6 ns after the falling
+# edge of tck (the block's share of 2.4 ns in the integration notes, section 3,
+# plus the mean insertion of tck).
+SDF_PLUSARGS  ?= +sample_ns=0.25 +output_window_ns=2.6
 SDF_SCOPE     := lfnst_lane_tb.dut
 sdf_options    = $(call annotate,$(SDF_SCOPE),$(SDF_FILE),$(CHECK_DIR)/$(1)_sdf/timing_checks.txt)
 
@@ -285,7 +293,7 @@ define check_sdf
 	@test -n "$(call sdf_options,$(1))" || { echo "tools/tools.mk defines no annotate"; exit 1; }
 	$(call copy_netlist,$(1)_sdf)
 	printf '%s\n' $(call gate_files,$(1)_sdf) $(BENCH_FILES) > $(CHECK_DIR)/$(1)_sdf/files.f
-	$(call run_check,$(CHECK_DIR)/$(1)_sdf/files.f,lfnst_lane_tb,+test=$(1) +period_ns=$(SDF_PERIOD_NS) $(call sdf_options,$(1)),$(CHECK_DIR)/$(1)_sdf/sim.log,BENCH PASS)
+	$(call run_check,$(CHECK_DIR)/$(1)_sdf/files.f,lfnst_lane_tb,+test=$(1) +period_ns=$(SDF_PERIOD_NS) $(SDF_PLUSARGS) $(call sdf_options,$(1)),$(CHECK_DIR)/$(1)_sdf/sim.log,BENCH PASS)
 endef
 
 check-netlist-bist-sdf: $(CELL_MODELS) $(GATE_MODELS)
@@ -477,3 +485,14 @@ HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
 handoff: views gds chains check-m7 check-sdc
 	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --layout $(FLOW_DIR)/final.odb \
 	  $(addprefix --piece ,$(HANDOFF_PIECES))
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# After make signoff: the release bars, the hand-off set, and each mode's
+# standalone constraints timed against that run's slow corner
+.PHONY: release
+release: handoff
+	$(SIGNOFF) --release --out build/signoff/release
+	$(MAKE) check-sdc SDC_REFERENCE=$(SIGNOFF_RUN)/report.json SDC_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef

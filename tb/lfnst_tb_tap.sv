@@ -16,6 +16,23 @@ module lfnst_tb_tap (
   localparam real HALF_PERIOD_NS = 10.0;
   localparam real SETTLE_NS      = 0.1;
 
+  // With cell delays (+output_window_ns, the block's share of the tdo path in
+  // the integration notes), tdo and tdo_en may move up to that long after the
+  // edge or the trst_n change that causes it. Without, they move at once.
+  function automatic real output_window_ns();
+    real window;
+    if (!$value$plusargs("output_window_ns=%f", window)) window = 0.0;
+    return window;
+  endfunction
+
+  function automatic real settle_ns();
+    return (output_window_ns() > SETTLE_NS) ? output_window_ns() : SETTLE_NS;
+  endfunction
+
+  function automatic bit caused_by(input realtime moment);
+    return moment >= 0.0 && $realtime >= moment && $realtime <= moment + output_window_ns();
+  endfunction
+
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
     RUN_TEST_IDLE,
@@ -124,7 +141,7 @@ module lfnst_tb_tap (
   // tdo and tdo_en may change only at a falling edge of tck, or as trst_n
   // falls or rises
   always @(tdo or tdo_en) begin
-    if (model_valid && !(tck === 1'b0 && $realtime == last_fall) && $realtime != last_reset)
+    if (model_valid && !(tck === 1'b0 && caused_by(last_fall)) && !caused_by(last_reset))
       fail("tdo or tdo_en changed away from a falling edge of tck and from trst_n");
   end
 
@@ -132,7 +149,7 @@ module lfnst_tb_tap (
   // or not
   always begin
     wait (trst_n === 1'b0);
-    #(SETTLE_NS);
+    #(settle_ns());
     while (trst_n === 1'b0) begin
       if (tdo !== 1'b0 || tdo_en !== 1'b0)
         fail($sformatf("tdo %b and tdo_en %b while trst_n is 0", tdo, tdo_en));
@@ -183,13 +200,13 @@ module lfnst_tb_tap (
     if (tdo_en !== 1'b1)
       fail($sformatf("tdo_en is %b before the trst_n pulse, expected 1", tdo_en));
     drive_reset(1'b0);
-    #(SETTLE_NS);
+    #(settle_ns());
     if (tdo !== 1'b0 || tdo_en !== 1'b0)
       fail($sformatf("tdo %b and tdo_en %b just after trst_n fell, expected 0 at once", tdo,
                      tdo_en));
     #(5 * HALF_PERIOD_NS);
     drive_reset(1'b1);
-    #(SETTLE_NS);
+    #(settle_ns());
     if (tdo !== data_before || tdo_en !== 1'b1)
       fail($sformatf("tdo %b and tdo_en %b after the trst_n pulse, expected %b and 1", tdo,
                      tdo_en, data_before));
