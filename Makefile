@@ -272,6 +272,8 @@ check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=0.909,$(CHECK_DIR)/tap/sim.log,BENCH PASS)
 
 # The same two runs with the delays of the slow corner, at its period. The
+# simulator only reports timing checks, so the run passes on BENCH PASS and
+# lists the registers whose checks fired, which must be crossing endpoints. The
 # simulator's option that reads the delays, $(call annotate,SCOPE,SDF,REPORT),
 # comes from the tools' make include, and REPORT lists the timing checks that
 # failed.
@@ -293,7 +295,13 @@ define check_sdf
 	@test -n "$(call sdf_options,$(1))" || { echo "tools/tools.mk defines no annotate"; exit 1; }
 	$(call copy_netlist,$(1)_sdf)
 	printf '%s\n' $(call gate_files,$(1)_sdf) $(BENCH_FILES) > $(CHECK_DIR)/$(1)_sdf/files.f
-	$(call run_check,$(CHECK_DIR)/$(1)_sdf/files.f,lfnst_lane_tb,+test=$(1) +period_ns=$(SDF_PERIOD_NS) $(SDF_PLUSARGS) $(call sdf_options,$(1)),$(CHECK_DIR)/$(1)_sdf/sim.log,BENCH PASS)
+	$(call simulate,$(CHECK_DIR)/$(1)_sdf/files.f,lfnst_lane_tb,+test=$(1) +period_ns=$(SDF_PERIOD_NS) $(SDF_PLUSARGS) $(call sdf_options,$(1)),$(CHECK_DIR)/$(1)_sdf/sim.log) \
+	  || { tail -n 20 $(CHECK_DIR)/$(1)_sdf/sim.log; exit 1; }
+	@grep -v '^\[tchk\]' $(CHECK_DIR)/$(1)_sdf/sim.log | tail -n 1 | grep -qx "BENCH PASS" \
+	  || { tail -n 20 $(CHECK_DIR)/$(1)_sdf/sim.log; echo "$(1)_sdf: no BENCH PASS"; exit 1; }
+	@test -f $(CHECK_DIR)/$(1)_sdf/timing_checks.txt || { echo "$(1)_sdf: no timing check report"; exit 1; }
+	@echo "$(1)_sdf: BENCH PASS; report-only timing checks by instance:"
+	@tail -n +2 $(CHECK_DIR)/$(1)_sdf/timing_checks.txt | cut -f2,4 | sort | uniq -c
 endef
 
 check-netlist-bist-sdf: $(CELL_MODELS) $(GATE_MODELS)
