@@ -24,10 +24,11 @@ r05    c9514ae  GDS          +34.7     0         +12.8     0         0     8,311
 r06    c9514ae  sign-off     +34.7     0         +12.8     0         0     8,311         ``r06_first_signoff.rst``
 r07    781d7bb  GDS, IR      +17.6     0         +8.6      0         0     --            ``r07_clock_gates_and_ir.rst``
 r08    e093307  sign-off     +43.2     0         +11.6     0         0     --            ``r08_fixed_outline.rst``
+r09    067b41e  release      +43.2     0         +11.6     0         0     --            ``r09_release.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
 r08 gives the whole sign-off's figures at the fixed outline, on the RTL of
-``781d7bb``.
+``781d7bb``; run r09 is the clean-checkout release run of the same layout.
 Synthesis area includes the ten macros (4,541 um2); placement area is that of
 the movable cells alone.

@@ -130,6 +130,10 @@ tck        fast    registers     51         60.4         3.2
 The SRAM clock pins arrive 10.7 ps after the registers' mean at the slow
 corner and 4.2 ps after it at the fast corner.
 
+This table was taken on the layout before the repair of the scan-enable
+slews (commit ``d706552``); the final figures are those of run r09 in the
+README, within 1.4 ps of these.
+
 4. The layout picture
 =====================
 
