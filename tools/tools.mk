@@ -8,7 +8,8 @@ THREADS      := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP          := lfnst_lane
 SDC_FILE     := sdc/lfnst_lane.sdc
-RTL_FILES    := rtl/lfnst_pkg.sv $(sort $(filter-out rtl/lfnst_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_DIR      ?= rtl
+RTL_FILES    := $(RTL_DIR)/lfnst_pkg.sv $(sort $(filter-out $(RTL_DIR)/lfnst_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
 # ----------------------------------------------------------------------------
 # Tool prefixes
@@ -75,10 +76,10 @@ annotate = -sdf max:$(1)=$(2) -tchk_report $(3)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_NETLIST := build/flow/1_synth.v
-SYNTH_STAGES  := build/flow/1_synth.stages
-SYNTH_REF     := build/flow/1_synth.ref.v
-SYNTH_LOG     := build/flow/1_synth.log
+SYNTH_NETLIST ?= build/flow/1_synth.v
+SYNTH_STAGES  ?= build/flow/1_synth.stages
+SYNTH_REF     ?= build/flow/1_synth.ref.v
+SYNTH_LOG     ?= build/flow/1_synth.log
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_REF)
@@ -105,7 +106,7 @@ $(SYNTH_REF): $(RTL_FILES) $(CELL_LIBS)
 # the real folder with copies one level down. The copy of the netlist loses
 # scan_out and the tap cells, which have no pins.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR     := build/syn/equiv
+EQUIV_DIR     ?= build/syn/equiv
 EQUIV_WALL_S  := 1800
 EQUIV_LIBS     = $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(realpath $(lib))'))
 
