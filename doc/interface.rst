@@ -13,6 +13,24 @@ the streams and their beats, the AHB-Lite registers and kernel window, the
 TAP, the resets, and the outcome wherever two requests meet on one resource.
 The arithmetic of the decision is given in the specification, section 3.
 
+This document describes release 1.1. Release 1.1 adds a start of memory BIST
+over AHB in functional mode (``CTRL.MBIST`` and ``MBIST_RESULT``), ignores a
+start while a test runs, and raises the revision in both identifiers. The
+identifiers of each release are listed below.
+
+=======  ===========  ============  ===========================================
+Release  ``ID``       IDCODE        Change
+=======  ===========  ============  ===========================================
+1.0      0x4C460001   0x14C46001    first release
+1.1      0x4C460002   0x24C46001    memory BIST over AHB (ECO 1), spare cells
+=======  ===========  ============  ===========================================
+
+Release 1.0 differs from this document only where ``CTRL.MBIST``,
+``MBIST_RESULT`` and the fabric's start appear. There the rules of release 1.0
+are: memory BIST starts only from the TAP, a rise of the TAP's request while a
+test runs starts it again, and a start and ``rst_core_n`` also clear the pass
+bits.
+
 1. Ports
 ========
 
@@ -245,20 +263,33 @@ issued in the first cycle after ``hresetn`` rises is served normally.
 The registers are listed below. Addresses not listed read as 0 and ignore
 writes, with an OKAY response.
 
-=======  ==========  ======  ===================================================
-Address  Name        Access  Content
-=======  ==========  ======  ===================================================
-0x0000   ``ID``      RO      0x4C460001
-0x0004   ``CTRL``    RW      bit 0 ``LOAD``: request load state
-0x0008   ``STATUS``  RO      bit 0 ``GRANT``, bit 1 ``KERNEL_VALID``,
-                             bit 2 ``BIST_RUNNING``, bit 3 ``BIST_DONE``
-0x000C   ``KCMD``    WO      write bit 0 = 1 to declare a complete kernel load
-=======  ==========  ======  ===================================================
+=======  ==================  ======  ===========================================
+Address  Name                Access  Content
+=======  ==================  ======  ===========================================
+0x0000   ``ID``              RO      0x4C460002
+0x0004   ``CTRL``            RW      bit 0 ``LOAD``: request load state,
+                                     bit 1 ``MBIST``: request memory BIST
+0x0008   ``STATUS``          RO      bit 0 ``GRANT``, bit 1 ``KERNEL_VALID``,
+                                     bit 2 ``BIST_RUNNING``, bit 3 ``BIST_DONE``
+0x000C   ``KCMD``            WO      write bit 0 = 1 to declare a complete
+                                     kernel load
+0x0010   ``MBIST_RESULT``    RO      bits 9:0 pass, bit 10 done, bit 11 running
+=======  ==================  ======  ===========================================
 
-Writes to ``ID`` and ``STATUS`` are ignored with an OKAY response.
-``STATUS`` bits are core-domain flags seen through synchronizers, so they lag
-the core by up to four ``hclk`` cycles. ``KCMD`` reads as 0. ``CTRL`` and the
-write staging register are cleared by ``hresetn`` only.
+Writes to ``ID``, ``STATUS`` and ``MBIST_RESULT`` are ignored with an OKAY
+response. ``STATUS`` bits are core-domain flags seen through synchronizers,
+so they lag the core by up to four ``hclk`` cycles. ``KCMD`` reads as 0.
+``CTRL`` and the write staging register are cleared by ``hresetn`` only.
+Unused bits of every register read as 0.
+
+``MBIST_RESULT`` gives the memory BIST status as the fabric sees it. Running
+and done come through the same synchronizers as the ``STATUS`` bits. The pass
+bits are numbered by macro as in section 6.3, 1 = passed, and read as 0
+unless done reads 1 in the same read. From the write that raises
+``CTRL.MBIST`` until the fabric has seen running at 1, done reads 0, so a
+poll that follows the write never returns the previous test's result. This
+holds for a read issued directly behind the write. ``STATUS.BIST_DONE`` is
+not masked in this way.
 
 5.3 Kernel window
 -----------------
@@ -301,6 +332,33 @@ Software loads the kernels as follows.
 
 A read-back of the window is allowed at any point under the grant.
 
+5.5 Memory BIST from firmware
+-----------------------------
+
+Firmware runs memory BIST in functional mode, with ``test_mode`` at 0, as
+follows.
+
+#. Stop the lane's input at a frame boundary: the last end-of-CTU marker of
+   the frame has been sent and no map word of the next frame.
+#. Write ``CTRL.MBIST`` = 1.
+#. Poll ``MBIST_RESULT`` until done is 1, and read the pass bits.
+#. Write ``CTRL.MBIST`` = 0.
+#. Reload the kernels (section 5.4), then start the next frame at CTU 0.
+
+The test follows section 7. ``CTRL.MBIST`` is set at the end of the write's
+data phase. With the lane drained, done is set in the core 2,575 ``clk_core``
+cycles after the first rising edge of ``clk_core`` that samples it at 1, as
+for the TAP's request, and reaches ``MBIST_RESULT`` up to four ``hclk`` cycles
+later. A reload takes about 27 us at
+400 MHz, which fits in the time that a frame leaves spare (27 cycles in each
+of 2,040 CTU slots, about 50 us).
+
+The test overwrites both map banks and restarts the CTU count at 0, so it may
+run only between frames. A test started mid-frame gives wrong CCLM indices
+for the rest of the frame: pairs of the current CTU read the next map
+written, and the frame's remaining end-of-CTU markers may wait for maps that
+never come, which stops the lane until ``rst_core_n``.
+
 6. Test access port
 ===================
 
@@ -328,15 +386,16 @@ selects BYPASS.
 ========  ================  ====  ===========================================
 Code      Instruction       DR    Function
 ========  ================  ====  ===========================================
-0001      ``IDCODE``        32    captures the IDCODE, 0x14C46001
+0001      ``IDCODE``        32    captures the IDCODE, 0x24C46001
 1000      ``MBIST_START``   1     raises the BIST request while selected
 1001      ``MBIST_STATUS``  12    captures the BIST status
 1111      ``BYPASS``        1     captures 0
 ========  ================  ====  ===========================================
 
 The IDCODE is a parameter of the RTL, fixed before hardening. Its value has
-version 1, part number 0x4C46 and a manufacturer field of 0, which chip
-integration replaces with its own code before the block is hardened.
+version 2 (release 1.1), part number 0x4C46 and a manufacturer field of 0,
+which chip integration replaces with its own code before the block is
+hardened. Release 1.0 has version 1.
 
 The BIST request is 1 while ``MBIST_START`` is the current instruction, from
 Update-IR on, and 0 otherwise, in Test-Logic-Reset too. The 1-bit data
@@ -352,7 +411,7 @@ Bits      Content
 ========  ==============================================================
 11        running
 10        done
-9:0       pass, one bit a macro, 1 = passed (valid when done is 1)
+9:0       pass, one bit a macro, 1 = passed, 0 unless done is 1
 ========  ==============================================================
 
 The pass bits are numbered by macro as follows: 0 to 3 kernel macros 0 to 3,
@@ -362,13 +421,38 @@ even and odd slots, 8 and 9 the level macros of index 1 and index 2.
 7. Memory BIST
 ==============
 
-The core starts memory BIST when the synchronized BIST request changes from 0
-to 1 while ``test_mode`` is 1. It keeps its own copy of the request, which it
-loads from the synchronizer during ``rst_core_n``, so a request that stands at
-reset, or any request while ``test_mode`` is 0, starts nothing. A fall of the
-request, from leaving the instruction or from ``trst_n``, starts nothing.
+Memory BIST has two requests: the TAP's (section 6.2) and the fabric's
+(``CTRL.MBIST``). Each crosses a two-stage synchronizer into the core, and
+the core keeps its own copy of each to find its rise. The copy of the TAP's
+request is loaded from its synchronizer during ``rst_core_n``, so a TAP
+request that stands through a core reset starts nothing. The fabric's
+synchronizer and copy are cleared by ``rst_core_n``, so a fabric request that
+stands through a core reset starts a complete test after it. ``hresetn``
+clears ``CTRL.MBIST``, so nothing starts at power-on. The outcomes are listed
+below.
 
-At the start the core clears the status and sets running, stops taking pairs
+=====================================  =======================================
+Event                                  Outcome
+=====================================  =======================================
+Rise of the fabric request, seen in    Starts BIST, whatever ``test_mode`` is.
+the core
+Rise of the TAP request, seen in the   Starts BIST while ``test_mode`` is 1.
+core
+Either rise while BIST runs            Ignored. The running test goes on and
+                                       its status is not cleared.
+Both rise in the same core cycle       One BIST.
+Fall of either request, ``hresetn``,   Starts nothing, stops nothing.
+``trst_n``
+``rst_core_n``                         Stops a running BIST and clears done
+                                       and running. A fabric request that
+                                       still stands starts a new test after
+                                       the reset.
+=====================================  =======================================
+
+BIST runs from the start until running falls. A rise seen in the cycle after
+a start, or in any later cycle before running falls, is ignored.
+
+At the start the core clears done, sets running, stops taking pairs
 at a message boundary, and drops the grant, so kernel accesses end with ERROR.
 It keeps ``lmap_ready`` as it was until every accepted pair and marker has
 left, so that a CCLM pair that waits for its map can finish. It then runs
@@ -379,7 +463,13 @@ bits, clears the kernel-valid flag, marks both map banks empty, restarts the
 CTU count at 0 and clears running. Done is set one cycle after the pass bits
 are final. The kernels must then be reloaded over AHB before the next pair.
 
-``rst_core_n`` stops a running BIST and clears the status to 0. ``trst_n``
+The pass bits change only when a March ends, while done is 0 in every domain.
+They have no reset: a start and ``rst_core_n`` leave them as they are, and
+their value before the first test is undefined. Every reader masks them with
+done as seen in its own domain, so ``MBIST_RESULT`` and ``MBIST_STATUS`` read
+them as 0 unless done reads 1.
+
+``rst_core_n`` stops a running BIST and clears done and running. ``trst_n``
 leaves a running BIST alone.
 
 8. Resets
@@ -394,8 +484,9 @@ Reset           Outcome
                 register: pairs in flight and a result being sent are lost,
                 both map banks are empty, the CTU count is 0, kernel-valid is
                 0, the grant is 0 and the BIST status is 0. The macros keep
-                their contents. The stream ports follow it on the edges given
-                below. A kernel
+                their contents. The BIST pass bits keep their value, and the
+                fabric's BIST request is seen again as a rise (section 7).
+                The stream ports follow it on the edges given below. A kernel
                 access waiting in the bridge ends with ERROR. After the reset
                 the core raises the grant again only when ``CTRL.LOAD`` is 1
                 and the fabric side has seen the grant low.
@@ -428,7 +519,8 @@ Output                              Level   From
 ==================================  ======  ==================================
 
 A core reset that meets memory BIST stops it in any cycle, the last cycle of
-the test included, and leaves the BIST status, done included, at 0.
+the test included, and leaves running and done at 0. A March cut off by the
+reset does not change the pass bits.
 ``lmap_ready`` then rises on edge 3 of the release, as after any other reset.
 
 9. Requests that meet
@@ -462,4 +554,25 @@ buffer word                            after its write, and a slot is reused
 Read and write of one level word       Never in one cycle, as above.
 Write and read of a kernel word        Served in AHB order: the bridge takes
                                        one access at a time.
+AHB start during a TAP start           One test, whichever rise the core sees
+                                       first, and the other is ignored.
+                                       ``MBIST_RESULT`` gives the result of
+                                       the test that runs. If the TAP's test
+                                       ends within the synchronizer delay
+                                       before the core sees the fabric's
+                                       rise, a second test follows, and a
+                                       poll may return the first test's
+                                       complete result while the second runs.
+AHB start during a kernel load         The grant falls and a waiting kernel
+                                       access ends with ERROR, as for a TAP
+                                       start. The load must be made again
+                                       after the test.
+AHB start during traffic               Accepted pairs finish, new ones wait;
+                                       the test overwrites the map banks, so
+                                       the frame rule of section 5.5 applies.
+AHB start mid-frame                    The test runs. The rest of the frame
+                                       gives wrong CCLM indices and may stop
+                                       the lane (section 5.5).
+AHB write of ``CTRL.MBIST`` = 0        Starts nothing, stops nothing; the
+during BIST                            test runs to its end.
 =====================================  =======================================

@@ -1,0 +1,113 @@
+{
+  "top": "lfnst_lane",
+  "files": [
+    "build/eco/src/rtl/lfnst_pkg.sv",
+    "build/eco/src/rtl/bit_sync.sv",
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/kernel_ram.sv",
+    "build/eco/src/rtl/lmap_ram.sv",
+    "build/eco/src/rtl/coef_ram.sv",
+    "build/eco/src/rtl/level_ram.sv",
+    "build/eco/src/rtl/coef_ingress.sv",
+    "build/eco/src/rtl/lmap_store.sv",
+    "build/eco/src/rtl/mode_map.sv",
+    "build/eco/src/rtl/pair_sequencer.sv",
+    "build/eco/src/rtl/kernel_store.sv",
+    "build/eco/src/rtl/mac_column.sv",
+    "build/eco/src/rtl/mac_array.sv",
+    "build/eco/src/rtl/lfnst_eval.sv",
+    "build/eco/src/rtl/lfnst_decide.sv",
+    "build/eco/src/rtl/res_egress.sv",
+    "build/eco/src/rtl/core_control.sv",
+    "build/eco/src/rtl/mbist_ctrl.sv",
+    "build/eco/src/rtl/ahb_regs.sv",
+    "build/eco/src/rtl/kernel_bridge.sv",
+    "build/eco/src/rtl/tap_ctrl.sv",
+    "build/eco/src/rtl/lfnst_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lfnst_lane_tb",
+    "files": [
+      "build/eco/src/tb/lfnst_tb_ahb.sv",
+      "build/eco/src/tb/lfnst_tb_tap.sv",
+      "build/eco/src/tb/lfnst_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=extremes",
+      "+test=lmap",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=kernel",
+      "+test=bist",
+      "+test=tap"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lfnst_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "sdc/lfnst_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
