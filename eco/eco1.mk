@@ -49,3 +49,152 @@ eco-synth: $(ECO_SRC)/applied
 
 eco-function: $(ECO_SRC)/applied
 	$(ECO_SIGNOFF) --only $(CI_CHECKS) --out build/signoff/eco_ci_function
+
+# ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+
+# The patch compares the release layout's netlist with the resynthesized one,
+# proves each changed module's endpoints, and writes the edits.
+ECO_SCAN_MAP := DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+
+$(ECO_STAMPS)/1_diff.sum: scripts/eco_patch.py scripts/scan_chains.py eco/rtl.patch $(FLOW_DIR)/12_eco.time \
+                          $(FLOW_DIR)/final.v $(ECO_FLOW)/1_synth.v $(CELL_MODELS) $(GATE_MODELS) FORCE
+	$(stamp)
+
+$(ECO_FLOW)/2_patch.edits.tcl: $(ECO_STAMPS)/1_diff.sum
+	rm -rf $(ECO_FLOW)/2_patch.proof
+	python3 scripts/eco_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_FLOW)/1_synth.v \
+	  --rtl-patch eco/rtl.patch --top-rtl $(ECO_SRC)/rtl/$(TOP).sv --work $(ECO_FLOW)/2_patch.proof \
+	  --liberty $(CELL_LIBS) --models $(CELL_MODELS) $(GATE_MODELS) $(wildcard tb/macros/*.sv) \
+	  --scan-map "$(ECO_SCAN_MAP)" --edits $@ --report $(ECO_FLOW)/2_patch.report.txt
+
+# The resynthesized netlist is made by the inner make above; inside that make
+# the rule below would name its own target.
+ifneq ($(SYNTH_NETLIST),$(ECO_FLOW)/1_synth.v)
+$(ECO_FLOW)/1_synth.v: eco-synth ;
+endif
+
+# ----------------------------------------------------------------------------
+# ECO stages on the release layout
+# ----------------------------------------------------------------------------
+
+define eco_stage
+	@mkdir -p $(ECO_FLOW)
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(or $(2),$(PNR)) eco/$(1).tcl > $(ECO_FLOW)/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_FLOW)/$(1).log; exit 1; }; \
+	if grep -E "$(UNMATCHED)" $(ECO_FLOW)/$(1).log; then echo "eco $(1): a constraint matches nothing"; exit 1; fi; \
+	echo "eco $(1): $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/$(1).time
+endef
+
+ECO_COMMON := eco/eco_common.tcl $(SETTINGS)
+
+$(ECO_STAMPS)/2_patch.sum: eco/2_patch.tcl $(ECO_COMMON) $(ECO_FLOW)/2_patch.edits.tcl $(FLOW_DIR)/final.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/2_patch.odb: $(ECO_STAMPS)/2_patch.sum
+	$(call eco_stage,2_patch)
+
+$(ECO_STAMPS)/3_spares.sum: eco/3_spares.tcl $(ECO_COMMON) $(ECO_FLOW)/2_patch.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/3_spares.odb: $(ECO_STAMPS)/3_spares.sum
+	$(call eco_stage,3_spares)
+
+$(ECO_STAMPS)/4_place.sum: eco/4_place.tcl $(ECO_COMMON) $(ECO_FLOW)/3_spares.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/4_place.odb: $(ECO_STAMPS)/4_place.sum
+	$(call eco_stage,4_place)
+
+$(ECO_STAMPS)/5_stitch.sum: eco/5_stitch.tcl $(ECO_COMMON) $(ECO_FLOW)/4_place.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/5_stitch.odb: $(ECO_STAMPS)/5_stitch.sum
+	$(call eco_stage,5_stitch)
+$(ECO_FLOW)/5_stitch.def: $(ECO_FLOW)/5_stitch.odb
+
+$(ECO_STAMPS)/6_route.sum: eco/6_route.tcl $(ECO_COMMON) $(SDC_FILE) $(ECO_FLOW)/5_stitch.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/6_route.sum
+	$(call eco_stage,6_route,$(PNR_ROUTE))
+
+# The last stage also leaves the marker that the release's later targets
+# take as the end of the layout.
+$(ECO_STAMPS)/7_finish.sum: eco/7_finish.tcl $(ECO_COMMON) scripts/clock_report.tcl $(SDC_FILE) $(ECO_FLOW)/6_route.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/12_eco.time: $(ECO_STAMPS)/7_finish.sum
+	$(call eco_stage,7_finish)
+	cp $(ECO_FLOW)/7_finish.time $@
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/12_eco.time
+
+.PHONY: check-netlist-bist-fabric eco-layout eco-views eco-figures eco-picture eco-chains eco-handoff eco-equiv eco-checks eco-signoff eco-release
+
+# ----------------------------------------------------------------------------
+# Release targets on the ECO layout
+# ----------------------------------------------------------------------------
+
+# A folder that looks like the project to the release targets, with the
+# patched RTL and testbench and the ECO layout as its build/flow. The final
+# files are taken as they stand, so nothing of the release flow is rebuilt
+# there.
+ECO_ROOT := $(ECO_DIR)/root
+ECO_LINKS := Makefile tools flow scripts sdc eco doc model tests signoff design.json
+
+$(ECO_ROOT)/.made: $(ECO_SRC)/applied
+	rm -rf $(ECO_ROOT) $(ECO_DIR)/root_build
+	mkdir -p $(ECO_ROOT) $(ECO_DIR)/root_build $(ECO_DIR)/checks $(ECO_DIR)/handoff
+	for name in $(ECO_LINKS); do ln -s $(CURDIR)/$$name $(ECO_ROOT)/$$name; done
+	ln -s ../src/rtl $(ECO_ROOT)/rtl
+	ln -s ../src/tb $(ECO_ROOT)/tb
+	ln -s ../root_build $(ECO_ROOT)/build
+	ln -s ../flow $(ECO_DIR)/root_build/flow
+	ln -s ../checks $(ECO_DIR)/root_build/checks
+	ln -s ../handoff $(ECO_DIR)/root_build/handoff
+	ln -s $(CURDIR)/build/syn $(ECO_DIR)/root_build/syn
+	touch $@
+
+ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_ROOT) RELEASE=1.1 \
+            $(foreach file,12_eco.time final.odb final.def final.v final.spef 7_place.odb,-o build/flow/$(file))
+
+eco-layout: $(ECO_FLOW)/12_eco.time $(ECO_ROOT)/.made
+	$(ECO_MAKE) gds
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco-figures: eco-layout
+	$(ECO_MAKE) figures
+
+eco-chains: eco-layout
+	$(ECO_MAKE) chains
+
+eco-handoff: eco-layout
+	$(ECO_MAKE) handoff
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The layout rules on the placed database, before routing, and on the final
+# one; the spare groups; the project's simulations and descriptions on the
+# ECO netlist, BIST started over AHB as well as through the TAP
+eco-checks: eco-layout
+	LAYOUT_DEF=$(ECO_FLOW)/5_stitch.def openroad -no_splash -exit scripts/check_layout.tcl
+	LAYOUT_DEF=$(ECO_FLOW)/final.def openroad -no_splash -exit scripts/check_layout.tcl
+	SPARE_DEF=$(ECO_FLOW)/final.def openroad -no_splash -exit scripts/check_spares.tcl
+	$(ECO_MAKE) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
+	  check-netlist-bist-fabric
+
+# BIST from firmware over AHB, with test_mode at 0, and the kernel reload
+check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
+	$(call copy_netlist,bist_fabric)
+	printf '%s\n' $(call gate_files,bist_fabric) $(BENCH_FILES) > $(CHECK_DIR)/bist_fabric/files.f
+	$(call run_check,$(CHECK_DIR)/bist_fabric/files.f,lfnst_lane_tb,+test=bist_fabric +period_ns=0.909,$(CHECK_DIR)/bist_fabric/sim.log,BENCH PASS)
+
+# The ECO netlist against the patched RTL
+eco-equiv: $(ECO_FLOW)/12_eco.time
+	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/final.v -o $(ECO_FLOW)/final.v
+
+eco-signoff: eco-figures eco-checks eco-equiv
+	$(ECO_SIGNOFF)
+
+eco-release: eco-handoff
+	$(ECO_SIGNOFF) --release --out build/signoff/eco_release
