@@ -146,6 +146,7 @@ equiv-place: $(FLOW_DIR)/7_place.v
 # The netlist is read where it stands and never rebuilt from here, because
 # these checks also run beside a layout in progress.
 NETLIST     ?= $(FLOW_DIR)/final.v
+RELEASE     ?= 1.0
 CHECK_DIR   ?= build/checks
 CELL_MODELS := $(CHECK_DIR)/cells/cells.v
 GATE_MODELS := $(CHECK_DIR)/cells/clock_gates.v
@@ -219,7 +220,8 @@ $(IDCODE_LOG): $(NETLIST_SUM) tb/tap_description_tb.sv $(CELL_MODELS) $(SIM_MODE
 	cp $(CHECK_DIR)/idcode/sim.log $@
 
 $(TAP_FILE): $(IDCODE_LOG) scripts/tap_description.py $(TAP_SOURCES)
-	python3 scripts/tap_description.py describe --idcode-log $(IDCODE_LOG) --netlist $(NETLIST) --out $@
+	python3 scripts/tap_description.py describe --release $(RELEASE) --idcode-log $(IDCODE_LOG) \
+	  --netlist $(NETLIST) --out $@
 
 # ----------------------------------------------------------------------------
 # Checks of the descriptions

@@ -178,17 +178,19 @@ def read_pass_map(package_path, top_path, rtl_dir):
 # Interface document
 # ----------------------------------------------------------------------------
 
-def read_document(interface_path, specification_path):
+def read_document(interface_path, specification_path, release):
     text = Path(interface_path).read_text()
     document = {}
+    releases = dict(re.findall(r"^(\d+\.\d+)\s+0x[0-9A-Fa-f]{8}\s+0x([0-9A-Fa-f]{8})\s", text, re.MULTILINE))
+    if release not in releases:
+        raise DescriptionError(f"release {release} is not in the interface document's release table")
     section = find(r"^6\.2 Instructions$(.*?)^6\.3", text, "interface section 6.2",
                    re.MULTILINE | re.DOTALL).group(1)
     rows = re.findall(r"^([01]{4})\s+``(\w+)``\s+(\d+)\s+(.*)$", section, re.MULTILINE)
     if not rows:
         raise DescriptionError("no instruction rows in interface section 6.2")
     document["instructions"] = {name: (code, int(length)) for code, name, length, _ in rows}
-    document["idcode"] = int(find(r"captures the IDCODE, 0x([0-9A-Fa-f]+)", section,
-                                  "IDCODE value in interface section 6.2").group(1), 16)
+    document["idcode"] = int(releases[release], 16)
     document["ir_capture"] = find(r"Capture-IR loads ([01]+)\.", text, "Capture-IR value").group(1)
     document["ir_length"] = int(find(r"a (\d+)-bit instruction\s+register", text,
                                      "instruction length").group(1))
@@ -497,7 +499,7 @@ def command_describe(arguments):
         rtl = read_rtl(arguments.tap, arguments.top)
         bist = read_bist(arguments.mbist, rtl_dir / "bit_sync.sv", rtl_dir / "core_control.sv")
         macros = read_pass_map(rtl_dir / "lfnst_pkg.sv", arguments.top, rtl_dir)
-        document = read_document(arguments.interface, arguments.specification)
+        document = read_document(arguments.interface, arguments.specification, arguments.release)
         idcode = read_idcode_log(arguments.idcode_log)
     except (DescriptionError, OSError) as error:
         print(f"tap: FAIL: {error}")
@@ -549,6 +551,7 @@ def main():
     describe_parser.add_argument("--mbist", default="rtl/mbist_ctrl.sv")
     describe_parser.add_argument("--interface", default="doc/interface.rst")
     describe_parser.add_argument("--specification", default="doc/specification.rst")
+    describe_parser.add_argument("--release", required=True, help="release whose IDCODE the document gives")
     describe_parser.add_argument("--idcode-log", required=True, help="log of the IDCODE read")
     describe_parser.add_argument("--netlist", required=True, help="netlist the IDCODE was read from")
     describe_parser.add_argument("--out", required=True)
