@@ -9,7 +9,7 @@ STAMP_DIR  := $(FLOW_DIR)/stamps
 SETTINGS   := flow/settings.tcl
 STAGE_ENV  := SYNTH_NETLIST=$(SYNTH_NETLIST) LANE_SDC=$(SDC_FILE)
 
-.PHONY: all floorplan pdn scan_swap global_place scan_stitch place picture check-layout power-sources FORCE
+.PHONY: all floorplan pdn scan_swap global_place scan_stitch place picture layout-picture check-layout power-sources FORCE
 all: place
 
 floorplan:    $(FLOW_DIR)/2_floorplan.odb
@@ -18,7 +18,7 @@ scan_swap:    $(FLOW_DIR)/4_scan_swap.odb
 global_place: $(FLOW_DIR)/5_global_place.odb
 scan_stitch:  $(FLOW_DIR)/6_scan_stitch.odb
 place:        $(FLOW_DIR)/7_place.odb
-picture:      doc/layout.png
+layout-picture: doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -130,8 +130,8 @@ ci-early: $(FLOW_DIR)/7_place.odb
 
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci: model-check ci-function place equiv-place ci-early check-layout
-	@echo "ci: 6 passed, 0 failed"
+ci: model-check ci-function place equiv-place ci-early check-layout eco-function
+	@echo "ci: 7 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 
@@ -426,8 +426,12 @@ check-m7: $(M7_LEF)
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --abstract $(M7_LEF)
 
 # The whole sign-off, after the project's own checks, from whatever the build
-# folder lacks. The layout checks run on the routed layout too.
-signoff: layout figures check-layout check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap
+# folder lacks: release 1.0's layout, then ECO 1 on it. The layout checks run
+# on the routed layout too.
+.PHONY: signoff-layout
+signoff: signoff-layout eco-signoff
+
+signoff-layout: layout figures check-layout check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap
 	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
 	$(SIGNOFF)
 
@@ -449,7 +453,7 @@ SDC_CHECK_DIR := $(CHECK_DIR)/sdc
 SDC_SPEF      ?= $(VIEW_DIR)/$(TOP)_slow.spef
 SDC_REFERENCE ?=
 
-.PHONY: check-sdc handoff
+.PHONY: check-sdc handoff-set
 
 # OpenROAD reads each mode's written constraints alone, in a session of its
 # own, on the final DEF (it cannot read the layout tool's database), the slow
@@ -477,13 +481,19 @@ check-sdc: $(SDC_INPUTS)
 	@printf "%-8s %10s %10s %10s %10s   (ps, slow corner)\n" mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"
 	@cat $(foreach mode,$(VIEW_MODES),$(SDC_CHECK_DIR)/$(mode).txt)
 
+# The slow and fast parasitics are sign-off's own extraction where a sign-off
+# run is named (SIGNOFF_SPEF_RUN); the typical ones, which sign-off does not
+# extract, are the layout tool's.
+SIGNOFF_SPEF_RUN ?=
+spef_piece = $(if $(and $(SIGNOFF_SPEF_RUN),$(filter-out typical,$(1))),signoff:$(SIGNOFF_SPEF_RUN)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef:$(TOP)_$(1).spef,views:$(VIEW_DIR)/$(TOP)_$(1).spef)
+
 # Each piece names the target that builds it and, where it differs, its name
 # in the hand-off folder.
 HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
                   views:$(VIEW_DIR)/$(TOP).lef \
                   $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).lib) \
                   views:$(VIEW_DIR)/$(TOP)_shift_slow.lib \
-                  $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).spef) \
+                  $(foreach corner,$(VIEW_CORNERS),$(call spef_piece,$(corner))) \
                   $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).sdf) \
                   views:$(VIEW_DIR)/$(TOP).v \
                   $(foreach mode,$(VIEW_MODES),views:$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
@@ -492,7 +502,7 @@ HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
 # The views and the GDS are brought up to date and checked first. The chain and
 # TAP descriptions are rebuilt from the final netlist. A piece that is missing, empty or
 # older than the final database fails the hand-off.
-handoff: views gds chains check-m7 check-sdc
+handoff-set: views gds chains check-m7 check-sdc
 	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --layout $(FLOW_DIR)/final.odb \
 	  $(addprefix --piece ,$(HANDOFF_PIECES))
 
@@ -506,9 +516,13 @@ include eco/eco1.mk
 # Release
 # ----------------------------------------------------------------------------
 
-# After make signoff: the release bars, the hand-off set, and each mode's
-# standalone constraints timed against that run's slow corner
-.PHONY: release
+# After make signoff: the hand-off set of release 1.1 (the ECO layout), its
+# release bars, and each mode's standalone constraints timed against that
+# sign-off run's slow corner. Release 1.0 is made from its tag.
+.PHONY: handoff release
+handoff: eco-handoff
+
 release: handoff
-	$(SIGNOFF) --release --out build/signoff/release
-	$(MAKE) check-sdc SDC_REFERENCE=$(SIGNOFF_RUN)/report.json SDC_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef
+	$(ECO_SIGNOFF) --release --out build/signoff/release
+	$(ECO_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(ECO_SIGNOFF_RUN)/report.json \
+	  SDC_SPEF=$(CURDIR)/$(ECO_SIGNOFF_RUN)/parasitics/SS.spef

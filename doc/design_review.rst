@@ -89,3 +89,34 @@ S5    clock gates forced open in every test mode   medium    the gates' test ena
 S6    ``trst_n`` after BIST restarts BIST and      high      start only on a 0-to-1 change of the request;    bench ``reset_tap``
       erases the kernels                                     the request falls when the instruction is left
 ====  ===========================================  ========  ===============================================  ================================
+
+4. ECO 1 review
+===============
+
+The change plan of ECO 1 (memory BIST over AHB in functional mode, revision 2
+and spare cells) was reviewed in the same way, against the released interface
+and specification. Its findings are listed below.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+E1    a test started while CTU n's map is          high      the test may run only between frames, and the    bench ``bist_fabric`` (firmware
+      complete and CTU n+1's is filling: both                next frame starts at CTU 0 after the reload;     sequence at a frame boundary,
+      banks are overwritten, the CTU count                   the interface document states the rule and       then a frame with CCLM pairs
+      restarts, and the frame's last markers                 what breaking it does (section 5.5)              against the model)
+      wait for maps that never come
+E2    a second test polled at once returns the     high      pass bits change only at the end of a March      bench ``bist_fabric`` (poll in
+      old result, or done with pass bits already             and have no reset; every reader masks them       every cycle after a second start,
+      cleared; the same after a core reset that              with its own done; done reads 0 from the         with a macro fault), bench
+      follows a finished test                                raising write until running has been seen        ``bist_resets``
+E3    a core reset during the test, with the       medium    the fabric request's synchronizer and copy are   bench ``bist_resets`` (reset
+      fabric request standing, leaves firmware               cleared by ``rst_core_n``, so a standing         mid-test and during the
+      polling for ever                                       request starts a complete test after it          synchronizer delay)
+E4    spare flip-flops with tied clocks are        medium    spare flip-flops clocked from a ``clk_core``     sign-off of release 1.1 in every
+      unclocked registers in every mode and                  leaf, data tied, two a chain; the [frozen]       mode; layout check on the ECO
+      scan flops off the chains                              table lists the added clock sinks                layout (chains)
+E5    about 570 spares take the final layout to    medium    ECO cells, spares and repair buffers budgeted    ``scripts/eco_area.py`` and the
+      about 54.05%, outside 52% +-2                          to 30 um2 of net area, measured before routing   layout check on the placed and
+                                                             and on the final layout (specification,          final ECO layouts
+                                                             section 7.4)
+====  ===========================================  ========  ===============================================  ================================

@@ -10,9 +10,13 @@ Chroma LFNST Decision Lane: Integration Notes
 1. Hand-off
 ===========
 
-The lane is delivered as one hard block. ``make handoff`` brings the views and
-the GDS up to date, runs the M7 and constraint checks and copies the files
-below into ``build/handoff``, each with the target that builds it. CORNER
+The lane is delivered as one hard block, release 1.1 (section 6), which is the
+layout of release 1.0 after ECO 1. ``make handoff`` brings the ECO layout's
+views and GDS up to date, runs the M7 and constraint checks on them and copies
+the files below into ``build/eco/handoff``, each with the target that builds
+it. The targets run on the ECO layout through ``build/eco/root``, a folder
+that gives the release targets the patched RTL and testbench and the ECO
+layout as their own; release 1.0's set is made from its tag. CORNER
 stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
 ``shift``, ``capture``, ``mbist`` and ``tap``.
 
@@ -24,7 +28,8 @@ File                               Content                                     T
                                    and M9, and obstructions
 ``lfnst_lane_CORNER.lib``          timing model in functional mode             ``make views``
 ``lfnst_lane_shift_slow.lib``      timing model in shift mode, slow corner     ``make views``
-``lfnst_lane_CORNER.spef``         parasitics                                  ``make views``
+``lfnst_lane_CORNER.spef``         parasitics, slow and fast from sign-off's   ``make signoff``,
+                                   own extraction                              ``make views``
 ``lfnst_lane_CORNER.sdf``          delays for simulation                       ``make views``
 ``lfnst_lane.v``                   final netlist, scan stitched                ``make views``
 ``lfnst_lane_MODE.sdc``            constraints of one mode, standing alone     ``make views``
@@ -36,8 +41,8 @@ File                               Content                                     T
 
 The commit in the manifest carries ``-dirty`` when the working tree differs
 from it. The hand-off fails when a file is missing or empty, or was written
-before ``build/flow/final.odb``, which every stage that changes the layout
-rewrites. The chain and TAP descriptions are made again from the final
+before the ECO layout's ``final.odb``, which every stage that changes the
+layout rewrites. The chain and TAP descriptions are made again from the final
 netlist by ``make chains`` before they are copied.
 
 Each mode's SDC is written on the final layout from ``sdc/lfnst_lane.sdc``
@@ -53,7 +58,11 @@ when a worst slack differs from that run's figure at the slow corner
 (``setup_slack_MODE_SS_ns`` and ``hold_slack_MODE_SS_ns``) by more than
 1 ps. The views' parasitics come from the layout tool's extraction, which
 differs from sign-off's by a few picoseconds of slack, so that comparison
-reads the sign-off run's own parasitics, given as ``SDC_SPEF``.
+reads the sign-off run's own parasitics, given as ``SDC_SPEF``. For the same
+reason the slow and fast SPEF of the hand-off are sign-off's own extraction
+(``parasitics/SS.spef`` and ``FF.spef`` of the release 1.1 sign-off run);
+sign-off extracts no typical corner, so the typical SPEF is the layout
+tool's.
 
 The timing models are written from each mode's constraints without
 ``set_driving_cell``, because a model would count the driver into every arc,
@@ -198,7 +207,8 @@ register.
 5.2 Memory BIST and TAP
 -----------------------
 
-Memory BIST runs through the TAP with ``test_mode`` at 1. Select
+Memory BIST runs through the TAP with ``test_mode`` at 1, or from firmware
+over AHB in functional mode (section 6). Through the TAP, select
 ``MBIST_START``, then ``MBIST_STATUS``, and read the status until done is 1.
 Done is set 2,575 core cycles (2.34 us at 1.1 GHz) after the first core
 clock edge that sees the request, when the lane has drained, and 0x7FF is a
@@ -210,9 +220,9 @@ implemented as IEEE 1149.1 defines them, and every code that the RTL does
 not name, 0000 included, selects BYPASS. This is a deviation for the chip's
 boundary-scan plan to list, not a claim of compliance.
 
-The IDCODE is a parameter of the RTL, set before hardening. The RTL at
-freeze gives 0x14C46001 (version 1, part 0x4C46, manufacturer field
-0). A manufacturer field of 0 is not a JEDEC code, so the chip's description
+The IDCODE is a parameter of the RTL, set before hardening. Release 1.1
+gives 0x24C46001 (version 2, part 0x4C46, manufacturer field 0), and release
+1.0 gave 0x14C46001. A manufacturer field of 0 is not a JEDEC code, so the chip's description
 must carry it as it is or the block must be hardened again with the chip's
 code.
 
@@ -237,3 +247,46 @@ File                   Content                                            Check
                        capture, the IDCODE read from the netlist, the
                        status bits and the BIST sequence and cycle count
 =====================  =================================================  ================================
+
+6. Release 1.1
+==============
+
+Release 1.1 is ECO 1 on the routed layout of release 1.0. It lets firmware
+run memory BIST over AHB in functional mode and read every macro's result,
+raises the revision, and adds spare cells for a later fix in metal alone.
+Nothing else of the interface changes. The register changes are listed below.
+
+=======  ==================  ======  =============================================
+Address  Register            Access  Change
+=======  ==================  ======  =============================================
+0x0000   ``ID``              RO      0x4C460001 becomes 0x4C460002
+0x0004   ``CTRL``            RW      new bit 1 ``MBIST``, cleared by ``hresetn``
+0x0010   ``MBIST_RESULT``    RO      new: pass bits 9:0, done 10, running 11
+=======  ==================  ======  =============================================
+
+The IDCODE becomes 0x24C46001. A rise of either BIST request while a test
+runs is now ignored, where release 1.0 restarted the test on a new TAP
+request, and the pass bits keep their value through a start and a core reset
+until the next March ends. The start rules are given in the interface
+document, section 7.
+
+Firmware runs the test as the interface document gives it in section 5.5:
+stop the lane's input at a frame boundary, write ``CTRL.MBIST`` = 1, poll
+``MBIST_RESULT`` until done is 1, read the pass bits, write ``CTRL.MBIST`` = 0,
+reload the kernels and start the next frame at CTU 0. The test overwrites both
+map banks and restarts the CTU count, so it may run only between frames. A
+test started mid-frame gives wrong CCLM indices for the rest of the frame and
+can stop the lane until ``rst_core_n``. March C- takes 2,575 core cycles and
+the reload about 27 us at 400 MHz, which fits in the 50 us or so that a frame
+leaves spare.
+
+The spare cells stand in 44 groups, 42 on a 20 um grid over the core and two
+beside the macros, so that every register of every unit has a group within
+20 um. Their contents are given in the specification, section 7.4: in all 44
+tie cells, 44 each of ``NAND2xp5``, ``NOR2xp33`` and ``INVx1``, 22 larger
+gates (``AOI22xp5``, ``OAI22xp5`` and ``BUFx2`` in turn) and 32 ``SDFHx1``
+flip-flops, 230 cells of 22.5 um2. Gate inputs are tied low and outputs are
+open. Every spare cell is named ``spare_COLUMN_ROW_KIND``, so that a fix finds
+the nearest by query. The spare flip-flops are clocked from ``clk_core``
+leaves and stitched into the chains, which hold 660 or 661 flip-flops each;
+the chain description lists them like any other scan cell.

@@ -47,7 +47,11 @@ test        ``tck``       50 MHz     20 ns    0.6 ns          8 ps
 ==========  ============  =========  =======  ==============  ============
 
 Every register has a synchronous reset, because no ASAP7 scan flip-flop has an
-asynchronous one. ``rst_core_n`` passes through a two-stage synchronizer.
+asynchronous one, with one exception from release 1.1 on: the ten BIST pass
+bits have no reset. They change only when a March ends, so that no reader in
+another domain can see them change, and every reader masks them with done as
+seen in its own domain (interface, section 7). ``rst_core_n`` passes through a
+two-stage synchronizer.
 ``hresetn`` is the AHB bus reset and is timed as an AHB input, so the slave
 leaves reset on the same edge as the master. ``trst_n`` is sampled on the
 rising edge of ``tck``. The outcome of each reset is given in the interface
@@ -71,9 +75,19 @@ bridge acknowledge     core, fabric  synchronizer, four-phase handshake
 bridge address, data   both          held under the handshake
 kernel-valid, BIST     core, fabric  synchronizer (``STATUS``)
 BIST request           tck, core     synchronizer
+``CTRL.MBIST``         fabric, core  synchronizer, cleared by the core
+                                     reset
 BIST done, running     core, tck     synchronizer
-BIST pass bits         core, tck     held stable before done is set
+BIST pass bits         core, tck,    change only at the end of a March,
+                       fabric        while done is 0 everywhere; read
+                                     only under done as seen by the
+                                     reader
 =====================  ============  ===================================
+
+``CTRL.MBIST`` and the read of the pass bits by the fabric are added in
+release 1.1. The synchronizer of ``CTRL.MBIST`` is the only one that the core
+reset clears, so that a request that stands through a core reset is seen
+again as a rise.
 
 2.3 Modes
 ---------
@@ -479,6 +493,56 @@ and M6 straps, grids over the macros' M4 pins and an M8/M9 mesh. The M8
 straps lie over the M6 straps, and their via stacks are single cuts on kept
 M7 tracks. Each rail's bumps lie on a 50 um pitch, and the IR check is fed at
 several points on the M8 and M9 straps under each bump's 16 um pad.
+
+7.4 Spare cells and the ECO budget
+----------------------------------
+
+Release 1.1 is made by ECO 1 on the routed layout of release 1.0. No cell of
+release 1.0 moves: new cells take free sites of the existing rows, the dead
+cells of the replaced logic are removed, and only changed nets are routed
+again. Release 1.0 placed its cells at 52.1% of the 24,946 um2 core and ended
+at 53.8% after the clock tree and repair, against the window of 52% +-2. The
+cells that the ECO adds, spares and repair buffers included, less the cells
+that it removes, may therefore take about 0.12% of the core, which is 30 um2.
+That net area is measured on the placed ECO database before routing and again
+on the final layout, and neither may pass 30 um2.
+
+Spare cells allow a later fix in metal alone. They stand in groups on a square
+grid of 20 um over the core, leaving out the points on a macro or within 2 um
+of one, and a group is added wherever a register would otherwise be more than
+20 um from the nearest group. Every gate input of a group is tied low by the
+group's tie cell and every gate output is open. The group contents are listed
+below.
+
+=====================  =====================  ===============================
+Cell                   Kind                   Groups
+=====================  =====================  ===============================
+``TIELOx1``            tie for the inputs     every group
+``NAND2xp5``           two-input NAND         every group
+``NOR2xp33``           two-input NOR          every group
+``INVx1``              inverter               every group
+``AOI22xp5``,          AOI22, OAI22, buffer   every second group, in turn
+``OAI22xp5``,
+``BUFx2``
+``SDFHx1``             scan flip-flop         32 in all, two a chain
+=====================  =====================  ===============================
+
+A spare flip-flop is clocked from the nearest ungated ``clk_core`` leaf net,
+its data input is tied low and it is stitched into a chain between two core
+flip-flops, so that no chain changes clock at it and every clock pin has a
+clock in every mode. Every chain takes two spare flip-flops and the new
+registers join the chains that carry their clock, except where that would
+leave the chains more than one flip-flop apart. The two new fabric registers
+can join only the chain that carries ``hclk``, so that chain takes one spare
+flip-flop and the chain with the fewest others takes three. All 16 chains then
+hold 660 or 661 flip-flops.
+
+The sign-off configuration of release 1.1 bounds the ECO's cell counts from
+the same budget. No start cell may move. The 32 spare flip-flops take 11.7 um2,
+and the remaining 18.3 um2 allows at most 416 cells of 0.044 um2 (inverter and
+tie, the smallest cells that the ECO places), so at most 448 cells may be
+added. The removed cells are the old cones of the patched logic, a few dozen
+gates, and at most 100 may be removed.
 
 8. Budgets
 ==========

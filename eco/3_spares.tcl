@@ -203,9 +203,12 @@ foreach group $groups {
   [$tie findITerm L] connect $low
   set cells $tie
 
+  # Every second group also takes one of the larger kinds, in turn
   set kinds $spare_gates
-  lappend kinds {*}[lrange $spare_rotation [expr {2 * ($index % ([llength $spare_rotation] / 2))}] \
-                                           [expr {2 * ($index % ([llength $spare_rotation] / 2)) + 1}]]
+  if {$index % 2 == 0} {
+    set turn [expr {($index / 2) % ([llength $spare_rotation] / 2)}]
+    lappend kinds {*}[lrange $spare_rotation [expr {2 * $turn}] [expr {2 * $turn + 1}]]
+  }
   foreach {kind master} $kinds {
     set inst [spare_cell spare_${name}_$kind $master $x $y]
     foreach iterm [$inst getITerms] {

@@ -45,9 +45,15 @@ lassign [layout_snapshot] cells_before nets_before
 global_route -start_incremental
 estimate_parasitics -placement
 timing_line "placed"
-with_test_nets_free { repair_design }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Electrical repair waits for the extracted wires of the repair stage: on the
+# placement's estimates it buffers long nets of the release that met their
+# limits once routed. Each timing repair runs only where it has something to
+# mend, because a run that changes nothing still takes the wires off the nets
+# that it tried.
+set setup_worst [tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack -max -scene [get_name $scene] }]]
+if {$setup_worst < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+set hold_worst [tcl::mathfunc::min {*}[lmap scene [get_scenes] { sta::worst_slack -min -scene [get_name $scene] }]]
+if {$hold_worst < $eco_hold_margin} { repair_timing -hold -hold_margin $eco_hold_margin }
 
 # Only the repair's new and resized cells move
 set locked {}

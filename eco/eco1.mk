@@ -9,6 +9,7 @@ ECO_STAMPS  := $(ECO_FLOW)/stamps
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_CONFIG  := signoff/lfnst_lane_eco1.toml
 ECO_SIGNOFF := signoff run $(ECO_CONFIG)
+ECO_SIGNOFF_RUN := build/signoff/lfnst_lane_eco1
 
 .PHONY: eco-src eco-synth eco-function
 
@@ -116,13 +117,19 @@ $(ECO_STAMPS)/6_route.sum: eco/6_route.tcl $(ECO_COMMON) $(SDC_FILE) $(ECO_FLOW)
 $(ECO_FLOW)/6_route.odb: $(ECO_STAMPS)/6_route.sum
 	$(call eco_stage,6_route,$(PNR_ROUTE))
 
-# The last stage also leaves the marker that the release's later targets
-# take as the end of the layout.
 $(ECO_STAMPS)/7_finish.sum: eco/7_finish.tcl $(ECO_COMMON) scripts/clock_report.tcl $(SDC_FILE) $(ECO_FLOW)/6_route.odb FORCE
 	$(stamp)
-$(ECO_FLOW)/12_eco.time: $(ECO_STAMPS)/7_finish.sum
+$(ECO_FLOW)/7_finish.time: $(ECO_STAMPS)/7_finish.sum
 	$(call eco_stage,7_finish)
-	cp $(ECO_FLOW)/7_finish.time $@
+
+# The repair stage rewrites the final files only where they still miss a
+# limit, and leaves the marker that the release's later targets take as the
+# end of the layout.
+$(ECO_STAMPS)/8_repair.sum: eco/8_repair.tcl $(ECO_COMMON) $(SDC_FILE) $(ECO_STAMPS)/7_finish.sum FORCE
+	$(stamp)
+$(ECO_FLOW)/12_eco.time: $(ECO_STAMPS)/8_repair.sum $(ECO_FLOW)/7_finish.time
+	$(call eco_stage,8_repair,$(PNR_ROUTE))
+	cp $(ECO_FLOW)/8_repair.time $@
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/12_eco.time
 
 .PHONY: check-netlist-bist-fabric eco-layout eco-views eco-figures eco-picture eco-chains eco-handoff eco-equiv eco-checks eco-signoff eco-release
@@ -163,11 +170,18 @@ eco-views: eco-layout
 eco-figures: eco-layout
 	$(ECO_MAKE) figures
 
+# The README's picture is that of the ECO layout, the release's own.
+picture: eco-picture
+eco-picture: eco-layout
+	$(ECO_MAKE) layout-picture
+
 eco-chains: eco-layout
 	$(ECO_MAKE) chains
 
+# The hand-off takes its slow and fast parasitics from the ECO's sign-off run.
 eco-handoff: eco-layout
-	$(ECO_MAKE) handoff
+	@test -f $(ECO_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(ECO_SIGNOFF_RUN): make signoff first"; exit 1; }
+	$(ECO_MAKE) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(ECO_SIGNOFF_RUN)
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO layout
@@ -176,7 +190,13 @@ eco-handoff: eco-layout
 # The layout rules on the placed database, before routing, and on the final
 # one; the spare groups; the project's simulations and descriptions on the
 # ECO netlist, BIST started over AHB as well as through the TAP
+ECO_AREA_BUDGET := 30
+ECO_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+            $(wildcard $(PLATFORM_DIR)/lef/fake*.lef)
+
 eco-checks: eco-layout
+	python3 scripts/eco_area.py $(FLOW_DIR)/final.def $(ECO_FLOW)/5_stitch.def --lef $(ECO_LEFS) --budget $(ECO_AREA_BUDGET)
+	python3 scripts/eco_area.py $(FLOW_DIR)/final.def $(ECO_FLOW)/final.def --lef $(ECO_LEFS) --budget $(ECO_AREA_BUDGET)
 	LAYOUT_DEF=$(ECO_FLOW)/5_stitch.def openroad -no_splash -exit scripts/check_layout.tcl
 	LAYOUT_DEF=$(ECO_FLOW)/final.def openroad -no_splash -exit scripts/check_layout.tcl
 	SPARE_DEF=$(ECO_FLOW)/final.def openroad -no_splash -exit scripts/check_spares.tcl
@@ -198,3 +218,13 @@ eco-signoff: eco-figures eco-checks eco-equiv
 
 eco-release: eco-handoff
 	$(ECO_SIGNOFF) --release --out build/signoff/eco_release
+
+# The [frozen] exceptions of the ECO's configuration: the dead cells that the
+# patch sweeps and the new registers, which are added clock sinks. The spare
+# flops go by their prefix.
+.PHONY: eco-except
+eco-except: $(ECO_FLOW)/2_patch.odb
+	@{ printf 'except = ["spare_*"'; \
+	  awk '$$1 == "register" { printf ", \"%s\"", $$2 }' $(ECO_FLOW)/2_patch.report.txt; \
+	  awk '{ printf ", \"%s\"", $$1 }' $(ECO_FLOW)/2_patch.swept.txt; \
+	  printf ']\n'; } | fold -s -w 110

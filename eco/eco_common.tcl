@@ -5,7 +5,8 @@
 set eco_flow_dir        build/eco/flow
 
 # Spare groups on a square grid over the core, each a few small gates with
-# their inputs tied low and outputs open; every chain takes two spare flops
+# their inputs tied low and outputs open, every second group one larger gate
+# as well; every chain takes two spare flops
 set spare_pitch         20.0
 set spare_tie           TIELOx1_ASAP7_75t_R
 set spare_gates         {nand2 NAND2xp5_ASAP7_75t_R nor2 NOR2xp33_ASAP7_75t_R inv INVx1_ASAP7_75t_R}
@@ -13,6 +14,11 @@ set spare_rotation      {aoi22 AOI22xp5_ASAP7_75t_R oai22 OAI22xp5_ASAP7_75t_R b
 set spare_flop          SDFHx1_ASAP7_75t_R
 set spare_flops_a_chain 2
 set spare_clock         clk_core
+
+# Hold repair of the ECO stops below the release's own worst hold at the fast
+# corner (13 ps by the layout tool's extraction), so that only paths that the
+# ECO made are repaired and the release's paths keep their cells
+set eco_hold_margin     10
 
 # A net whose pins change loses its wires before the incremental route
 proc touch {net} {

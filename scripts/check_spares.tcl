@@ -28,8 +28,9 @@ proc result {name ok detail} {
 # Groups and their cells
 # ----------------------------------------------------------------------------
 
-# Every group holds a tie cell, the fixed gates and one of the rotating kinds,
-# every gate input is on the group's tie net and every gate output is open.
+# Every group holds a tie cell and the fixed gates, and every kind of the
+# rotation stands in some group. Every gate input is on the group's tie net and
+# every gate output is open.
 set kinds {}
 foreach {kind master} [concat $spare_gates $spare_rotation] {
   dict set kinds $kind $master
@@ -67,6 +68,10 @@ foreach inst [$block getInsts] {
   }
 }
 set incomplete 0
+set all_kinds [lsort -unique [lmap cell [concat {*}[dict values $groups]] { lindex $cell 0 }]]
+foreach {kind master} $spare_rotation {
+  if {$kind ni $all_kinds} { incr incomplete }
+}
 dict for {group cells} $groups {
   set present [lsort -unique [lmap cell $cells { lindex $cell 0 }]]
   foreach {kind master} $spare_gates {

@@ -33,7 +33,9 @@ GROUPS = [
     ("egress",                  0xd62728, {"u_res_egress"}),
     ("AHB registers",           0x9467bd, {"u_ahb_regs"}),
     ("BIST and TAP",            0xe36fc0, {"u_mbist_ctrl", "u_tap_ctrl"}),
-    ("control and resets",      0x00796b, {"u_core_control", "u_reset_sync", "u_bist_request_sync"}),
+    ("control and resets",      0x00796b, {"u_core_control", "u_reset_sync", "u_bist_request_sync",
+                                           "u_fabric_request_sync"}),
+    ("spare cells",             0x000000, {"spare"}),
 ]
 NO_UNIT = len(GROUPS)
 NO_UNIT_NAME = "no unit (clock tree, scan)"
@@ -217,6 +219,8 @@ def assign_units(design, masters):
             group[index] = NO_UNIT
         elif name.startswith("u_"):
             group[index] = group_of_head(name.split(".")[0])
+        elif name.startswith("spare_"):
+            group[index] = group_of_head("spare")
         elif SHARED_CELLS.match(name):
             group[index] = NO_UNIT
 

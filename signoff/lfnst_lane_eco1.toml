@@ -142,3 +142,47 @@ workload = "test=workload"
 # under its 16 um pad
 sources.VDD = [["M9", 18.160, 10.000], ["M9", 18.160, 14.000], ["M9", 18.160, 18.000], ["M9", 18.160, 22.000], ["M9", 12.160, 10.000], ["M9", 12.160, 14.000], ["M9", 12.160, 18.000], ["M9", 12.160, 22.000], ["M9", 6.160, 10.000], ["M9", 6.160, 14.000], ["M9", 6.160, 18.000], ["M9", 6.160, 22.000], ["M8", 18.160, 20.917], ["M8", 12.160, 20.917], ["M8", 6.160, 20.917], ["M8", 18.160, 15.517], ["M8", 12.160, 15.517], ["M8", 6.160, 15.517], ["M8", 18.160, 10.117], ["M8", 12.160, 10.117], ["M8", 6.160, 10.117], ["M9", 18.160, 60.000], ["M9", 18.160, 64.000], ["M9", 18.160, 68.000], ["M9", 18.160, 72.000], ["M9", 12.160, 60.000], ["M9", 12.160, 64.000], ["M9", 12.160, 68.000], ["M9", 12.160, 72.000], ["M9", 6.160, 60.000], ["M9", 6.160, 64.000], ["M9", 6.160, 68.000], ["M9", 6.160, 72.000], ["M8", 18.160, 69.517], ["M8", 12.160, 69.517], ["M8", 6.160, 69.517], ["M8", 18.160, 64.117], ["M8", 12.160, 64.117], ["M8", 6.160, 64.117], ["M8", 18.160, 58.717], ["M8", 12.160, 58.717], ["M8", 6.160, 58.717], ["M9", 18.160, 110.000], ["M9", 18.160, 114.000], ["M9", 18.160, 118.000], ["M9", 18.160, 122.000], ["M9", 12.160, 110.000], ["M9", 12.160, 114.000], ["M9", 12.160, 118.000], ["M9", 12.160, 122.000], ["M9", 6.160, 110.000], ["M9", 6.160, 114.000], ["M9", 6.160, 118.000], ["M9", 6.160, 122.000], ["M8", 18.160, 123.517], ["M8", 12.160, 123.517], ["M8", 6.160, 123.517], ["M8", 18.160, 118.117], ["M8", 12.160, 118.117], ["M8", 6.160, 118.117], ["M8", 18.160, 112.717], ["M8", 12.160, 112.717], ["M8", 6.160, 112.717], ["M9", 66.160, 10.000], ["M9", 66.160, 14.000], ["M9", 66.160, 18.000], ["M9", 66.160, 22.000], ["M9", 60.160, 10.000], ["M9", 60.160, 14.000], ["M9", 60.160, 18.000], ["M9", 60.160, 22.000], ["M9", 54.160, 10.000], ["M9", 54.160, 14.000], ["M9", 54.160, 18.000], ["M9", 54.160, 22.000], ["M8", 66.160, 20.917], ["M8", 60.160, 20.917], ["M8", 54.160, 20.917], ["M8", 66.160, 15.517], ["M8", 60.160, 15.517], ["M8", 54.160, 15.517], ["M8", 66.160, 10.117], ["M8", 60.160, 10.117], ["M8", 54.160, 10.117], ["M9", 66.160, 60.000], ["M9", 66.160, 64.000], ["M9", 66.160, 68.000], ["M9", 66.160, 72.000], ["M9", 60.160, 60.000], ["M9", 60.160, 64.000], ["M9", 60.160, 68.000], ["M9", 60.160, 72.000], ["M9", 54.160, 60.000], ["M9", 54.160, 64.000], ["M9", 54.160, 68.000], ["M9", 54.160, 72.000], ["M8", 66.160, 69.517], ["M8", 60.160, 69.517], ["M8", 54.160, 69.517], ["M8", 66.160, 64.117], ["M8", 60.160, 64.117], ["M8", 54.160, 64.117], ["M8", 66.160, 58.717], ["M8", 60.160, 58.717], ["M8", 54.160, 58.717], ["M9", 66.160, 110.000], ["M9", 66.160, 114.000], ["M9", 66.160, 118.000], ["M9", 66.160, 122.000], ["M9", 60.160, 110.000], ["M9", 60.160, 114.000], ["M9", 60.160, 118.000], ["M9", 60.160, 122.000], ["M9", 54.160, 110.000], ["M9", 54.160, 114.000], ["M9", 54.160, 118.000], ["M9", 54.160, 122.000], ["M8", 66.160, 123.517], ["M8", 60.160, 123.517], ["M8", 54.160, 123.517], ["M8", 66.160, 118.117], ["M8", 60.160, 118.117], ["M8", 54.160, 118.117], ["M8", 66.160, 112.717], ["M8", 60.160, 112.717], ["M8", 54.160, 112.717], ["M9", 114.160, 10.000], ["M9", 114.160, 14.000], ["M9", 114.160, 18.000], ["M9", 114.160, 22.000], ["M9", 108.160, 10.000], ["M9", 108.160, 14.000], ["M9", 108.160, 18.000], ["M9", 108.160, 22.000], ["M8", 114.160, 20.917], ["M8", 108.160, 20.917], ["M8", 114.160, 15.517], ["M8", 108.160, 15.517], ["M8", 114.160, 10.117], ["M8", 108.160, 10.117], ["M9", 114.160, 60.000], ["M9", 114.160, 64.000], ["M9", 114.160, 68.000], ["M9", 114.160, 72.000], ["M9", 108.160, 60.000], ["M9", 108.160, 64.000], ["M9", 108.160, 68.000], ["M9", 108.160, 72.000], ["M8", 114.160, 69.517], ["M8", 108.160, 69.517], ["M8", 114.160, 64.117], ["M8", 108.160, 64.117], ["M8", 114.160, 58.717], ["M8", 108.160, 58.717], ["M9", 114.160, 110.000], ["M9", 114.160, 114.000], ["M9", 114.160, 118.000], ["M9", 114.160, 122.000], ["M9", 108.160, 110.000], ["M9", 108.160, 114.000], ["M9", 108.160, 118.000], ["M9", 108.160, 122.000], ["M8", 114.160, 123.517], ["M8", 108.160, 123.517], ["M8", 114.160, 118.117], ["M8", 108.160, 118.117], ["M8", 114.160, 112.717], ["M8", 108.160, 112.717], ["M9", 168.160, 10.000], ["M9", 168.160, 14.000], ["M9", 168.160, 18.000], ["M9", 168.160, 22.000], ["M9", 162.160, 10.000], ["M9", 162.160, 14.000], ["M9", 162.160, 18.000], ["M9", 162.160, 22.000], ["M9", 156.160, 10.000], ["M9", 156.160, 14.000], ["M9", 156.160, 18.000], ["M9", 156.160, 22.000], ["M8", 168.160, 20.917], ["M8", 162.160, 20.917], ["M8", 156.160, 20.917], ["M8", 168.160, 15.517], ["M8", 162.160, 15.517], ["M8", 156.160, 15.517], ["M8", 168.160, 10.117], ["M8", 162.160, 10.117], ["M8", 156.160, 10.117], ["M9", 168.160, 60.000], ["M9", 168.160, 64.000], ["M9", 168.160, 68.000], ["M9", 168.160, 72.000], ["M9", 162.160, 60.000], ["M9", 162.160, 64.000], ["M9", 162.160, 68.000], ["M9", 162.160, 72.000], ["M9", 156.160, 60.000], ["M9", 156.160, 64.000], ["M9", 156.160, 68.000], ["M9", 156.160, 72.000], ["M8", 168.160, 69.517], ["M8", 162.160, 69.517], ["M8", 156.160, 69.517], ["M8", 168.160, 64.117], ["M8", 162.160, 64.117], ["M8", 156.160, 64.117], ["M8", 168.160, 58.717], ["M8", 162.160, 58.717], ["M8", 156.160, 58.717], ["M9", 168.160, 110.000], ["M9", 168.160, 114.000], ["M9", 168.160, 118.000], ["M9", 168.160, 122.000], ["M9", 162.160, 110.000], ["M9", 162.160, 114.000], ["M9", 162.160, 118.000], ["M9", 162.160, 122.000], ["M9", 156.160, 110.000], ["M9", 156.160, 114.000], ["M9", 156.160, 118.000], ["M9", 156.160, 122.000], ["M8", 168.160, 123.517], ["M8", 162.160, 123.517], ["M8", 156.160, 123.517], ["M8", 168.160, 118.117], ["M8", 162.160, 118.117], ["M8", 156.160, 118.117], ["M8", 168.160, 112.717], ["M8", 162.160, 112.717], ["M8", 156.160, 112.717]]
 sources.VSS = [["M9", 39.160, 35.000], ["M9", 39.160, 39.000], ["M9", 39.160, 43.000], ["M9", 39.160, 47.000], ["M9", 33.160, 35.000], ["M9", 33.160, 39.000], ["M9", 33.160, 43.000], ["M9", 33.160, 47.000], ["M8", 39.160, 45.217], ["M8", 33.160, 45.217], ["M8", 39.160, 39.817], ["M8", 33.160, 39.817], ["M8", 39.160, 34.417], ["M8", 33.160, 34.417], ["M9", 39.160, 85.000], ["M9", 39.160, 89.000], ["M9", 39.160, 93.000], ["M9", 39.160, 97.000], ["M9", 33.160, 85.000], ["M9", 33.160, 89.000], ["M9", 33.160, 93.000], ["M9", 33.160, 97.000], ["M8", 39.160, 93.817], ["M8", 33.160, 93.817], ["M8", 39.160, 88.417], ["M8", 33.160, 88.417], ["M8", 39.160, 83.017], ["M8", 33.160, 83.017], ["M9", 93.160, 35.000], ["M9", 93.160, 39.000], ["M9", 93.160, 43.000], ["M9", 93.160, 47.000], ["M9", 87.160, 35.000], ["M9", 87.160, 39.000], ["M9", 87.160, 43.000], ["M9", 87.160, 47.000], ["M9", 81.160, 35.000], ["M9", 81.160, 39.000], ["M9", 81.160, 43.000], ["M9", 81.160, 47.000], ["M8", 93.160, 45.217], ["M8", 87.160, 45.217], ["M8", 81.160, 45.217], ["M8", 93.160, 39.817], ["M8", 87.160, 39.817], ["M8", 81.160, 39.817], ["M8", 93.160, 34.417], ["M8", 87.160, 34.417], ["M8", 81.160, 34.417], ["M9", 93.160, 85.000], ["M9", 93.160, 89.000], ["M9", 93.160, 93.000], ["M9", 93.160, 97.000], ["M9", 87.160, 85.000], ["M9", 87.160, 89.000], ["M9", 87.160, 93.000], ["M9", 87.160, 97.000], ["M9", 81.160, 85.000], ["M9", 81.160, 89.000], ["M9", 81.160, 93.000], ["M9", 81.160, 97.000], ["M8", 93.160, 93.817], ["M8", 87.160, 93.817], ["M8", 81.160, 93.817], ["M8", 93.160, 88.417], ["M8", 87.160, 88.417], ["M8", 81.160, 88.417], ["M8", 93.160, 83.017], ["M8", 87.160, 83.017], ["M8", 81.160, 83.017], ["M9", 141.160, 35.000], ["M9", 141.160, 39.000], ["M9", 141.160, 43.000], ["M9", 141.160, 47.000], ["M9", 135.160, 35.000], ["M9", 135.160, 39.000], ["M9", 135.160, 43.000], ["M9", 135.160, 47.000], ["M9", 129.160, 35.000], ["M9", 129.160, 39.000], ["M9", 129.160, 43.000], ["M9", 129.160, 47.000], ["M8", 141.160, 45.217], ["M8", 135.160, 45.217], ["M8", 129.160, 45.217], ["M8", 141.160, 39.817], ["M8", 135.160, 39.817], ["M8", 129.160, 39.817], ["M8", 141.160, 34.417], ["M8", 135.160, 34.417], ["M8", 129.160, 34.417], ["M9", 141.160, 85.000], ["M9", 141.160, 89.000], ["M9", 141.160, 93.000], ["M9", 141.160, 97.000], ["M9", 135.160, 85.000], ["M9", 135.160, 89.000], ["M9", 135.160, 93.000], ["M9", 135.160, 97.000], ["M9", 129.160, 85.000], ["M9", 129.160, 89.000], ["M9", 129.160, 93.000], ["M9", 129.160, 97.000], ["M8", 141.160, 93.817], ["M8", 135.160, 93.817], ["M8", 129.160, 93.817], ["M8", 141.160, 88.417], ["M8", 135.160, 88.417], ["M8", 129.160, 88.417], ["M8", 141.160, 83.017], ["M8", 135.160, 83.017], ["M8", 129.160, 83.017], ["M9", 189.160, 35.000], ["M9", 189.160, 39.000], ["M9", 189.160, 43.000], ["M9", 189.160, 47.000], ["M9", 183.160, 35.000], ["M9", 183.160, 39.000], ["M9", 183.160, 43.000], ["M9", 183.160, 47.000], ["M8", 189.160, 45.217], ["M8", 183.160, 45.217], ["M8", 189.160, 39.817], ["M8", 183.160, 39.817], ["M8", 189.160, 34.417], ["M8", 183.160, 34.417], ["M9", 189.160, 85.000], ["M9", 189.160, 89.000], ["M9", 189.160, 93.000], ["M9", 189.160, 97.000], ["M9", 183.160, 85.000], ["M9", 183.160, 89.000], ["M9", 183.160, 93.000], ["M9", 183.160, 97.000], ["M8", 189.160, 93.817], ["M8", 183.160, 93.817], ["M8", 189.160, 88.417], ["M8", 183.160, 88.417], ["M8", 189.160, 83.017], ["M8", 183.160, 83.017]]
+
+# ----------------------------------------------------------------------------
+# ECO 1 on the release 1.0 layout
+# ----------------------------------------------------------------------------
+
+# The start is the routed layout of release 1.0. Placement keeps every start
+# cell in its place; the clock tree keeps its cells and sinks but for the
+# spare flops and the five new registers, which are added sinks. The dead
+# cells of the replaced cones are removed. The list is written by make
+# eco-except from the ECO stage's reports.
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_*", "u_ahb_regs.result_wait_q$_SDFFE_PP0P_", "u_ahb_regs.ctrl_mbist_q$_SDFFE_PP0P_", 
+"u_core_control.fabric_request_copy_q$_SDFF_PP0_", "u_fabric_request_sync.stage2_q$_SDFF_PP0_", 
+"u_fabric_request_sync.stage1_q$_SDFF_PP0_", "_077567_", "_077963_", "_077964_", "_078106_", "_078107_", 
+"_078108_", "_078109_", "_078110_", "_078111_", "_078112_", "_078113_", "_078114_", "_078115_", "_088012_", 
+"_088014_", "_088016_", "_088020_", "_092606_", "_093090_", "_078104_", "_087869_", "_088005_", "_088011_", 
+"_088013_", "_088015_", "_088019_", "_093089_", "_065498_", "_078312_", "_065499_", "_065502_", "rebuffer641"]
+reason = "the spare flops (spare_*) and the new registers are clock sinks that ECO 1 adds; the other names are the dead cells of the replaced cones, which the ECO removes"
+
+# ECO targets, from the change plan's area budget of about 30 um2 (section 6
+# of the plan, derived in the specification, section 7.4): no start cell
+# moves; at most 32 spare flops (11.7 um2) and 18.3 um2 of cells of at least
+# 0.044 um2 (inverter and tie, the smallest that the ECO places) are added;
+# the removed cells are the old cones of the patched logic, a few dozen gates,
+# at most 100. Rerouted nets and resized cells are recorded.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 448
+
+[[goal]]
+figure = "cells_removed"
+max    = 100
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[goal]]
+figure = "cells_resized"
