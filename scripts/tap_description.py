@@ -104,8 +104,17 @@ def read_bist(mbist_path, sync_path, control_path):
     bist["sync_stages"] = len(set(stages))
     if bist["sync_stages"] < 2:
         raise DescriptionError("the synchronizer stages are not read")
-    find(r"bist_start_q\s*<=\s*test_mode\s*&\s*bist_request_sync\s*&\s*~bist_request_copy_q\s*;",
-         control, "the start register of the core control")
+    # The start register takes the rise of the TAP's request in one cycle, as
+    # an expression of its own or through the assign of tap_rise (release 1.1).
+    rise = r"test_mode\s*&\s*bist_request_sync\s*&\s*~bist_request_copy_q"
+    starts = [value for value in re.findall(r"bist_start_q\s*<=\s*([^;]+);", control)
+              if not re.fullmatch(r"\s*1'b[01]\s*", value)]
+    if len(starts) != 1:
+        raise DescriptionError("the start register of the core control not found")
+    start = starts[0]
+    if not re.fullmatch(rise + r"\s*", start):
+        find(r"\btap_rise\b", start, "the TAP's rise in the start register")
+        find(rf"assign\s+tap_rise\s*=\s*{rise}\s*;", control, "the TAP's rise of the core control")
 
     for key, name in (("settle", "STOP_SETTLE"), ("drain", "DRAIN_CYCLES")):
         bist[key] = int(find(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", mbist, name).group(1))
