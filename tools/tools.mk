@@ -108,6 +108,11 @@ $(SYNTH_REF): $(RTL_FILES) $(CELL_LIBS)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR     ?= build/syn/equiv
 EQUIV_WALL_S  := 1800
+
+# The stages of synthesis guide the proof of a netlist that this synthesis
+# made. A netlist patched from another one (ECO 1) is proved without them: with
+# them the checker found no relation between the registers and gave no answer.
+EQUIV_HINTS   ?= yes
 EQUIV_LIBS     = $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(realpath $(lib))'))
 
 .PHONY: equiv
@@ -115,7 +120,7 @@ equiv: $(SYNTH_NETLIST) $(SYNTH_REF) $(EQUIV_NETLIST) $(CELL_LIBS)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_REF) $(SYNTH_REF).boxes $(EQUIV_DIR)/in/
-	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
+	$(if $(filter yes,$(EQUIV_HINTS)),cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages)
 	perl -0pe 's/^(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/m; s/\boutput(\s*\[15:0\])?\s+scan_out\s*;/wire$$1 scan_out;/; s/^\s*\w+\s+\S+\s*\(\s*\);\n//mg' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	{ echo "input_paths:"; \
@@ -130,7 +135,7 @@ equiv: $(SYNTH_NETLIST) $(SYNTH_REF) $(EQUIV_NETLIST) $(CELL_LIBS)
 	  echo "clock: ['clk_core', 'hclk', 'tck']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
+	  $(if $(filter yes,$(EQUIV_HINTS)),echo "hints: ['in/stages']";) \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: report.json"; \
