@@ -211,7 +211,8 @@ check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
 
 # The ECO netlist against the patched RTL
 eco-equiv: $(ECO_FLOW)/12_eco.time
-	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/final.v -o $(ECO_FLOW)/final.v
+	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_HINTS=no \
+	  -o $(ECO_FLOW)/final.v
 
 eco-signoff: eco-figures eco-checks eco-equiv
 	$(ECO_SIGNOFF)
