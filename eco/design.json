@@ -84,7 +84,9 @@
       "+test=reset_tap",
       "+test=kernel",
       "+test=bist",
-      "+test=tap"
+      "+test=tap",
+      "+test=bist_fabric +macro_fault=_ram1 +macro_fault_from_ns=60000 +macro_fault_until_ns=64000",
+      "+test=bist_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -203,11 +203,14 @@ eco-checks: eco-layout
 	$(ECO_MAKE) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
 	  check-netlist-bist-fabric
 
-# BIST from firmware over AHB, with test_mode at 0, and the kernel reload
+# BIST from firmware over AHB, with test_mode at 0, and the kernel reload; the
+# run of the ECO's bench, with its macro fault for the second test
+BIST_FABRIC_ARGS := +test=bist_fabric +macro_fault=_ram1 +macro_fault_from_ns=60000 +macro_fault_until_ns=64000
+
 check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,bist_fabric)
 	printf '%s\n' $(call gate_files,bist_fabric) $(BENCH_FILES) > $(CHECK_DIR)/bist_fabric/files.f
-	$(call run_check,$(CHECK_DIR)/bist_fabric/files.f,lfnst_lane_tb,+test=bist_fabric +period_ns=0.909,$(CHECK_DIR)/bist_fabric/sim.log,BENCH PASS)
+	$(call run_check,$(CHECK_DIR)/bist_fabric/files.f,lfnst_lane_tb,$(BIST_FABRIC_ARGS) +period_ns=0.909,$(CHECK_DIR)/bist_fabric/sim.log,BENCH PASS)
 
 # The ECO netlist against the patched RTL
 eco-equiv: $(ECO_FLOW)/12_eco.time
