@@ -347,9 +347,12 @@ follows.
 
 The test follows section 7. ``CTRL.MBIST`` is set at the end of the write's
 data phase. With the lane drained, done is set in the core 2,575 ``clk_core``
-cycles after the first rising edge of ``clk_core`` that samples it at 1, as
-for the TAP's request, and reaches ``MBIST_RESULT`` up to four ``hclk`` cycles
-later. A reload takes about 27 us at
+cycles after the first rising edge of ``clk_core`` that samples ``CTRL.MBIST``
+at 1 (into the first stage of its synchronizer), as for the TAP's request. A
+read whose address phase starts four ``hclk`` cycles after done is set in the
+core returns it. A fabric request that stands through ``rst_core_n`` is seen
+as a rise once the core has left reset, and its test then runs as after a
+write. A reload takes about 27 us at
 400 MHz, which fits in the time that a frame leaves spare (27 cycles in each
 of 2,040 CTU slots, about 50 us).
 
