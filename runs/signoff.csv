@@ -14,3 +14,18 @@ lfnst_lane,setup_slack_ns,0.043239
 lfnst_lane,synth_cells,50280
 lfnst_lane,timed_endpoints,108273
 lfnst_lane,wire_length_um,303309
+lfnst_lane_eco1,bench_pair_interval_cycles,198
+lfnst_lane_eco1,bench_pair_latency_cycles,217
+lfnst_lane_eco1,cell_area_um2,8776.4
+lfnst_lane_eco1,core_area_um2,24945.7
+lfnst_lane_eco1,die_area_um2,26358.6
+lfnst_lane_eco1,excepted_endpoints,1428
+lfnst_lane_eco1,exceptions,16
+lfnst_lane_eco1,hold_slack_ns,0.007483
+lfnst_lane_eco1,max_delays_ns,0.909
+lfnst_lane_eco1,period_ns,0.909
+lfnst_lane_eco1,power_mw,43.3888
+lfnst_lane_eco1,setup_slack_ns,0.043307
+lfnst_lane_eco1,synth_cells,50189
+lfnst_lane_eco1,timed_endpoints,108475
+lfnst_lane_eco1,wire_length_um,313097
