@@ -448,7 +448,7 @@ class Patch:
     def old_net_of_leaf(self, net):
         name, pin = self.new.driver[net]
         if name == "port":
-            return self.old.net(pin)
+            return self.port_net(pin)
         old_name = self.old_by_base.get(base_name(name))
         if old_name is None:
             return self.new_register(name)[pin]
@@ -457,6 +457,20 @@ class Patch:
         if not nets or len(nets) <= index:
             raise PatchError(f"{old_name} has no net on {pin}[{index}]")
         return self.old.net(nets[index])
+
+    def port_net(self, port):
+        """The net behind an input port's buffer, where the layout has one, so that the port keeps it."""
+        net = self.old.net(port)
+        loads = self.old.loads.get(net, [])
+        if len(loads) == 1 and loads[0][0] != "port":
+            name, pin = loads[0]
+            master, pins = self.old.instances[name]
+            if master.startswith("BUF"):
+                outputs = [bits for output, bits in pins.items()
+                           if bits and self.old.directions[master].get(output) == "output"]
+                if len(outputs) == 1:
+                    return self.old.net(outputs[0][0])
+        return net
 
     def new_register(self, name):
         for register in self.registers:
