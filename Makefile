@@ -439,9 +439,10 @@ signoff-layout: layout figures check-layout check-m7 check-scan check-tap-descri
 # excerpt; RUN_LABEL names the run and its commit
 SIGNOFF_RUN ?= build/signoff/lfnst_lane
 RUN_LABEL   ?= the last sign-off run
+TIMING_EXCERPT ?= signoff/reports/timing_paths.txt
 .PHONY: timing-excerpt
 timing-excerpt:
-	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN) --label "$(RUN_LABEL)" --out signoff/reports/timing_paths.txt
+	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN) --label "$(RUN_LABEL)" --out $(TIMING_EXCERPT)
 
 # ----------------------------------------------------------------------------
 # Hand-off

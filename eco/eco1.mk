@@ -212,6 +212,17 @@ check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
 	printf '%s\n' $(call gate_files,bist_fabric) $(BENCH_FILES) > $(CHECK_DIR)/bist_fabric/files.f
 	$(call run_check,$(CHECK_DIR)/bist_fabric/files.f,lfnst_lane_tb,$(BIST_FABRIC_ARGS) +period_ns=0.909,$(CHECK_DIR)/bist_fabric/sim.log,BENCH PASS)
 
+# The bench runs with the slow corner's delays on the ECO netlist: BIST through
+# the TAP, the TAP run, and BIST over AHB with its macro fault. They take
+# minutes each, so they stand apart from eco-checks.
+check-netlist-bist-fabric-sdf: SDF_PLUSARGS += $(filter-out +test=%,$(BIST_FABRIC_ARGS))
+check-netlist-bist-fabric-sdf: $(CELL_MODELS) $(GATE_MODELS)
+	$(call check_sdf,bist_fabric)
+
+.PHONY: eco-sdf check-netlist-bist-fabric-sdf
+eco-sdf: eco-views
+	$(ECO_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf check-netlist-bist-fabric-sdf
+
 # The ECO netlist against the patched RTL
 eco-equiv: $(ECO_FLOW)/12_eco.time
 	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_HINTS=no \
