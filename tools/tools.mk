@@ -110,9 +110,15 @@ EQUIV_DIR     ?= build/syn/equiv
 EQUIV_WALL_S  := 1800
 
 # The stages of synthesis guide the proof of a netlist that this synthesis
-# made. A netlist patched from another one (ECO 1) is proved without them: with
-# them the checker found no relation between the registers and gave no answer.
+# made. A netlist patched from another one (ECO 1) is proved without them,
+# against the resynthesized netlist (EQUIV_GOLDEN=synth), which the same check
+# with hints proves against the RTL: against the RTL without hints the checker
+# found no relation between the registers and gave no answer (exit 2, after
+# 7 minutes, and after 23 with the resets named).
 EQUIV_HINTS   ?= yes
+EQUIV_GOLDEN  ?= ref
+EQUIV_GOLDEN_FILE = $(if $(filter synth,$(EQUIV_GOLDEN)),golden.v,$(notdir $(SYNTH_REF)))
+strip_scan_out = perl -0pe 's/^(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/m; s/\boutput(\s*\[15:0\])?\s+scan_out\s*;/wire$$1 scan_out;/; s/^\s*\w+\s+\S+\s*\(\s*\);\n//mg'
 EQUIV_LIBS     = $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(realpath $(lib))'))
 
 .PHONY: equiv
@@ -121,10 +127,10 @@ equiv: $(SYNTH_NETLIST) $(SYNTH_REF) $(EQUIV_NETLIST) $(CELL_LIBS)
 	mkdir -p $(EQUIV_DIR)/in
 	cp $(SYNTH_REF) $(SYNTH_REF).boxes $(EQUIV_DIR)/in/
 	$(if $(filter yes,$(EQUIV_HINTS)),cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages)
-	perl -0pe 's/^(module\s+$(TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/m; s/\boutput(\s*\[15:0\])?\s+scan_out\s*;/wire$$1 scan_out;/; s/^\s*\w+\s+\S+\s*\(\s*\);\n//mg' \
-	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	$(if $(filter synth,$(EQUIV_GOLDEN)),$(strip_scan_out) $(SYNTH_NETLIST) > $(EQUIV_DIR)/in/golden.v)
+	$(strip_scan_out) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	{ echo "input_paths:"; \
-	  echo "  - ['in/$(notdir $(SYNTH_REF))', 'in/$(notdir $(SYNTH_REF)).boxes']"; \
+	  echo "  - ['in/$(EQUIV_GOLDEN_FILE)', 'in/$(notdir $(SYNTH_REF)).boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/$(notdir $(SYNTH_REF)).boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
 	  echo "verilog_design2_top: '$(TOP)'"; \
