@@ -223,10 +223,16 @@ check-netlist-bist-fabric-sdf: $(CELL_MODELS) $(GATE_MODELS)
 eco-sdf: eco-views
 	$(ECO_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf check-netlist-bist-fabric-sdf
 
-# The ECO netlist against the patched RTL
+# The ECO netlist against the patched RTL, in two proofs: the resynthesized
+# netlist against the patched RTL, guided by the stages of its synthesis, and
+# the ECO netlist against the resynthesized one. Each claims that every
+# power-up of its netlist acts as one of the other design, so that the two
+# together make the same claim of the ECO netlist against the RTL. Proved
+# against the RTL in one step, the check gave no answer.
 eco-equiv: $(ECO_FLOW)/12_eco.time
+	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_DIR=$(ECO_DIR)/equiv_synth
 	$(MAKE) --no-print-directory equiv $(ECO_SYNTH_VARS) EQUIV_NETLIST=$(ECO_FLOW)/final.v EQUIV_HINTS=no \
-	  -o $(ECO_FLOW)/final.v
+	  EQUIV_GOLDEN=synth -o $(ECO_FLOW)/final.v
 
 eco-signoff: eco-figures eco-checks eco-equiv
 	$(ECO_SIGNOFF)
