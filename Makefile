@@ -444,6 +444,12 @@ TIMING_EXCERPT ?= signoff/reports/timing_paths.txt
 timing-excerpt:
 	python3 scripts/timing_excerpt.py $(SIGNOFF_RUN) --label "$(RUN_LABEL)" --out $(TIMING_EXCERPT)
 
+# Each check's status and items, and the figures, of the same run
+SIGNOFF_SUMMARY ?= signoff/reports/final_summary.txt
+.PHONY: signoff-summary
+signoff-summary:
+	python3 scripts/signoff_summary.py $(SIGNOFF_RUN) --label "$(RUN_LABEL)" --out $(SIGNOFF_SUMMARY)
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
