@@ -11,6 +11,7 @@ import os
 import shutil
 import subprocess
 import sys
+from pathlib import Path
 
 
 def fail(message):
@@ -31,11 +32,16 @@ def sha256(path):
 
 
 # The commit of the working tree, marked when tracked files differ from it or
-# files stand beside it that git does not ignore.
+# files stand beside it that git does not ignore. Git runs in the repository
+# that holds this script, since the ECO's hand-off runs from a folder of links
+# under build/.
 def commit():
+    repository = Path(__file__).resolve().parent
     try:
-        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True,
+                              cwd=repository).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True,
+                                cwd=repository).stdout
     except (OSError, subprocess.CalledProcessError) as error:
         fail(f"git cannot name the commit: {error}")
     return head + ("-dirty" if status.strip() else "")
