@@ -93,7 +93,10 @@ def main():
     # Folder and manifest
     # ------------------------------------------------------------------------
 
-    partial = args.out.rstrip("/") + ".part"
+    # The folder may be reached through a link (the ECO's build/handoff), which
+    # stays and points at the new folder.
+    out = os.path.realpath(args.out)
+    partial = out + ".part"
     shutil.rmtree(partial, ignore_errors=True)
     os.makedirs(partial)
     files = []
@@ -111,8 +114,8 @@ def main():
         json.dump(manifest, stream, indent=1)
         stream.write("\n")
 
-    shutil.rmtree(args.out, ignore_errors=True)
-    os.rename(partial, args.out)
+    shutil.rmtree(out, ignore_errors=True)
+    os.rename(partial, out)
 
     width = max(len(entry["file"]) for entry in files)
     for entry in files:
