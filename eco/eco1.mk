@@ -215,7 +215,12 @@ check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
 # The bench runs with the slow corner's delays on the ECO netlist: BIST through
 # the TAP, the TAP run, and BIST over AHB with its macro fault. They take
 # minutes each, so they stand apart from eco-checks.
-check-netlist-bist-fabric-sdf: SDF_PLUSARGS += $(filter-out +test=%,$(BIST_FABRIC_ARGS))
+# With the slow SDF the run reaches the point where the macro fault may start
+# at 60,348.9 ns, after the zero-delay run's window opens (60,000 ns): there
+# the bench stops on its own guard, the fault having hit the traffic before it.
+# The window opens 51 ns after that point and stays open as long (4,000 ns).
+BIST_FABRIC_SDF_ARGS := +macro_fault=_ram1 +macro_fault_from_ns=60400 +macro_fault_until_ns=64400
+check-netlist-bist-fabric-sdf: SDF_PLUSARGS += $(BIST_FABRIC_SDF_ARGS)
 check-netlist-bist-fabric-sdf: $(CELL_MODELS) $(GATE_MODELS)
 	$(call check_sdf,bist_fabric)
 
