@@ -25,10 +25,12 @@ r06    c9514ae  sign-off     +34.7     0         +12.8     0         0     8,311
 r07    781d7bb  GDS, IR      +17.6     0         +8.6      0         0     --            ``r07_clock_gates_and_ir.rst``
 r08    e093307  sign-off     +43.2     0         +11.6     0         0     --            ``r08_fixed_outline.rst``
 r09    067b41e  release      +43.2     0         +11.6     0         0     --            ``r09_release.rst``
+r10    d311592  ECO 1, 1.1   +43.3     0         +7.5      0         0     --            ``r10_eco1.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
 r08 gives the whole sign-off's figures at the fixed outline, on the RTL of
 ``781d7bb``; run r09 is the clean-checkout release run of the same layout.
-Synthesis area includes the ten macros (4,541 um2); placement area is that of
-the movable cells alone.
+Run r10 is ECO 1 on the layout of run r09 and the clean-checkout run of
+release 1.1. Synthesis area includes the ten macros (4,541 um2); placement
+area is that of the movable cells alone.
