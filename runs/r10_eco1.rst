@@ -220,6 +220,19 @@ Unchecked or open:
 * The case of section 9 of the interface document in which an AHB start
   meets the end of a TAP-started test within the synchronizer delay is
   documented but not simulated.
+* The default draw of the sign-off run, on the patched RTL, leaves three
+  survivors, none in a changed module: mutants 5 (all) and 97 (control) are
+  release 1.0's two, argued equivalent in ``runs/r09_release.rst``, section
+  5. Mutant 104 (control) is new to this draw: ``rtl/level_ram.sv`` line
+  121, ``read_stage_q`` stuck at 1 as the load condition of ``all_zero_q``.
+  It is equivalent given the macro's read port, which changes its output
+  only on a read (the bench's model of ``fakeregfile_64x64`` does so): on
+  every cycle but the one after a read, ``all_zero_q`` then takes again the
+  reduction of the data that the last read left, which it already holds, and
+  before the first read it is unread, since the BIST compare follows a read.
+  No test was added for it; the argument rests on that behaviour of the
+  macro, which the sign-off's equivalence proof, with the macros as boxes,
+  cannot use.
 * On a second mutant draw (``--seed 2``) one mutant in a changed module
   survives: bit 2 of the reset value of the BIST controller's ``count_q``.
   It is equivalent: after reset the controller is idle, which never reads
