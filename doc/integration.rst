@@ -60,9 +60,11 @@ when a worst slack differs from that run's figure at the slow corner
 differs from sign-off's by a few picoseconds of slack, so that comparison
 reads the sign-off run's own parasitics, given as ``SDC_SPEF``. For the same
 reason the slow and fast SPEF of the hand-off are sign-off's own extraction
-(``parasitics/SS.spef`` and ``FF.spef`` of the release 1.1 sign-off run);
-sign-off extracts no typical corner, so the typical SPEF is the layout
-tool's.
+(``parasitics/SS.spef`` and ``FF.spef`` of the release 1.1 sign-off run).
+Sign-off reads one set of RC rules for both corners, so those two files are
+equal. It extracts no typical corner, so the typical SPEF is the layout
+tool's; at the slow corner the layout tool's extraction reads the worst setup
+slack 4.3 ps lower and hold 0.5 ps higher than sign-off's (run r10).
 
 The timing models are written from each mode's constraints without
 ``set_driving_cell``, because a model would count the driver into every arc,
