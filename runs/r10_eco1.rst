@@ -259,6 +259,7 @@ r10 have the same SHA-256 (netlist ``352d3dea...``, SDF ``4ae2bd8c...``).
 Run                                 Build                         Result
 ==================================  ============================  ====================
 ``check-netlist-bist-sdf``          first clean run, 100 minutes  BENCH PASS
+``check-netlist-bist-sdf``          run r10, 104 minutes          BENCH PASS, the same
 ``check-netlist-tap-sdf``           run r10, 68 minutes           BENCH PASS
 ``check-netlist-bist-fabric-sdf``   run r10                       BENCH FAIL (window)
 (first run)
