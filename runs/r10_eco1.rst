@@ -118,8 +118,10 @@ net area, placed before route   --       28.85       30
 net area, final                 --       29.86       30
 ==============================  =======  ==========  ===============
 
-Hold fell by 4.1 ps: the worst hold paths now end on the new chain links
-(``spare_07_05_flop2/SI`` at the slow corner), which the ECO's hold repair
+Hold fell by 4.1 ps: the worst hold paths now run on the new chain links,
+from a spare flop into the next flop's scan input (at the fast corner
+``spare_01_00_flop2`` into ``partial_sum_q[8]`` of a MAC column, +7.5 ps,
+``signoff/reports/eco1_timing_paths.txt``), which the ECO's hold repair
 mends to 10 ps by the layout tool's estimate and sign-off reads lower. The
 excepted endpoints grew by 88 with the new registers and spare flops, which
 the SDC's clock-to-clock exceptions and case analysis reach. The scan
