@@ -13,9 +13,12 @@ the streams and their beats, the AHB-Lite registers and kernel window, the
 TAP, the resets, and the outcome wherever two requests meet on one resource.
 The arithmetic of the decision is given in the specification, section 3.
 
-This document describes release 1.1. Release 1.1 adds a start of memory BIST
-over AHB in functional mode (``CTRL.MBIST`` and ``MBIST_RESULT``), ignores a
-start while a test runs, and raises the revision in both identifiers. The
+This document describes release 1.2. Release 1.2 gives ``STATUS.BIST_DONE``
+the mask of ``MBIST_RESULT`` bit 10, so that both registers read the same done,
+and raises the revision in both identifiers; it is made in metal alone from
+the spare cells of release 1.1. Release 1.1 adds a start of memory BIST over
+AHB in functional mode (``CTRL.MBIST`` and ``MBIST_RESULT``), ignores a start
+while a test runs, and raises the revision in both identifiers. The
 identifiers of each release are listed below.
 
 =======  ===========  ============  ===========================================
@@ -23,9 +26,13 @@ Release  ``ID``       IDCODE        Change
 =======  ===========  ============  ===========================================
 1.0      0x4C460001   0x14C46001    first release
 1.1      0x4C460002   0x24C46001    memory BIST over AHB (ECO 1), spare cells
+1.2      0x4C460003   0x34C46001    ``STATUS.BIST_DONE`` masked as
+                                    ``MBIST_RESULT`` done (ECO 2, metal only)
 =======  ===========  ============  ===========================================
 
-Release 1.0 differs from this document only where ``CTRL.MBIST``,
+Release 1.1 differs from this document only in ``STATUS.BIST_DONE``, which
+there is the core's done through its synchronizer, without the mask of
+section 5.2. Release 1.0 differs from release 1.1 only where ``CTRL.MBIST``,
 ``MBIST_RESULT`` and the fabric's start appear. There the rules of release 1.0
 are: memory BIST starts only from the TAP, a rise of the TAP's request while a
 test runs starts it again, and a start and ``rst_core_n`` also clear the pass
@@ -266,7 +273,7 @@ writes, with an OKAY response.
 =======  ==================  ======  ===========================================
 Address  Name                Access  Content
 =======  ==================  ======  ===========================================
-0x0000   ``ID``              RO      0x4C460002
+0x0000   ``ID``              RO      0x4C460003
 0x0004   ``CTRL``            RW      bit 0 ``LOAD``: request load state,
                                      bit 1 ``MBIST``: request memory BIST
 0x0008   ``STATUS``          RO      bit 0 ``GRANT``, bit 1 ``KERNEL_VALID``,
@@ -288,8 +295,16 @@ bits are numbered by macro as in section 6.3, 1 = passed, and read as 0
 unless done reads 1 in the same read. From the write that raises
 ``CTRL.MBIST`` until the fabric has seen running at 1, done reads 0, so a
 poll that follows the write never returns the previous test's result. This
-holds for a read issued directly behind the write. ``STATUS.BIST_DONE`` is
-not masked in this way.
+holds for a read issued directly behind the write: the write's own data
+phase counts.
+
+``STATUS.BIST_DONE`` is the same masked done as ``MBIST_RESULT`` bit 10, in
+every read: it reads 0 from the write that raises ``CTRL.MBIST``, its data
+phase included, until the fabric has seen running at 1, and the core's done
+through its synchronizer otherwise. Firmware may therefore poll either
+register for done, and a read of the other register that follows gives the
+same done. ``STATUS.BIST_RUNNING`` is not masked. The TAP's ``MBIST_STATUS``
+keeps its unmasked done (section 6.3).
 
 5.3 Kernel window
 -----------------
@@ -341,7 +356,8 @@ follows.
 #. Stop the lane's input at a frame boundary: the last end-of-CTU marker of
    the frame has been sent and no map word of the next frame.
 #. Write ``CTRL.MBIST`` = 1.
-#. Poll ``MBIST_RESULT`` until done is 1, and read the pass bits.
+#. Poll ``MBIST_RESULT``, or ``STATUS``, until done is 1, and read the pass
+   bits from ``MBIST_RESULT``.
 #. Write ``CTRL.MBIST`` = 0.
 #. Reload the kernels (section 5.4), then start the next frame at CTU 0.
 
@@ -389,16 +405,16 @@ selects BYPASS.
 ========  ================  ====  ===========================================
 Code      Instruction       DR    Function
 ========  ================  ====  ===========================================
-0001      ``IDCODE``        32    captures the IDCODE, 0x24C46001
+0001      ``IDCODE``        32    captures the IDCODE, 0x34C46001
 1000      ``MBIST_START``   1     raises the BIST request while selected
 1001      ``MBIST_STATUS``  12    captures the BIST status
 1111      ``BYPASS``        1     captures 0
 ========  ================  ====  ===========================================
 
 The IDCODE is a parameter of the RTL, fixed before hardening. Its value has
-version 2 (release 1.1), part number 0x4C46 and a manufacturer field of 0,
+version 3 (release 1.2), part number 0x4C46 and a manufacturer field of 0,
 which chip integration replaces with its own code before the block is
-hardened. Release 1.0 has version 1.
+hardened. Release 1.1 has version 2 and release 1.0 version 1.
 
 The BIST request is 1 while ``MBIST_START`` is the current instruction, from
 Update-IR on, and 0 otherwise, in Test-Logic-Reset too. The 1-bit data
@@ -420,6 +436,16 @@ Bits      Content
 The pass bits are numbered by macro as follows: 0 to 3 kernel macros 0 to 3,
 4 and 5 luma map banks 0 and 1, 6 and 7 the coefficient buffer macros for
 even and odd slots, 8 and 9 the level macros of index 1 and index 2.
+
+Done in ``MBIST_STATUS`` is the core's done through the ``tck``
+synchronizer, without the mask that ``MBIST_RESULT`` and ``STATUS`` have
+(section 5.2). Right after ``MBIST_START`` is selected it may still show the
+previous test's done for the few ``tck`` cycles that the request and the
+cleared done take through the synchronizers. A test program over the TAP
+times its reads from the start (section 5.5 gives the test's length), so it
+never reads in that window. The mask would need a register on ``tck``, and
+release 1.2 is made in metal alone from spare cells, whose flip-flops all run
+on the core and fabric clocks.
 
 7. Memory BIST
 ==============
@@ -566,6 +592,25 @@ AHB start during a TAP start           One test, whichever rise the core sees
                                        rise, a second test follows, and a
                                        poll may return the first test's
                                        complete result while the second runs.
+                                       The edge is this: let F be the first
+                                       rising edge of ``clk_core`` that
+                                       samples ``CTRL.MBIST`` at 1 (into the
+                                       first stage of its synchronizer) and E
+                                       the edge that sets the running test's
+                                       done (section 5.5). F at E - 2 or
+                                       earlier: the fabric's rise is ignored.
+                                       F at E - 1 or later: a second test
+                                       runs. Where the fabric has seen
+                                       running at 0 before the write, done
+                                       stays masked until it sees the second
+                                       test running.
+``STATUS`` read directly behind the    ``BIST_DONE`` reads 0, as done in
+write that raises ``CTRL.MBIST``       ``MBIST_RESULT``: the write's data
+                                       phase counts (section 5.2).
+Reads that alternate between           Both give the same done in every read,
+``STATUS`` and ``MBIST_RESULT``        from the one masked done. The pass
+                                       bits of ``MBIST_RESULT`` read 0 unless
+                                       its done reads 1.
 AHB start during a kernel load         The grant falls and a waiting kernel
                                        access ends with ERROR, as for a TAP
                                        start. The load must be made again
