@@ -123,15 +123,19 @@ model-check:
 	python3 model/gen_vectors.py --check
 
 ci-function:
-	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci_function
+	$(SIGNOFF) --only $(CI_BASE_CHECKS) --out build/signoff/ci_function
 
 ci-early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
 
-CI_CHECKS := lock,design,bench,coverage,mutants
+# Releases 1.0 and 1.1 keep their RTL and testbench, so continuous
+# integration runs their lock, design and bench checks, and coverage and
+# mutants only for release 1.2; make signoff runs every check of all three.
+CI_BASE_CHECKS := lock,design,bench
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
-ci: model-check ci-function place equiv-place ci-early check-layout eco-function
-	@echo "ci: 7 passed, 0 failed"
+ci: model-check ci-function place equiv-place ci-early check-layout eco-base-function eco2-function
+	@echo "ci: 8 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 
@@ -426,10 +430,10 @@ check-m7: $(M7_LEF)
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --abstract $(M7_LEF)
 
 # The whole sign-off, after the project's own checks, from whatever the build
-# folder lacks: release 1.0's layout, then ECO 1 on it. The layout checks run
-# on the routed layout too.
+# folder lacks: release 1.0's layout, then ECO 1 on it, then ECO 2 on that.
+# The layout checks run on the routed layout too.
 .PHONY: signoff-layout
-signoff: signoff-layout eco-signoff
+signoff: signoff-layout eco-signoff eco2-signoff
 
 signoff-layout: layout figures check-layout check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap
 	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
@@ -519,17 +523,28 @@ handoff-set: views gds chains check-m7 check-sdc
 
 include eco/eco1.mk
 
+# Lock, design and bench of release 1.1, for continuous integration
+.PHONY: eco-base-function
+eco-base-function: $(ECO_SRC)/applied
+	$(ECO_SIGNOFF) --only $(CI_BASE_CHECKS) --out build/signoff/eco_ci_function
+
+# ----------------------------------------------------------------------------
+# ECO 2
+# ----------------------------------------------------------------------------
+
+include eco/eco2.mk
+
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-# After make signoff: the hand-off set of release 1.1 (the ECO layout), its
+# After make signoff: the hand-off set of release 1.2 (the ECO 2 layout), its
 # release bars, and each mode's standalone constraints timed against that
-# sign-off run's slow corner. Release 1.0 is made from its tag.
+# sign-off run's slow corner. Releases 1.0 and 1.1 are made from their commits.
 .PHONY: handoff release
-handoff: eco-handoff
+handoff: eco2-handoff
 
 release: handoff
-	$(ECO_SIGNOFF) --release --out build/signoff/release
-	$(ECO_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(ECO_SIGNOFF_RUN)/report.json \
-	  SDC_SPEF=$(CURDIR)/$(ECO_SIGNOFF_RUN)/parasitics/SS.spef
+	$(ECO2_SIGNOFF) --release --out build/signoff/release
+	$(ECO2_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/report.json \
+	  SDC_SPEF=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/parasitics/SS.spef

@@ -1,7 +1,8 @@
 # ============================================================================
 # check_spares.tcl : spare cell groups of the ECO layout
 # ============================================================================
-# openroad -exit scripts/check_spares.tcl, with SPARE_DEF naming the DEF
+# openroad -exit scripts/check_spares.tcl, with SPARE_DEF naming the DEF and
+# SPARE_USED, where a later ECO wired spares in, the file that lists them
 
 source flow/settings.tcl
 source eco/eco_common.tcl
@@ -18,6 +19,14 @@ read_def $layout_def
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
+
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+  foreach line [split [exec cat $::env(SPARE_USED)] \n] {
+    if {[string trim $line] ne ""} { dict set used [string trim $line] 1 }
+  }
+  if {![dict size $used]} { error "$::env(SPARE_USED) lists no spare" }
+}
 
 proc result {name ok detail} {
   puts [format "%-26s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $detail]
@@ -38,6 +47,8 @@ foreach {kind master} [concat $spare_gates $spare_rotation] {
 set groups {}
 set flops 0
 set wrong {}
+set tally {}
+set found_used {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+_\d+)_([a-z0-9]+)$} [$inst getName] -> group kind]} continue
   regsub {^flop\d+$} $kind flop kind
@@ -61,12 +72,30 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $kinds $kind] || [dict get $kinds $kind] ne $master} { lappend wrong "[$inst getName] is $master"; continue }
+  # A used spare has every input off the tie net and drives a load; every
+  # other one stays tied with its output open
+  set is_used [dict exists $used [$inst getName]]
+  dict incr tally "$group [expr {$is_used ? {used} : {left}}]"
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} { lappend wrong "[$inst getName] [[$iterm getMTerm] getName] is not tied" }
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend wrong "[$inst getName] drives a net" }
+    set net [$iterm getNet]
+    if {$is_used} {
+      if {[$iterm isInputSignal] && ($net eq "NULL" || $net eq $tie_net)} { lappend wrong "[$inst getName] [[$iterm getMTerm] getName] is not wired" }
+      if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+        lappend wrong "[$inst getName] drives nothing"
+      }
+      continue
+    }
+    if {[$iterm isInputSignal] && $net ne $tie_net} { lappend wrong "[$inst getName] [[$iterm getMTerm] getName] is not tied" }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { lappend wrong "[$inst getName] drives a net" }
   }
+  if {$is_used} { dict set found_used [$inst getName] 1 }
 }
+set missing_used {}
+foreach name [dict keys $used] {
+  if {![dict exists $found_used $name]} { lappend missing_used $name }
+}
+if {[llength $missing_used]} { lappend wrong "listed spares not found: [join $missing_used { }]" }
 set incomplete 0
 set all_kinds [lsort -unique [lmap cell [concat {*}[dict values $groups]] { lindex $cell 0 }]]
 foreach {kind master} $spare_rotation {
@@ -81,6 +110,19 @@ dict for {group cells} $groups {
 }
 result "spare cells" [expr {[dict size $groups] > 0 && ![llength $wrong] && !$incomplete}] \
   "[dict size $groups] groups, $flops flops, [llength $wrong] wrong cells, $incomplete missing kinds [lrange $wrong 0 2]"
+# Gates used and left, by group, where any is used
+if {[dict size $used]} {
+  set used_total 0
+  set left_total 0
+  foreach group [lsort [dict keys $groups]] {
+    set count_used [expr {[dict exists $tally "$group used"] ? [dict get $tally "$group used"] : 0}]
+    set count_left [expr {[dict exists $tally "$group left"] ? [dict get $tally "$group left"] : 0}]
+    incr used_total $count_used
+    incr left_total $count_left
+    if {$count_used} { puts [format "spare group %-12s used %d  left %d" $group $count_used $count_left] }
+  }
+  puts "spare gates: $used_total used, $left_total left, flops aside"
+}
 result "spare flops" [expr {$flops == $spare_flops_a_chain * $scan_chains}] \
   "$flops, [expr {$spare_flops_a_chain * $scan_chains}] planned"
 
