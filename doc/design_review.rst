@@ -120,3 +120,32 @@ E5    about 570 spares take the final layout to    medium    ECO cells, spares a
                                                              and on the final layout (specification,          final ECO layouts
                                                              section 7.4)
 ====  ===========================================  ========  ===============================================  ================================
+
+5. ECO 2 review
+===============
+
+The change plan of ECO 2 (``STATUS.BIST_DONE`` masked as ``MBIST_RESULT``
+done, revision 3, made in metal alone from the spare cells of release 1.1) was
+reviewed in the same way. Its findings are listed below.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+M1    the plan counts three times the larger       high      the ECO starts with an inventory of the spares   the mapping stage's inventory
+      spares that exist: 44 groups hold 22 of                in reach of the changed logic, read from the     and mapping (specification,
+      them, and the masked done built from its               release 1.1 layout, and maps the patch onto it   section 7.5); the spare check's
+      five literals with the ``ID`` term and the             before any wire moves, reusing the nets that     count of gates used and left by
+      polarity fixes leaves no repeater for a                carry the masked done, the ``ID`` decode and     group on the ECO 2 layout
+      net over 20 um                                         the IDCODE capture select; the patch takes
+                                                             four gates of two groups
+M2    the router's incremental mode moves nets     high      the changed nets alone are routed in a session   sign-off's frozen check with
+      that the ECO does not change, and hold                 of their own with every other net held as        every signal metal and via layer
+      (+7.5 ps at the fast corner) cannot be                 special wiring, and spliced into the patched     and only the changed nets
+      repaired without cells                                 DEF with no fallback that routes other nets      excepted; hold in every mode at
+                                                                                                              the fast corner
+M3    the read-data cones of ``hrdata_q[0]`` and   medium    the mapping takes no place in a cone, and no     sign-off's slack check of the
+      ``hrdata_q[3]`` hold core pass bits, bound             input, that a core register reaches, so the      crossing bounds in every mode;
+      at 0.909 ns as ``clk_core`` to ``hclk``                new gates join the ``ID`` term ahead of the      the finish stage's report of the
+      paths; a weak spare on the pass branch                 merge with the pass term, and the ``STATUS``     three changed endpoints
+      breaks that bound                                      change is a pin move on the ``STATUS`` branch
+====  ===========================================  ========  ===============================================  ================================

@@ -10,13 +10,14 @@ Chroma LFNST Decision Lane: Integration Notes
 1. Hand-off
 ===========
 
-The lane is delivered as one hard block, release 1.1 (section 6), which is the
-layout of release 1.0 after ECO 1. ``make handoff`` brings the ECO layout's
-views and GDS up to date, runs the M7 and constraint checks on them and copies
-the files below into ``build/eco/handoff``, each with the target that builds
-it. The targets run on the ECO layout through ``build/eco/root``, a folder
-that gives the release targets the patched RTL and testbench and the ECO
-layout as their own; release 1.0's set is made from its tag. CORNER
+The lane is delivered as one hard block, release 1.2 (section 7), which is the
+layout of release 1.0 after ECO 1 and then ECO 2. ``make handoff`` brings the
+ECO 2 layout's views and GDS up to date, runs the M7 and constraint checks on
+them and copies the files below into ``build/eco2/handoff``, each with the
+target that builds it. The targets run on the ECO 2 layout through
+``build/eco2/root``, a folder that gives the release targets the RTL and
+testbench with both patches and the ECO 2 layout as their own; the sets of
+releases 1.0 and 1.1 are made from their commits. CORNER
 stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
 ``shift``, ``capture``, ``mbist`` and ``tap``.
 
@@ -41,7 +42,7 @@ File                               Content                                     T
 
 The commit in the manifest carries ``-dirty`` when the working tree differs
 from it. The hand-off fails when a file is missing or empty, or was written
-before the ECO layout's ``final.odb``, which every stage that changes the
+before the ECO 2 layout's ``final.odb``, which every stage that changes the
 layout rewrites. The chain and TAP descriptions are made again from the final
 netlist by ``make chains`` before they are copied.
 
@@ -60,7 +61,7 @@ when a worst slack differs from that run's figure at the slow corner
 differs from sign-off's by a few picoseconds of slack, so that comparison
 reads the sign-off run's own parasitics, given as ``SDC_SPEF``. For the same
 reason the slow and fast SPEF of the hand-off are sign-off's own extraction
-(``parasitics/SS.spef`` and ``FF.spef`` of the release 1.1 sign-off run).
+(``parasitics/SS.spef`` and ``FF.spef`` of the release 1.2 sign-off run).
 Sign-off reads one set of RC rules for both corners, so those two files are
 equal. It extracts no typical corner, so the typical SPEF is the layout
 tool's; at the slow corner the layout tool's extraction reads the worst setup
@@ -222,11 +223,11 @@ implemented as IEEE 1149.1 defines them, and every code that the RTL does
 not name, 0000 included, selects BYPASS. This is a deviation for the chip's
 boundary-scan plan to list, not a claim of compliance.
 
-The IDCODE is a parameter of the RTL, set before hardening. Release 1.1
-gives 0x24C46001 (version 2, part 0x4C46, manufacturer field 0), and release
-1.0 gave 0x14C46001. A manufacturer field of 0 is not a JEDEC code, so the chip's description
-must carry it as it is or the block must be hardened again with the chip's
-code.
+The IDCODE is a parameter of the RTL, set before hardening. Release 1.2
+gives 0x34C46001 (version 3, part 0x4C46, manufacturer field 0), release 1.1
+gave 0x24C46001 and release 1.0 0x14C46001. A manufacturer field of 0 is not
+a JEDEC code, so the chip's description must carry it as it is or the block
+must be hardened again with the chip's code.
 
 5.3 Descriptions
 ----------------
@@ -292,3 +293,48 @@ open. Every spare cell is named ``spare_COLUMN_ROW_KIND``, so that a fix finds
 the nearest by query. The spare flip-flops are clocked from ``clk_core``
 leaves and stitched into the chains, which hold 660 or 661 flip-flops each;
 the chain description lists them like any other scan cell.
+
+7. Release 1.2
+==============
+
+Release 1.2 is ECO 2 on the routed layout of release 1.1, made in metal
+alone. It gives ``STATUS.BIST_DONE`` the mask of ``MBIST_RESULT`` bit 10 and
+raises the revision. Every cell of release 1.1 keeps its master and place,
+fill included, and the ports, pins, outline, clock tree, chains and timing
+views' interface are those of release 1.1. The register changes are listed
+below.
+
+=======  ==================  ======  =============================================
+Address  Register            Access  Change
+=======  ==================  ======  =============================================
+0x0000   ``ID``              RO      0x4C460002 becomes 0x4C460003
+0x0008   ``STATUS``          RO      bit 3 ``BIST_DONE`` reads 0 from the write
+                                     that raises ``CTRL.MBIST``, its data phase
+                                     included, until the fabric has seen running
+                                     at 1, exactly as ``MBIST_RESULT`` bit 10
+=======  ==================  ======  =============================================
+
+The IDCODE becomes 0x34C46001. Firmware may now poll ``STATUS`` or
+``MBIST_RESULT`` for done, and both give the same done in every read. The
+TAP's ``MBIST_STATUS`` keeps its unmasked done, so a test program that reads
+it directly behind ``MBIST_START`` may still see the previous test's done
+(interface, section 6.3).
+
+The change is made from four spare gates. The masks that change are M2 to M6
+and the vias V1 to V5, on 12 nets. The base layers, M1, M7 with its reserved
+tracks, and the supply layers M8 and M9 are those of release 1.1, so a chip
+that has taped out release 1.1 needs new masks for M2 to M6 and V1 to V5
+alone. The spares used and left are listed below by region.
+
+====================  ==================  ================  ================================
+Region                Groups              Used              Left
+====================  ==================  ================  ================================
+AHB read data         spare_01_00         INV, NAND2        NOR2, tie
+TAP shift register    spare_00_02         NOR2, INV         NAND2, tie
+rest of the core      42 groups           none              as release 1.1 placed them
+====================  ==================  ================  ================================
+
+In all, 150 spare gates and the 32 spare flip-flops are left. Within reach of
+the AHB read data, the register decode and the TAP's shift register, every
+group still holds at least a NAND2, and one ``OAI22xp5`` and two ``BUFx2``
+stand there (specification, section 7.5).

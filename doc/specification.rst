@@ -544,6 +544,77 @@ tie, the smallest cells that the ECO places), so at most 448 cells may be
 added. The removed cells are the old cones of the patched logic, a few dozen
 gates, and at most 100 may be removed.
 
+7.5 Metal-only ECO (release 1.2)
+--------------------------------
+
+Release 1.2 is made by ECO 2 on the routed layout of release 1.1, in metal
+alone. The change is combinational: the read data of ``STATUS`` bit 3 and of
+``ID`` bit 0 into ``hrdata_q``, on ``hclk``, and the IDCODE capture value of
+bit 28 into the TAP's shift register, on ``tck``. The three endpoints are
+found by function, as for ECO 1: the release netlist and the resynthesized
+netlist are compared by random patterns, and the endpoints of the patched
+modules that the patterns leave equal are proved by SAT.
+
+The patch may use only the spares within reach of the changed logic. The
+groups within 30 um of a changed register, or of a gate that only a changed
+register's input uses, are listed below with their free gates, from the
+release 1.1 layout. None holds an ``AOI22xp5``.
+
+=============  ===============  ========  ===================================
+Group          Place (um)       Reach     Free gates
+=============  ===============  ========  ===================================
+spare_00_01    19.7, 36.0       13.3      NAND2, NOR2, INV
+spare_00_02    19.5, 56.0       8.7       NAND2, NOR2, INV
+spare_00_03    19.5, 76.0       28.7      NAND2, NOR2, INV
+spare_01_00    39.3, 16.1       19.7      NAND2, NOR2, INV
+spare_02_00    59.3, 16.9       7.2       NAND2, NOR2, INV, OAI22
+spare_03_00    79.2, 16.6       2.6       NAND2, NOR2, INV
+spare_03_01    79.6, 36.0       21.6      NAND2, NOR2, INV, BUF
+spare_04_00    99.4, 16.3       19.0      NAND2, NOR2, INV, BUF
+spare_09_01    52.6, 50.9       28.4      NAND2, NOR2, INV
+=============  ===============  ========  ===================================
+
+The patch of each endpoint is searched in order of cost: moving one input
+pin to an existing net, then one or two spare gates that combine a net of the
+cone with one or two existing nets. A pin move costs nothing, a larger spare
+counts 1.4 gates, and 20 um of new wire counts as one gate. The signal that
+enters is built only from inputs that the change itself depends on, and
+never at a place of the cone that a core register reaches, so that no new
+gate joins a pass bit's path into ``hrdata_q``, which the constraints bound
+at 0.909 ns. A ``NAND2xp5`` or ``NOR2xp33`` spare drives no net longer than
+20 um. Each candidate is proved against the resynthesized netlist by SAT, and
+a counterexample is added to the patterns before the next one is tried. The
+mapping is listed below.
+
+=====================  ===============================  ======================
+Endpoint               Patch                            Spares
+=====================  ===============================  ======================
+``hrdata_q[3]`` D      the done input of the            none
+(``STATUS`` bit 3)     ``STATUS`` term moves from the
+                       synchronized done to the masked
+                       done that already selects
+                       ``MBIST_RESULT`` bit 10
+``hrdata_q[0]`` D      the ``CTRL`` and ``STATUS``      spare_01_00 INV and
+(``ID`` bit 0)         term of bit 0 is ORed with an    NAND2
+                       ``ID`` read: a NAND2 of its
+                       inverse and the release's own
+                       decode, which is 0 only on
+                       ``ID`` reads
+``dr_shift_q[28]`` D   the bit's next value is ORed     spare_00_02 NOR2 and
+(IDCODE bit 28)        with the IDCODE capture select,  INV
+                       which sets the IDCODE bits at
+                       1, by a NOR2 and an INV
+=====================  ===============================  ======================
+
+Every patch joins an existing net, so no gate of the release loses its last
+load and none is left with an open output. The synchronized done keeps its
+other load, the masked done term. Four spare gates of two groups are used,
+and 150 gates and all 32 spare flip-flops are left, among them one
+``OAI22xp5`` and two ``BUFx2`` within reach of the changed logic. The 12
+nets whose pins move are routed again, alone, with every other net held, so
+the masks that change are M2 to M6 and the vias V1 to V5. The base layers,
+M1, M7 and the supply layers M8 and M9 stay as release 1.1 left them.
+
 8. Budgets
 ==========
 
