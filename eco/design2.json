@@ -86,9 +86,7 @@
       "+test=bist",
       "+test=tap",
       "+test=bist_fabric +macro_fault=_ram1 +macro_fault_from_ns=60000 +macro_fault_until_ns=64000",
-      "+test=bist_resets",
-      "+test=bist_status +macro_fault=_ram2 +macro_fault_from_ns=54500 +macro_fault_until_ns=58500",
-      "+test=bist_tap_end"
+      "+test=bist_resets +macro_fault=_ram2 +macro_fault_from_ns=54500 +macro_fault_until_ns=58500"
     ]
   },
   "spec": "doc/specification.rst",

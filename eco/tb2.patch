@@ -700,19 +700,29 @@
    // Main sequence
    // --------------------------------------------------------------------------
  
-@@ -2523,6 +3160,8 @@
+@@ -2522,7 +3159,9 @@
+       "tap":          watchdog_us = 200;
        "scan_hold":    watchdog_us = 200;
        "bist_fabric":  watchdog_us = 400;
-       "bist_resets":  watchdog_us = 300;
+-      "bist_resets":  watchdog_us = 300;
++      "bist_resets":  watchdog_us = 700;
 +      "bist_status":  watchdog_us = 300;
 +      "bist_tap_end": watchdog_us = 300;
        default:        abort_run($sformatf("unknown test %s", test_name));
      endcase
      void'($value$plusargs("watchdog_us=%d", watchdog_us));
-@@ -2543,6 +3182,8 @@
+@@ -2542,7 +3181,15 @@
+       "bist":         run_bist();
        "scan_hold":    run_scan_hold();
        "bist_fabric":  run_bist_fabric();
-       "bist_resets":  run_bist_resets();
+-      "bist_resets":  run_bist_resets();
++      // The bench may have twelve runs at most, so the STATUS cases of
++      // release 1.2 and the sweep across a TAP test's end share this one
++      "bist_resets": begin
++        run_bist_status();
++        run_bist_resets();
++        run_bist_tap_end();
++      end
 +      "bist_status":  run_bist_status();
 +      "bist_tap_end": run_bist_tap_end();
        default:        run_tap();
