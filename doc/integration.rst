@@ -213,8 +213,9 @@ register.
 Memory BIST runs through the TAP with ``test_mode`` at 1, or from firmware
 over AHB in functional mode (section 6). Through the TAP, select
 ``MBIST_START``, then ``MBIST_STATUS``, and read the status until done is 1.
-Done is set 2,575 core cycles (2.34 us at 1.1 GHz) after the first core
-clock edge that sees the request, when the lane has drained, and 0x7FF is a
+Done is set on the 2,575th core clock edge counted from the first edge that
+sees the request as edge 1 (2.34 us at 1.1 GHz), when the lane has drained,
+and 0x7FF is a
 pass of all ten macros. Every macro holds zeros afterwards, so the kernels
 must be reloaded before the next pair.
 

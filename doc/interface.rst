@@ -362,9 +362,10 @@ follows.
 #. Reload the kernels (section 5.4), then start the next frame at CTU 0.
 
 The test follows section 7. ``CTRL.MBIST`` is set at the end of the write's
-data phase. With the lane drained, done is set in the core 2,575 ``clk_core``
-cycles after the first rising edge of ``clk_core`` that samples ``CTRL.MBIST``
-at 1 (into the first stage of its synchronizer), as for the TAP's request. A
+data phase. With the lane drained, done is set in the core on the 2,575th
+rising edge of ``clk_core`` counted from the first edge that samples
+``CTRL.MBIST`` at 1 (into the first stage of its synchronizer) as edge 1,
+that is 2,574 cycles after it, as for the TAP's request. A
 read whose address phase starts four ``hclk`` cycles after done is set in the
 core returns it. A fabric request that stands through ``rst_core_n`` is seen
 as a rise once the core has left reset, and its test then runs as after a
