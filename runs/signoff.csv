@@ -29,3 +29,18 @@ lfnst_lane_eco1,setup_slack_ns,0.043307
 lfnst_lane_eco1,synth_cells,50189
 lfnst_lane_eco1,timed_endpoints,108475
 lfnst_lane_eco1,wire_length_um,313097
+lfnst_lane_eco2,bench_pair_interval_cycles,198
+lfnst_lane_eco2,bench_pair_latency_cycles,217
+lfnst_lane_eco2,cell_area_um2,8776.4
+lfnst_lane_eco2,core_area_um2,24945.7
+lfnst_lane_eco2,die_area_um2,26358.6
+lfnst_lane_eco2,excepted_endpoints,1428
+lfnst_lane_eco2,exceptions,16
+lfnst_lane_eco2,hold_slack_ns,0.007485
+lfnst_lane_eco2,max_delays_ns,0.909
+lfnst_lane_eco2,period_ns,0.909
+lfnst_lane_eco2,power_mw,43.389
+lfnst_lane_eco2,setup_slack_ns,0.043307
+lfnst_lane_eco2,synth_cells,50228
+lfnst_lane_eco2,timed_endpoints,108475
+lfnst_lane_eco2,wire_length_um,313173
