@@ -26,11 +26,13 @@ r07    781d7bb  GDS, IR      +17.6     0         +8.6      0         0     --   
 r08    e093307  sign-off     +43.2     0         +11.6     0         0     --            ``r08_fixed_outline.rst``
 r09    067b41e  release      +43.2     0         +11.6     0         0     --            ``r09_release.rst``
 r10    d311592  ECO 1, 1.1   +43.3     0         +7.5      0         0     --            ``r10_eco1.rst``
+r11    4c0d9e8  ECO 2, 1.2   +43.3     0         +7.5      0         0     --            ``r11_eco2.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
 r08 gives the whole sign-off's figures at the fixed outline, on the RTL of
 ``781d7bb``; run r09 is the clean-checkout release run of the same layout.
 Run r10 is ECO 1 on the layout of run r09 and the clean-checkout run of
-release 1.1. Synthesis area includes the ten macros (4,541 um2); placement
+release 1.1. Run r11 is ECO 2, in metal alone, on the layout of run r10 and
+the clean-checkout run of release 1.2. Synthesis area includes the ten macros (4,541 um2); placement
 area is that of the movable cells alone.
