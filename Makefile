@@ -6,7 +6,7 @@ include tools/tools.mk
 
 FLOW_DIR   := build/flow
 STAMP_DIR  := $(FLOW_DIR)/stamps
-SETTINGS   := flow/settings.tcl
+SETTINGS   ?= flow/settings.tcl
 STAGE_ENV  := SYNTH_NETLIST=$(SYNTH_NETLIST) LANE_SDC=$(SDC_FILE)
 
 .PHONY: all floorplan pdn scan_swap global_place scan_stitch place picture layout-picture check-layout power-sources FORCE
@@ -18,7 +18,8 @@ scan_swap:    $(FLOW_DIR)/4_scan_swap.odb
 global_place: $(FLOW_DIR)/5_global_place.odb
 scan_stitch:  $(FLOW_DIR)/6_scan_stitch.odb
 place:        $(FLOW_DIR)/7_place.odb
-layout-picture: doc/layout.png
+LAYOUT_PICTURE ?= doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -70,7 +71,10 @@ $(STAMP_DIR)/5_global_place.sum: flow/5_global_place.tcl $(SETTINGS) $(SDC_FILE)
 $(FLOW_DIR)/5_global_place.odb: $(STAMP_DIR)/5_global_place.sum
 	$(call stage,5_global_place)
 
-$(STAMP_DIR)/6_scan_stitch.sum: flow/6_scan_stitch.tcl $(SETTINGS) $(FLOW_DIR)/5_global_place.odb FORCE
+# A variant may put a stage of its own between global placement and stitching
+SCAN_STITCH_START ?= $(FLOW_DIR)/5_global_place.odb
+
+$(STAMP_DIR)/6_scan_stitch.sum: flow/6_scan_stitch.tcl $(SETTINGS) $(SCAN_STITCH_START) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_scan_stitch.odb: $(STAMP_DIR)/6_scan_stitch.sum
 	$(call stage,6_scan_stitch)
@@ -89,7 +93,7 @@ $(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
 # a palette and loses none of them.
 $(STAMP_DIR)/picture.sum: scripts/picture.py $(SETTINGS) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
-doc/layout.png: $(STAMP_DIR)/picture.sum
+$(LAYOUT_PICTURE): $(STAMP_DIR)/picture.sum
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --settings $(SETTINGS) \
 	  --out $(FLOW_DIR)/layout_full.png > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
@@ -151,6 +155,8 @@ equiv-place: $(FLOW_DIR)/7_place.v
 # these checks also run beside a layout in progress.
 NETLIST     ?= $(FLOW_DIR)/final.v
 RELEASE     ?= 1.0
+CORE_MHZ    ?= 1100
+CORE_PERIOD_NS ?= 0.909
 CHECK_DIR   ?= build/checks
 CELL_MODELS := $(CHECK_DIR)/cells/cells.v
 GATE_MODELS := $(CHECK_DIR)/cells/clock_gates.v
@@ -214,7 +220,7 @@ chains: $(CHAIN_FILE) $(TAP_FILE)
 
 $(CHAIN_FILE): $(NETLIST_SUM) scripts/scan_chains.py $(CELL_MODELS) $(SIM_MODELS)
 	python3 scripts/scan_chains.py describe $(NETLIST) --models $(CELL_MODELS) $(SIM_MODELS) \
-	  --description $@
+	  --core-mhz $(CORE_MHZ) --description $@
 
 # The IDCODE of the description is read back from the netlist
 $(IDCODE_LOG): $(NETLIST_SUM) tb/tap_description_tb.sv $(CELL_MODELS) $(SIM_MODELS)
@@ -225,7 +231,7 @@ $(IDCODE_LOG): $(NETLIST_SUM) tb/tap_description_tb.sv $(CELL_MODELS) $(SIM_MODE
 
 $(TAP_FILE): $(IDCODE_LOG) scripts/tap_description.py $(TAP_SOURCES)
 	python3 scripts/tap_description.py describe --release $(RELEASE) --idcode-log $(IDCODE_LOG) \
-	  --netlist $(NETLIST) --out $@
+	  --core-mhz $(CORE_MHZ) --netlist $(NETLIST) --out $@
 
 # ----------------------------------------------------------------------------
 # Checks of the descriptions
@@ -270,12 +276,12 @@ check-xprop-netlist: $(CELL_MODELS) $(GATE_MODELS)
 check-netlist-bist: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,bist)
 	printf '%s\n' $(call gate_files,bist) $(BENCH_FILES) > $(CHECK_DIR)/bist/files.f
-	$(call run_check,$(CHECK_DIR)/bist/files.f,lfnst_lane_tb,+test=bist +period_ns=0.909,$(CHECK_DIR)/bist/sim.log,BENCH PASS)
+	$(call run_check,$(CHECK_DIR)/bist/files.f,lfnst_lane_tb,+test=bist +period_ns=$(CORE_PERIOD_NS),$(CHECK_DIR)/bist/sim.log,BENCH PASS)
 
 check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,tap)
 	printf '%s\n' $(call gate_files,tap) $(BENCH_FILES) > $(CHECK_DIR)/tap/files.f
-	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=0.909,$(CHECK_DIR)/tap/sim.log,BENCH PASS)
+	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=$(CORE_PERIOD_NS),$(CHECK_DIR)/tap/sim.log,BENCH PASS)
 
 # The same two runs with the delays of the slow corner, at its period. The
 # simulator only reports timing checks, so the run passes on BENCH PASS and
@@ -284,7 +290,7 @@ check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 # comes from the tools' make include, and REPORT lists the timing checks that
 # failed.
 SDF_FILE      ?= $(VIEW_DIR)/$(TOP)_slow.sdf
-SDF_PERIOD_NS ?= 0.909
+SDF_PERIOD_NS ?= $(CORE_PERIOD_NS)
 
 # With delays the bench samples the core outputs 0.25 ns after the falling
 # edge. That is 0.70 ns after the rising edge that launched them, later than
@@ -533,6 +539,12 @@ eco-base-function: $(ECO_SRC)/applied
 # ----------------------------------------------------------------------------
 
 include eco/eco2.mk
+
+# ----------------------------------------------------------------------------
+# Speed grade 1,200 MHz
+# ----------------------------------------------------------------------------
+
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Release

@@ -205,12 +205,12 @@ eco-checks: eco-layout
 
 # BIST from firmware over AHB, with test_mode at 0, and the kernel reload; the
 # run of the ECO's bench, with its macro fault for the second test
-BIST_FABRIC_ARGS := +test=bist_fabric +macro_fault=_ram1 +macro_fault_from_ns=60000 +macro_fault_until_ns=64000
+BIST_FABRIC_ARGS ?= +test=bist_fabric +macro_fault=_ram1 +macro_fault_from_ns=60000 +macro_fault_until_ns=64000
 
 check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,bist_fabric)
 	printf '%s\n' $(call gate_files,bist_fabric) $(BENCH_FILES) > $(CHECK_DIR)/bist_fabric/files.f
-	$(call run_check,$(CHECK_DIR)/bist_fabric/files.f,lfnst_lane_tb,$(BIST_FABRIC_ARGS) +period_ns=0.909,$(CHECK_DIR)/bist_fabric/sim.log,BENCH PASS)
+	$(call run_check,$(CHECK_DIR)/bist_fabric/files.f,lfnst_lane_tb,$(BIST_FABRIC_ARGS) +period_ns=$(CORE_PERIOD_NS),$(CHECK_DIR)/bist_fabric/sim.log,BENCH PASS)
 
 # The bench runs with the slow corner's delays on the ECO netlist: BIST through
 # the TAP, the TAP run, and BIST over AHB with its macro fault. They take
@@ -219,7 +219,7 @@ check-netlist-bist-fabric: $(CELL_MODELS) $(GATE_MODELS)
 # at 60,348.9 ns, after the zero-delay run's window opens (60,000 ns): there
 # the bench stops on its own guard, the fault having hit the traffic before it.
 # The window opens 51 ns after that point and stays open as long (4,000 ns).
-BIST_FABRIC_SDF_ARGS := +macro_fault=_ram1 +macro_fault_from_ns=60400 +macro_fault_until_ns=64400
+BIST_FABRIC_SDF_ARGS ?= +macro_fault=_ram1 +macro_fault_from_ns=60400 +macro_fault_until_ns=64400
 check-netlist-bist-fabric-sdf: SDF_PLUSARGS += $(BIST_FABRIC_SDF_ARGS)
 check-netlist-bist-fabric-sdf: $(CELL_MODELS) $(GATE_MODELS)
 	$(call check_sdf,bist_fabric)

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 read_libraries
-read_db $flow_dir/5_global_place.odb
+read_db $flow_dir/$scan_stitch_start.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

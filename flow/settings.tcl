@@ -267,6 +267,9 @@ set bump_offsets        {VDD {11.0 16.0} VSS {36.0 41.0}}
 # Scan
 # ----------------------------------------------------------------------------
 
+# Database that stitching starts from
+set scan_stitch_start   5_global_place
+
 set scan_chains         16
 set scan_max_hop        30.0
 set scan_hop_margin     3.0
@@ -359,3 +362,12 @@ set view_mode           func
 
 # Microns a pixel
 set picture_resolution  0.25
+
+# ----------------------------------------------------------------------------
+# Variant
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings are read last (LANE_SETTINGS)
+if {[info exists ::env(LANE_SETTINGS)]} {
+  foreach file $::env(LANE_SETTINGS) { source $file }
+}

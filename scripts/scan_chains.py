@@ -964,6 +964,7 @@ def command_bench(arguments):
 
 
 def main():
+    global CORE_MHZ
     parser = argparse.ArgumentParser(description="Scan chains of the lane.")
     commands = parser.add_subparsers(dest="command", required=True)
 
@@ -971,6 +972,7 @@ def main():
     describe_parser.add_argument("netlist")
     describe_parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     describe_parser.add_argument("--description", required=True, help="chain description to write")
+    describe_parser.add_argument("--core-mhz", type=int, default=CORE_MHZ, help="clk_core frequency of the part")
 
     bench_parser = commands.add_parser("bench", help="shift bench inputs from a description")
     bench_parser.add_argument("description")
@@ -980,6 +982,7 @@ def main():
     bench_parser.add_argument("--bench", default="scan_shift_tb")
 
     arguments = parser.parse_args()
+    CORE_MHZ = getattr(arguments, "core_mhz", CORE_MHZ)
     if arguments.command == "describe":
         return command_describe(arguments)
     return command_bench(arguments)

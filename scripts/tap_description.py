@@ -551,6 +551,7 @@ def command_bench(arguments):
 
 
 def main():
+    global CORE_MHZ, PERIOD_NS
     parser = argparse.ArgumentParser(description="TAP description of the lane.")
     commands = parser.add_subparsers(dest="command", required=True)
 
@@ -564,6 +565,7 @@ def main():
     describe_parser.add_argument("--idcode-log", required=True, help="log of the IDCODE read")
     describe_parser.add_argument("--netlist", required=True, help="netlist the IDCODE was read from")
     describe_parser.add_argument("--out", required=True)
+    describe_parser.add_argument("--core-mhz", type=int, default=CORE_MHZ, help="clk_core frequency of the part")
 
     bench_parser = commands.add_parser("bench", help="check inputs from a description")
     bench_parser.add_argument("description")
@@ -571,6 +573,8 @@ def main():
     bench_parser.add_argument("--plusargs", required=True)
 
     arguments = parser.parse_args()
+    CORE_MHZ = getattr(arguments, "core_mhz", CORE_MHZ)
+    PERIOD_NS = round(1000.0 / CORE_MHZ, 3)
     if arguments.command == "describe":
         return command_describe(arguments)
     return command_bench(arguments)

@@ -21,13 +21,22 @@ if {$mode ni {func shift capture mbist tap}} {
 # Clocks (ps)
 # ----------------------------------------------------------------------------
 
+# A speed grade gives its own core period (CORE_PERIOD_PS)
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_target $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_target $::env(CORE_PERIOD_PS)
+} else {
+  set core_target 909
+}
+
 # The tester drives clk_core and hclk as one shift clock, so in shift mode
 # both have the same waveform and every path between them is timed
 if {$mode eq "shift"} {
   set core_period   10000
   set fabric_period 10000
 } else {
-  set core_period   909
+  set core_period   $core_target
   set fabric_period 2500
 }
 set test_period 20000
@@ -170,7 +179,7 @@ set_output_delay {*}$core_clock -min 0            $scan_outputs
 
 # rst_core_n is asynchronous and enters a two-stage synchronizer, so its wire
 # is bounded to one core period and has no hold check
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_target -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # A zero input delay gives the port a reference clock, so that the checks of
@@ -181,7 +190,7 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 # Clock crossings
 # ----------------------------------------------------------------------------
 
-set crossing_bound 909
+set crossing_bound $core_target
 
 # Core and fabric meet only at synchronizers and at words held under the
 # bridge handshake, so each direction is bounded to one core period in place
