@@ -63,7 +63,13 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $stages
+# A speed grade may ask for more effort (SYNTH_EFFORT), which also builds at
+# the default and keeps the better
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  synthesize -stages $stages -effort $::env(SYNTH_EFFORT)
+} else {
+  synthesize -stages $stages
+}
 
 write_netlist $netlist
 

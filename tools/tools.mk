@@ -81,13 +81,16 @@ SYNTH_STAGES  ?= build/flow/1_synth.stages
 SYNTH_REF     ?= build/flow/1_synth.ref.v
 SYNTH_LOG     ?= build/flow/1_synth.log
 
+# Empty for the tool's default; the speed grade asks for high
+SYNTH_EFFORT  ?=
+
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_REF)
 
 $(SYNTH_NETLIST): tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(CELL_LIBS)
 	@mkdir -p $(@D)
 	rm -rf $(SYNTH_STAGES)
-	gatesyn tools/synth.tcl $@ $(SYNTH_STAGES) $(LIB_DIR) $(SDC_FILE) $(RTL_FILES) > $(SYNTH_LOG) 2>&1 \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) gatesyn tools/synth.tcl $@ $(SYNTH_STAGES) $(LIB_DIR) $(SDC_FILE) $(RTL_FILES) > $(SYNTH_LOG) 2>&1 \
 	  || { tail -40 $(SYNTH_LOG); exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_LOG)
 
