@@ -38,10 +38,13 @@ endef
 # constraint names but that is missing.
 UNMATCHED := STA-0(349|363|366|471)|not found|does nothing
 
+# A variant may run a stage from a script of its own (SCRIPT_STAGE).
+script = $(or $(SCRIPT_$(1)),flow/$(1).tcl)
+
 define stage
 	@mkdir -p $(FLOW_DIR)
 	@start=$$(date +%s); \
-	$(STAGE_ENV) $(or $(2),$(PNR)) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	$(STAGE_ENV) $(or $(2),$(PNR)) $(call script,$(1)) > $(FLOW_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
 	if grep -E "$(UNMATCHED)" $(FLOW_DIR)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/$(1).time
@@ -51,22 +54,22 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/2_floorplan.sum: flow/2_floorplan.tcl $(SETTINGS) $(SYNTH_NETLIST) $(SDC_FILE) FORCE
+$(STAMP_DIR)/2_floorplan.sum: $(call script,2_floorplan) $(SETTINGS) $(SYNTH_NETLIST) $(SDC_FILE) FORCE
 	$(stamp)
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.sum
 	$(call stage,2_floorplan)
 
-$(STAMP_DIR)/3_pdn.sum: flow/3_pdn.tcl $(SETTINGS) $(FLOW_DIR)/2_floorplan.odb FORCE
+$(STAMP_DIR)/3_pdn.sum: $(call script,3_pdn) $(SETTINGS) $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/3_pdn.sum
 	$(call stage,3_pdn)
 
-$(STAMP_DIR)/4_scan_swap.sum: flow/4_scan_swap.tcl $(SETTINGS) $(FLOW_DIR)/3_pdn.odb FORCE
+$(STAMP_DIR)/4_scan_swap.sum: $(call script,4_scan_swap) $(SETTINGS) $(FLOW_DIR)/3_pdn.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/4_scan_swap.odb: $(STAMP_DIR)/4_scan_swap.sum
 	$(call stage,4_scan_swap)
 
-$(STAMP_DIR)/5_global_place.sum: flow/5_global_place.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/4_scan_swap.odb FORCE
+$(STAMP_DIR)/5_global_place.sum: $(call script,5_global_place) $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/4_scan_swap.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/5_global_place.odb: $(STAMP_DIR)/5_global_place.sum
 	$(call stage,5_global_place)
@@ -74,12 +77,12 @@ $(FLOW_DIR)/5_global_place.odb: $(STAMP_DIR)/5_global_place.sum
 # A variant may put a stage of its own between global placement and stitching
 SCAN_STITCH_START ?= $(FLOW_DIR)/5_global_place.odb
 
-$(STAMP_DIR)/6_scan_stitch.sum: flow/6_scan_stitch.tcl $(SETTINGS) $(SCAN_STITCH_START) FORCE
+$(STAMP_DIR)/6_scan_stitch.sum: $(call script,6_scan_stitch) $(SETTINGS) $(SCAN_STITCH_START) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_scan_stitch.odb: $(STAMP_DIR)/6_scan_stitch.sum
 	$(call stage,6_scan_stitch)
 
-$(STAMP_DIR)/7_place.sum: flow/7_place.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/6_scan_stitch.odb FORCE
+$(STAMP_DIR)/7_place.sum: $(call script,7_place) $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/6_scan_stitch.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
 	$(call stage,7_place)
@@ -132,14 +135,22 @@ ci-function:
 ci-early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
 
-# Releases 1.0 and 1.1 keep their RTL and testbench, so continuous
-# integration runs their lock, design and bench checks, and coverage and
-# mutants only for release 1.2; make signoff runs every check of all three.
+# Releases 1.0 to 1.2 keep their RTL, testbench and layout, so continuous
+# integration holds only their lock, and takes the speed grade, the layout
+# under work, through its function checks, placement, the placed layout check,
+# the early sign-off and the equivalence proof of the placed netlist. make
+# signoff runs every check of all four configurations.
 CI_BASE_CHECKS := lock,design,bench
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-ci: model-check ci-function place equiv-place ci-early check-layout eco-base-function eco2-function
-	@echo "ci: 8 passed, 0 failed"
+.PHONY: ci-locks
+ci-locks:
+	$(SIGNOFF) --only lock --out build/signoff/ci_lock
+	$(ECO_SIGNOFF) --only lock --out build/signoff/eco_ci_lock
+	$(ECO2_SIGNOFF) --only lock --out build/signoff/eco2_ci_lock
+
+ci: model-check ci-locks grade-function grade-check-placed grade-early grade-equiv-place
+	@echo "ci: 6 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 
@@ -344,17 +355,17 @@ gds:    $(FLOW_DIR)/final.gds
 layout: gds
 views:  $(VIEW_DIR)/$(TOP).lef
 
-$(STAMP_DIR)/8_cts.sum: flow/8_cts.tcl scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/7_place.odb FORCE
+$(STAMP_DIR)/8_cts.sum: $(call script,8_cts) scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/7_place.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/8_cts.odb: $(STAMP_DIR)/8_cts.sum
 	$(call stage,8_cts)
 
-$(STAMP_DIR)/9_route.sum: flow/9_route.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/8_cts.odb FORCE
+$(STAMP_DIR)/9_route.sum: $(call script,9_route) $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/8_cts.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/9_route.odb: $(STAMP_DIR)/9_route.sum
 	$(call stage,9_route,$(PNR_ROUTE))
 
-$(STAMP_DIR)/10_finish.sum: flow/10_finish.tcl scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/9_route.odb FORCE
+$(STAMP_DIR)/10_finish.sum: $(call script,10_finish) scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/9_route.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/10_finish.sum
 	$(call stage,10_finish)
@@ -362,7 +373,7 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 
 # The ECO stage rewrites the final layout where it still misses timing or a
 # limit, and leaves it as it is otherwise; it reruns whenever the final does.
-$(STAMP_DIR)/12_eco.sum: flow/12_eco.tcl $(SETTINGS) $(SDC_FILE) $(STAMP_DIR)/10_finish.sum FORCE
+$(STAMP_DIR)/12_eco.sum: $(call script,12_eco) $(SETTINGS) $(SDC_FILE) $(STAMP_DIR)/10_finish.sum FORCE
 	$(stamp)
 $(FLOW_DIR)/12_eco.time: $(STAMP_DIR)/12_eco.sum $(FLOW_DIR)/final.odb
 	$(call stage,12_eco,$(PNR_ROUTE))
@@ -370,7 +381,7 @@ $(FLOW_DIR)/12_eco.time: $(STAMP_DIR)/12_eco.sum $(FLOW_DIR)/final.odb
 # Clock and placement figures of the final layout, in every mode
 .PHONY: figures
 figures: $(FLOW_DIR)/13_figures.time
-$(STAMP_DIR)/13_figures.sum: flow/13_figures.tcl scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
+$(STAMP_DIR)/13_figures.sum: $(call script,13_figures) scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
 $(FLOW_DIR)/13_figures.time: $(STAMP_DIR)/13_figures.sum
 	$(call stage,13_figures)

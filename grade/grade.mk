@@ -24,17 +24,31 @@ GRADE_PERIOD_NS  := 0.833
 # Patched copy of the RTL and testbench
 # ----------------------------------------------------------------------------
 
-GRADE_SOURCES := $(GRADE_RTL_PATCHES) $(GRADE_TB_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
-                 $(wildcard tb/macros/*.sv)
+# The RTL and the testbench are copied apart, so that a change to one leaves
+# the other, and what reads it, as it is.
+GRADE_RTL_SOURCES := $(GRADE_RTL_PATCHES) $(wildcard rtl/*.sv)
+GRADE_TB_SOURCES  := $(GRADE_TB_PATCHES) $(wildcard tb/*.sv) $(wildcard tb/macros/*.sv)
 
-$(GRADE_STAMPS)/src.sum: $(GRADE_SOURCES) FORCE
+$(GRADE_STAMPS)/rtl.sum: $(GRADE_RTL_SOURCES) FORCE
+	$(stamp)
+$(GRADE_STAMPS)/tb.sum: $(GRADE_TB_SOURCES) FORCE
 	$(stamp)
 
-$(GRADE_SRC)/applied: $(GRADE_STAMPS)/src.sum
-	rm -rf $(GRADE_SRC)
+$(GRADE_SRC)/rtl.applied: $(GRADE_STAMPS)/rtl.sum
+	rm -rf $(GRADE_SRC)/rtl
 	mkdir -p $(GRADE_SRC)
-	cp -r rtl tb $(GRADE_SRC)/
-	for patch in $(GRADE_RTL_PATCHES) $(GRADE_TB_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	cp -r rtl $(GRADE_SRC)/
+	for patch in $(GRADE_RTL_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(GRADE_SRC)/tb.applied: $(GRADE_STAMPS)/tb.sum
+	rm -rf $(GRADE_SRC)/tb
+	mkdir -p $(GRADE_SRC)
+	cp -r tb $(GRADE_SRC)/
+	for patch in $(GRADE_TB_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/rtl.applied $(GRADE_SRC)/tb.applied
 	touch $@
 
 grade-src: $(GRADE_SRC)/applied
@@ -69,12 +83,12 @@ $(GRADE_ROOT)/.made:
 GRADE_SETTINGS := flow/settings.tcl grade/settings.tcl
 GRADE_MAKE = LANE_SETTINGS=grade/settings.tcl CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
              $(MAKE) --no-print-directory -C $(GRADE_ROOT) RELEASE=2.0 CORE_MHZ=1200 \
-             CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SETTINGS="$(GRADE_SETTINGS)" \
+             CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SETTINGS="$(GRADE_SETTINGS)" SYNTH_EFFORT=high \
              SCAN_STITCH_START=build/flow/5_spares.odb LAYOUT_PICTURE=doc/layout_1200.png $(GRADE_CHECK_ARGS)
 
 .PHONY: grade-synth grade-place grade-layout grade-views grade-figures grade-picture grade-chains
 
-grade-synth: $(GRADE_SRC)/applied $(GRADE_ROOT)/.made $(CELL_LIBS)
+grade-synth: $(GRADE_SRC)/rtl.applied $(GRADE_ROOT)/.made $(CELL_LIBS)
 	$(GRADE_MAKE) synth
 
 grade-place: grade-synth
@@ -104,3 +118,76 @@ $(FLOW_DIR)/5_spares.odb: $(STAMP_DIR)/5_spares.sum
 	$(STAGE_ENV) $(PNR) grade/5_spares.tcl > $(FLOW_DIR)/5_spares.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/5_spares.log; exit 1; }; \
 	echo "5_spares: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/5_spares.time
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The grade's netlists against its RTL, guided by the stages of its own
+# synthesis, as for release 1.0
+GRADE_EQUIV_VARS := RTL_DIR=$(GRADE_SRC)/rtl SYNTH_NETLIST=$(GRADE_FLOW)/1_synth.v \
+                    SYNTH_STAGES=$(GRADE_FLOW)/1_synth.stages SYNTH_REF=$(GRADE_FLOW)/1_synth.ref.v \
+                    SYNTH_LOG=$(GRADE_FLOW)/1_synth.log
+
+.PHONY: grade-equiv-place grade-equiv grade-early grade-check-placed
+
+grade-equiv-place: grade-place
+	$(MAKE) --no-print-directory equiv $(GRADE_EQUIV_VARS) EQUIV_NETLIST=$(GRADE_FLOW)/7_place.v \
+	  EQUIV_DIR=$(GRADE_DIR)/equiv_place -o $(GRADE_FLOW)/1_synth.v -o $(GRADE_FLOW)/1_synth.ref.v \
+	  -o $(GRADE_FLOW)/7_place.v
+
+grade-equiv: grade-layout
+	$(MAKE) --no-print-directory equiv $(GRADE_EQUIV_VARS) EQUIV_NETLIST=$(GRADE_FLOW)/final.v \
+	  EQUIV_DIR=$(GRADE_DIR)/equiv_final -o $(GRADE_FLOW)/1_synth.v -o $(GRADE_FLOW)/1_synth.ref.v \
+	  -o $(GRADE_FLOW)/final.v
+
+# The layout check of the placed layout
+grade-check-placed: grade-place
+	LAYOUT_DEF=$(GRADE_FLOW)/7_place.def LANE_SETTINGS=grade/settings.tcl \
+	  openroad -no_splash -exit scripts/check_layout.tcl
+
+# The early sign-off of the placed layout
+grade-early: grade-place
+	$(GRADE_SIGNOFF) --early $(GRADE_FLOW)/7_place.def --out build/signoff/grade_ci_early
+
+# ----------------------------------------------------------------------------
+# Checks of the grade's layout
+# ----------------------------------------------------------------------------
+
+# BIST over AHB with its macro fault, and the delayed runs' sample point. With
+# delays the bench samples the core outputs SAMPLE_NS after the falling edge,
+# 0.417 ns after the rising edge at 0.833 ns. The latest legal output, the
+# result budget's 351 ps after the mean clock insertion, and the earliest
+# input hold both sit inside the sampled half cycle (specification, section 9.3).
+GRADE_FAULT_ARGS     := $(strip $(shell sed -n 's/^ *"\(+test=bist_fabric [^"]*\)",*$$/\1/p' grade/design.json))
+GRADE_SDF_PLUSARGS   := +sample_ns=0.30 +output_window_ns=2.6
+GRADE_CHECK_ARGS      = BIST_FABRIC_ARGS="$(GRADE_FAULT_ARGS)" BIST_FABRIC_SDF_ARGS= \
+                        SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+
+.PHONY: grade-checks grade-sdf grade-signoff grade-handoff grade-release
+
+grade-checks: grade-layout
+	LAYOUT_DEF=$(GRADE_FLOW)/7_place.def \
+	  LANE_SETTINGS=grade/settings.tcl openroad -no_splash -exit scripts/check_layout.tcl
+	LAYOUT_DEF=$(GRADE_FLOW)/final.def LANE_SETTINGS=grade/settings.tcl \
+	  openroad -no_splash -exit scripts/check_layout.tcl
+	SPARE_DEF=$(GRADE_FLOW)/final.def openroad -no_splash -exit scripts/check_spares.tcl
+	$(GRADE_MAKE) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
+	  check-netlist-bist-fabric
+
+# The bench with the slow corner's delays at the grade's period: BIST through
+# the TAP, the TAP run, and BIST over AHB with its macro fault
+grade-sdf: grade-views
+	$(GRADE_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf check-netlist-bist-fabric-sdf
+
+grade-signoff: grade-figures grade-checks grade-equiv grade-sdf
+	$(GRADE_SIGNOFF)
+
+grade-handoff: grade-layout
+	@test -f $(GRADE_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(GRADE_SIGNOFF_RUN): make signoff first"; exit 1; }
+	$(GRADE_MAKE) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(GRADE_SIGNOFF_RUN)
+
+grade-release: grade-handoff
+	$(GRADE_SIGNOFF) --release --out build/signoff/grade_release
+	$(GRADE_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/report.json \
+	  SDC_SPEF=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/parasitics/SS.spef
