@@ -85,8 +85,8 @@
       "+test=kernel",
       "+test=bist",
       "+test=tap",
-      "+test=bist_fabric +macro_fault=_ram1 +macro_fault_from_ns=60000 +macro_fault_until_ns=64000",
-      "+test=bist_resets +macro_fault=_ram2 +macro_fault_from_ns=54500 +macro_fault_until_ns=58500"
+      "+test=bist_fabric +macro_fault=_ram1 +macro_fault_from=start:2 +macro_fault_until=done:2",
+      "+test=bist_resets +macro_fault=_ram2 +macro_fault_from=start:2 +macro_fault_until=done:2"
     ]
   },
   "spec": "doc/specification.rst",
