@@ -159,10 +159,9 @@ grade-early: grade-place
 # 0.417 ns after the rising edge at 0.833 ns. The latest legal output, the
 # result budget's 351 ps after the mean clock insertion, and the earliest
 # input hold both sit inside the sampled half cycle (specification, section 9.3).
-GRADE_FAULT_ARGS     := $(strip $(shell sed -n 's/^ *"\(+test=bist_fabric [^"]*\)",*$$/\1/p' grade/design.json))
-GRADE_SDF_PLUSARGS   := +sample_ns=0.30 +output_window_ns=2.6
-GRADE_CHECK_ARGS      = BIST_FABRIC_ARGS="$(GRADE_FAULT_ARGS)" BIST_FABRIC_SDF_ARGS= \
-                        SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+GRADE_FAULT_ARGS   := $(strip $(shell sed -n 's/^ *"+test=bist_fabric \([^"]*\)",*$$/\1/p' grade/design.json))
+GRADE_SDF_PLUSARGS := +sample_ns=0.30 +output_window_ns=2.6
+GRADE_CHECK_ARGS    = BIST_FABRIC_ARGS="+test=bist_fabric $(GRADE_FAULT_ARGS)"
 
 .PHONY: grade-checks grade-sdf grade-signoff grade-handoff grade-release
 
@@ -178,7 +177,8 @@ grade-checks: grade-layout
 # The bench with the slow corner's delays at the grade's period: BIST through
 # the TAP, the TAP run, and BIST over AHB with its macro fault
 grade-sdf: grade-views
-	$(GRADE_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf check-netlist-bist-fabric-sdf
+	$(GRADE_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+	$(GRADE_MAKE) check-netlist-bist-fabric-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS) $(GRADE_FAULT_ARGS)"
 
 grade-signoff: grade-figures grade-checks grade-equiv grade-sdf
 	$(GRADE_SIGNOFF)
