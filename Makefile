@@ -450,7 +450,7 @@ check-m7: $(M7_LEF)
 # folder lacks: release 1.0's layout, then ECO 1 on it, then ECO 2 on that.
 # The layout checks run on the routed layout too.
 .PHONY: signoff-layout
-signoff: signoff-layout eco-signoff eco2-signoff
+signoff: signoff-layout eco-signoff eco2-signoff grade-signoff
 
 signoff-layout: layout figures check-layout check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap
 	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
@@ -561,13 +561,16 @@ include grade/grade.mk
 # Release
 # ----------------------------------------------------------------------------
 
-# After make signoff: the hand-off set of release 1.2 (the ECO 2 layout), its
+# After make signoff: the hand-off set of release 2.0 (the speed grade), its
 # release bars, and each mode's standalone constraints timed against that
-# sign-off run's slow corner. Releases 1.0 and 1.1 are made from their commits.
-.PHONY: handoff release
-handoff: eco2-handoff
+# sign-off run's slow corner. Release 1.2's set stays buildable as
+# release-1.2; releases 1.0 and 1.1 are made from their commits.
+.PHONY: handoff release release-1.2
+handoff: grade-handoff
 
-release: handoff
+release: grade-release
+
+release-1.2: eco2-handoff
 	$(ECO2_SIGNOFF) --release --out build/signoff/release
 	$(ECO2_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/report.json \
 	  SDC_SPEF=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/parasitics/SS.spef

@@ -154,18 +154,23 @@ grade-early: grade-place
 # Checks of the grade's layout
 # ----------------------------------------------------------------------------
 
-# BIST over AHB with its macro fault, and the delayed runs' sample point. With
-# delays the bench samples the core outputs SAMPLE_NS after the falling edge,
-# 0.417 ns after the rising edge at 0.833 ns. The latest legal output, the
-# result budget's 351 ps after the mean clock insertion, and the earliest
-# input hold both sit inside the sampled half cycle (specification, section 9.3).
+# BIST over AHB with its macro fault, and the delayed runs' sample point. The
+# bench samples the core outputs +sample_ns after the falling edge (0.416 ns).
+# An output may take the block's share (441 ps) after the mean clock arrival
+# at the registers (182 ps at the slow corner), so the sample lies 20 ps after
+# that, at 0.643 ns, and the bench's actions 0.1 ns later still leave 270 ps
+# before the next edge reaches the registers (specification, section 9.3).
 GRADE_FAULT_ARGS   := $(strip $(shell sed -n 's/^ *"+test=bist_fabric \([^"]*\)",*$$/\1/p' grade/design.json))
-GRADE_SDF_PLUSARGS := +sample_ns=0.30 +output_window_ns=2.6
+GRADE_SDF_PLUSARGS := +sample_ns=0.227 +output_window_ns=2.6
 GRADE_CHECK_ARGS    = BIST_FABRIC_ARGS="+test=bist_fabric $(GRADE_FAULT_ARGS)"
 
-.PHONY: grade-checks grade-sdf grade-signoff grade-handoff grade-release
+.PHONY: grade-checks grade-sdf grade-signoff grade-handoff grade-release grade-models
 
-grade-checks: grade-layout
+# The cell models, made once ahead of the simulations that share them
+grade-models: grade-views
+	$(GRADE_MAKE) build/checks/cells/cells.v build/checks/cells/clock_gates.v
+
+grade-checks: grade-models
 	LAYOUT_DEF=$(GRADE_FLOW)/7_place.def \
 	  LANE_SETTINGS=grade/settings.tcl openroad -no_splash -exit scripts/check_layout.tcl
 	LAYOUT_DEF=$(GRADE_FLOW)/final.def LANE_SETTINGS=grade/settings.tcl \
@@ -175,15 +180,24 @@ grade-checks: grade-layout
 	  check-netlist-bist-fabric
 
 # The bench with the slow corner's delays at the grade's period: BIST through
-# the TAP, the TAP run, and BIST over AHB with its macro fault
-grade-sdf: grade-views
-	$(GRADE_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+# the TAP, the TAP run, and BIST over AHB with its macro fault, each apart so
+# that they can run side by side
+.PHONY: grade-sdf-bist grade-sdf-tap grade-sdf-fabric
+grade-sdf: grade-sdf-bist grade-sdf-tap grade-sdf-fabric
+
+grade-sdf-bist: grade-models
+	$(GRADE_MAKE) check-netlist-bist-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+
+grade-sdf-tap: grade-models
+	$(GRADE_MAKE) check-netlist-tap-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+
+grade-sdf-fabric: grade-models
 	$(GRADE_MAKE) check-netlist-bist-fabric-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS) $(GRADE_FAULT_ARGS)"
 
-grade-signoff: grade-figures grade-checks grade-equiv grade-sdf
+grade-signoff: grade-figures grade-picture grade-checks grade-equiv grade-sdf
 	$(GRADE_SIGNOFF)
 
-grade-handoff: grade-layout
+grade-handoff: grade-views
 	@test -f $(GRADE_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(GRADE_SIGNOFF_RUN): make signoff first"; exit 1; }
 	$(GRADE_MAKE) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(GRADE_SIGNOFF_RUN)
 
