@@ -149,3 +149,34 @@ M3    the read-data cones of ``hrdata_q[0]`` and   medium    the mapping takes n
       paths; a weak spare on the pass branch                 merge with the pass term, and the ``STATUS``     three changed endpoints
       breaks that bound                                      change is a pin move on the ``STATUS`` branch
 ====  ===========================================  ========  ===============================================  ================================
+
+6. Speed grade review
+=====================
+
+The plan of the 1,200 MHz grade (release 2.0, the function of release 1.2
+laid out again at 0.833 ns in the same outline) was reviewed in the same way.
+Its findings are listed below.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+G1    the release 1.2 bench cannot run at          high      one grade bench patch after both ECO bench       sign-off's bench check of
+      0.833 ns: the sweep across a TAP test's                patches: the sweep's grid is derived from both   ``lfnst_lane_1200`` (12 runs);
+      end looks for an ``hclk`` cycle with                   clocks' measured periods and must meet every     the same runs on the release 1.2
+      exactly two core edges, the macro-fault                F - E from -10 to +20, and each fault window     RTL at 0.909 and 0.833 ns; the
+      windows are times that the ``hclk``-timed              opens at the Nth BIST start write and closes at  grade's delayed-netlist runs at
+      kernel reload does not scale with, and the             its done read; the delayed runs sample at        the sample point of
+      delayed runs' sample point falls before                0.643 ns from the grade's port budget and clock  specification, section 9.3
+      the grade's legal output time                          arrival; the patch removes no check and
+                                                             landed before any layout work
+G2    a grade part and a release 1.2 part give     medium    the grade's RTL patch sets ``ID`` 0x4C460004     the bench's ``ID`` and IDCODE
+      one ``ID`` and IDCODE, so a tester loads               and IDCODE 0x44C46001, and the grade's bench     checks; the TAP description check
+      the wrong chain patterns and firmware runs             expects them                                     on the grade's final netlist
+      a release 1.2 part at 1.2 GHz
+G3    the fixed outline leaves about 25 um2 for    medium    area is budgeted by stage: synthesis at high     the layout check (utilization
+      the grade's repair, while the flow adds                effort comes out 68.5 um2 under release 1.2,     placed and final) in continuous
+      1.4 to 1.7 points after placement                      SLVT before sizing, and the spare provision      integration and ``make signoff``;
+                                                             stays for the metal-only ECO path                the area by stage in the runs'
+                                                                                                              records
+====  ===========================================  ========  ===============================================  ================================
+

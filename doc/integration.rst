@@ -10,14 +10,16 @@ Chroma LFNST Decision Lane: Integration Notes
 1. Hand-off
 ===========
 
-The lane is delivered as one hard block, release 1.2 (section 7), which is the
-layout of release 1.0 after ECO 1 and then ECO 2. ``make handoff`` brings the
-ECO 2 layout's views and GDS up to date, runs the M7 and constraint checks on
-them and copies the files below into ``build/eco2/handoff``, each with the
-target that builds it. The targets run on the ECO 2 layout through
-``build/eco2/root``, a folder that gives the release targets the RTL and
-testbench with both patches and the ECO 2 layout as their own; the sets of
-releases 1.0 and 1.1 are made from their commits. CORNER
+The lane is delivered as one hard block in two parts. Release 1.2 (section
+7) is the 1,100 MHz part, the layout of release 1.0 after ECO 1 and then
+ECO 2. Release 2.0 (section 8) is the 1,200 MHz speed grade, laid out again.
+``make handoff`` brings the grade's views and GDS up to date, runs the M7 and
+constraint checks on them and copies the files below into
+``build/grade/handoff``, each with the target that builds it; ``make
+release-1.2`` does the same for release 1.2 into ``build/eco2/handoff``. The
+targets run through ``build/grade/root`` or ``build/eco2/root``, folders that
+give the release targets the part's RTL, testbench and layout as their own;
+the sets of releases 1.0 and 1.1 are made from their commits. CORNER
 stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
 ``shift``, ``capture``, ``mbist`` and ``tap``.
 
@@ -42,8 +44,8 @@ File                               Content                                     T
 
 The commit in the manifest carries ``-dirty`` when the working tree differs
 from it. The hand-off fails when a file is missing or empty, or was written
-before the ECO 2 layout's ``final.odb``, which every stage that changes the
-layout rewrites. The chain and TAP descriptions are made again from the final
+before the part's ``final.odb``, which every stage that changes the layout
+rewrites. The chain and TAP descriptions are made again from the final
 netlist by ``make chains`` before they are copied.
 
 Each mode's SDC is written on the final layout from ``sdc/lfnst_lane.sdc``
@@ -339,3 +341,39 @@ In all, 150 spare gates and the 32 spare flip-flops are left. Within reach of
 the AHB read data, the register decode and the TAP's shift register, every
 group still holds at least a NAND2, and one ``OAI22xp5`` and two ``BUFx2``
 stand there (specification, section 7.5).
+
+8. Release 2.0
+==============
+
+Release 2.0 is the 1,200 MHz speed grade. It has the function, ports, pin
+sides, outline, macros, test structures and spare provision of release 1.2,
+with ``clk_core`` at 833 ps in the functional, capture, BIST and TAP modes,
+and it is laid out again on every layer, so its GDS, views, chains and
+constraints are its own. ``hclk``, ``tck``, scan shift, the external delays in
+ns and the boundary drive and load are those of section 3. The figures that
+change are listed below.
+
+============================  ====================  ===================  =============
+Ports and paths               Release 1.2           Release 2.0          Clock
+============================  ====================  ===================  =============
+``coef_*``, ``lmap_*``        517 ps block share    441 ps block share   core
+``res_*``                     427 ps block share    351 ps block share   core
+``scan_in*``, ``scan_out*``   517 ps block share    441 ps block share   core
+``rst_core_n`` bound          909 ps                833 ps               asynchronous
+crossings core to fabric      909 ps each way       833 ps each way      core, hclk
+and TAP
+============================  ====================  ===================  =============
+
+The hand-off set of release 2.0 holds the same files as section 1, in
+``build/grade/handoff`` with its own manifest, chain description and TAP
+description. The chains are stitched in the grade's placement order, so the
+test program must load the grade's chain description; its TAP description
+gives IDCODE 0x44C46001, and launch-on-capture and memory BIST run at
+1.2 GHz.
+
+A test program tells the parts apart by the IDCODE, 0x34C46001 for release
+1.2 and 0x44C46001 for release 2.0, before it loads any chain pattern.
+Firmware reads ``ID`` (0x4C460003 or 0x4C460004) before it sets the core
+clock, and must not run a release 1.2 part above 1,100 MHz. Release 1.2's
+hand-off set stays buildable (``make release-1.2``).
+

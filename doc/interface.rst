@@ -13,7 +13,9 @@ the streams and their beats, the AHB-Lite registers and kernel window, the
 TAP, the resets, and the outcome wherever two requests meet on one resource.
 The arithmetic of the decision is given in the specification, section 3.
 
-This document describes release 1.2. Release 1.2 gives ``STATUS.BIST_DONE``
+This document describes release 1.2 and release 2.0, which has the function
+of release 1.2 at a core clock of 1,200 MHz and identifiers of its own.
+Release 1.2 gives ``STATUS.BIST_DONE``
 the mask of ``MBIST_RESULT`` bit 10, so that both registers read the same done,
 and raises the revision in both identifiers; it is made in metal alone from
 the spare cells of release 1.1. Release 1.1 adds a start of memory BIST over
@@ -28,6 +30,8 @@ Release  ``ID``       IDCODE        Change
 1.1      0x4C460002   0x24C46001    memory BIST over AHB (ECO 1), spare cells
 1.2      0x4C460003   0x34C46001    ``STATUS.BIST_DONE`` masked as
                                     ``MBIST_RESULT`` done (ECO 2, metal only)
+2.0      0x4C460004   0x44C46001    speed grade: release 1.2 at 1,200 MHz,
+                                    laid out again
 =======  ===========  ============  ===========================================
 
 Release 1.1 differs from this document only in ``STATUS.BIST_DONE``, which

@@ -639,3 +639,78 @@ latency                at most 232 cycles on an idle lane
 
 The design is one level, so flat timing across a hierarchy does not apply:
 every path is timed in one run.
+
+9. Speed Grade 1,200 MHz
+========================
+
+Release 2.0 is a faster speed grade of release 1.2. It has the same function,
+ports, modes, memories and test structures, with ``clk_core`` at 1,200 MHz
+(0.833 ns) in the functional, capture, BIST and TAP modes, and is laid out
+again on every layer in the same outline. At 8Kp60 a CTU slot then holds
+about 9,800 core cycles instead of 8,980. Releases 1.0 to 1.2 stay the
+1,100 MHz part. The grade's RTL is that of release 1.2 with ``ID`` 0x4C460004
+and IDCODE 0x44C46001, so that a tester and firmware can tell the parts
+apart.
+
+9.1 Clocks and port shares
+--------------------------
+
+Every external delay keeps its value in ns, because it is the chip's share of
+the path, so the block's share of a core port shrinks with the period. The
+figures that change are listed below.
+
+==========================================  ===========  ===========
+Item                                        Release 1.2  Release 2.0
+==========================================  ===========  ===========
+``clk_core`` period                         909 ps       833 ps
+uncertainty, setup and hold                 27, 8 ps     27, 8 ps
+block's share, coefficient and mode ports   517 ps       441 ps
+block's share, result ports                 427 ps       351 ps
+crossing bounds and ``rst_core_n`` bound    909 ps       833 ps
+launch-on-capture and memory BIST           1.1 GHz      1.2 GHz
+SLVT share of instances                     at most 25%  at most 25%
+==========================================  ===========  ===========
+
+The constraints take the period from ``CORE_PERIOD_PS`` and use it for the
+crossing bounds too, which stay one core period. ``hclk``, ``tck``, scan shift
+and every other limit are those of release 1.0.
+
+9.2 Area by stage
+-----------------
+
+The core is 24,945.7 um2, and the layout check allows 54% of it, 13,470.7
+um2, for cells, taps and macros. Release 1.2 stands at 53.9% with the same
+logic and spares, which leaves about 25 um2 for the grade's repair, while the
+flow adds 1.4 to 1.7 points from placement to the final layout. The area is
+therefore budgeted by stage. Synthesis must come out no larger than release
+1.2's, and SLVT, which costs no area, comes before sizing and buffering. The
+spare provision of release 1.1 (44 groups and 32 flip-flops, 22.5 um2) stays,
+so that the part keeps its metal-only ECO path.
+
+9.3 Test and delayed simulation
+-------------------------------
+
+The scan chains, lockup latches, spare groups and BIST are those of release
+1.1, built again on the grade's placement. The spare groups are placed after
+the first global placement, on the grid of release 1.1, and their flops join
+the chains in placement order with the core flops. BIST runs March C- on all
+ten macros at 1.2 GHz.
+
+The delayed-netlist runs sample the core outputs after the latest time that
+the port budgets allow. An output of the coefficient or map stream may take
+441 ps after the mean clock arrival at the registers, which is 182 ps at the
+slow corner, so the bench samples 20 ps later, 0.643 ns after the rising
+edge (``+sample_ns=0.227`` after the falling edge at 0.416 ns). The bench's
+next actions, 0.1 ns later, still come 270 ps before the next edge reaches the
+registers.
+
+9.4 Floorplan
+-------------
+
+The grade keeps the floorplan of release 1.0 (section 7.2). At placement only
+three endpoints missed 0.833 ns, all in the evaluation (the squares and the
+dequantized coefficient into the distortion terms, worst -11.2 ps), no gcell
+edge was congested, and none of the worst ten paths crossed the die between
+the MAC array and the kernel or coefficient macros. The misses were closed by
+sizing and Vt in the flow's repair, so no band or macro moved.
+
