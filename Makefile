@@ -97,7 +97,7 @@ $(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
 $(STAMP_DIR)/picture.sum: scripts/picture.py $(SETTINGS) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
 $(LAYOUT_PICTURE): $(STAMP_DIR)/picture.sum
-	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --settings $(SETTINGS) \
+	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --settings $(firstword $(SETTINGS)) \
 	  --out $(FLOW_DIR)/layout_full.png > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	convert $(FLOW_DIR)/layout_full.png png8:$@.part
