@@ -88,6 +88,12 @@ GRADE_MAKE = LANE_SETTINGS=grade/settings.tcl CORE_PERIOD_PS=$(GRADE_PERIOD_PS) 
 
 .PHONY: grade-synth grade-place grade-layout grade-views grade-figures grade-picture grade-chains
 
+# Once the layout is made, the targets that read it take its files as they
+# stand, so that several of them can run side by side without computing the
+# stages' stamps at once.
+GRADE_LAYOUT_FILES := 7_place.odb 12_eco.time final.odb final.def final.v final.spef final.gds
+GRADE_AFTER = $(GRADE_MAKE) $(foreach file,$(GRADE_LAYOUT_FILES),-o build/flow/$(file))
+
 grade-synth: $(GRADE_SRC)/rtl.applied $(GRADE_ROOT)/.made $(CELL_LIBS)
 	$(GRADE_MAKE) synth
 
@@ -98,16 +104,16 @@ grade-layout: grade-synth
 	$(GRADE_MAKE) gds
 
 grade-views: grade-layout
-	$(GRADE_MAKE) views
+	$(GRADE_AFTER) views
 
 grade-figures: grade-layout
-	$(GRADE_MAKE) figures
+	$(GRADE_AFTER) figures
 
 grade-picture: grade-layout
-	$(GRADE_MAKE) layout-picture
+	$(GRADE_AFTER) layout-picture
 
 grade-chains: grade-layout
-	$(GRADE_MAKE) chains
+	$(GRADE_AFTER) chains
 
 # The spare stage, named inside the grade's folder
 $(STAMP_DIR)/5_spares.sum: grade/5_spares.tcl eco/eco_common.tcl $(SETTINGS) $(FLOW_DIR)/5_global_place.odb FORCE
@@ -168,7 +174,7 @@ GRADE_CHECK_ARGS    = BIST_FABRIC_ARGS="+test=bist_fabric $(GRADE_FAULT_ARGS)"
 
 # The cell models, made once ahead of the simulations that share them
 grade-models: grade-views
-	$(GRADE_MAKE) build/checks/cells/cells.v build/checks/cells/clock_gates.v
+	$(GRADE_AFTER) build/checks/cells/cells.v build/checks/cells/clock_gates.v
 
 grade-checks: grade-models
 	LAYOUT_DEF=$(GRADE_FLOW)/7_place.def \
@@ -176,7 +182,7 @@ grade-checks: grade-models
 	LAYOUT_DEF=$(GRADE_FLOW)/final.def LANE_SETTINGS=grade/settings.tcl \
 	  openroad -no_splash -exit scripts/check_layout.tcl
 	SPARE_DEF=$(GRADE_FLOW)/final.def openroad -no_splash -exit scripts/check_spares.tcl
-	$(GRADE_MAKE) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
+	$(GRADE_AFTER) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
 	  check-netlist-bist-fabric
 
 # The bench with the slow corner's delays at the grade's period: BIST through
@@ -186,22 +192,22 @@ grade-checks: grade-models
 grade-sdf: grade-sdf-bist grade-sdf-tap grade-sdf-fabric
 
 grade-sdf-bist: grade-models
-	$(GRADE_MAKE) check-netlist-bist-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+	$(GRADE_AFTER) check-netlist-bist-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
 
 grade-sdf-tap: grade-models
-	$(GRADE_MAKE) check-netlist-tap-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
+	$(GRADE_AFTER) check-netlist-tap-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS)"
 
 grade-sdf-fabric: grade-models
-	$(GRADE_MAKE) check-netlist-bist-fabric-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS) $(GRADE_FAULT_ARGS)"
+	$(GRADE_AFTER) check-netlist-bist-fabric-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS) $(GRADE_FAULT_ARGS)"
 
 grade-signoff: grade-figures grade-picture grade-checks grade-equiv grade-sdf
 	$(GRADE_SIGNOFF)
 
 grade-handoff: grade-views
 	@test -f $(GRADE_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(GRADE_SIGNOFF_RUN): make signoff first"; exit 1; }
-	$(GRADE_MAKE) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(GRADE_SIGNOFF_RUN)
+	$(GRADE_AFTER) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(GRADE_SIGNOFF_RUN)
 
 grade-release: grade-handoff
 	$(GRADE_SIGNOFF) --release --out build/signoff/grade_release
-	$(GRADE_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/report.json \
+	$(GRADE_AFTER) check-sdc SDC_REFERENCE=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/report.json \
 	  SDC_SPEF=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/parasitics/SS.spef
