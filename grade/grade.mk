@@ -112,7 +112,7 @@ grade-figures: grade-layout
 grade-picture: grade-layout
 	$(GRADE_AFTER) layout-picture
 
-grade-chains: grade-layout
+grade-chains: grade-layout $(GRADE_SRC)/applied
 	$(GRADE_AFTER) chains
 
 # The spare stage, named inside the grade's folder
@@ -153,7 +153,7 @@ grade-check-placed: grade-place
 	  openroad -no_splash -exit scripts/check_layout.tcl
 
 # The early sign-off of the placed layout
-grade-early: grade-place
+grade-early: grade-place $(GRADE_SRC)/applied
 	$(GRADE_SIGNOFF) --early $(GRADE_FLOW)/7_place.def --out build/signoff/grade_ci_early
 
 # ----------------------------------------------------------------------------
@@ -173,7 +173,7 @@ GRADE_CHECK_ARGS    = BIST_FABRIC_ARGS="+test=bist_fabric $(GRADE_FAULT_ARGS)"
 .PHONY: grade-checks grade-sdf grade-signoff grade-handoff grade-release grade-models
 
 # The cell models, made once ahead of the simulations that share them
-grade-models: grade-views
+grade-models: grade-views $(GRADE_SRC)/applied
 	$(GRADE_AFTER) build/checks/cells/cells.v build/checks/cells/clock_gates.v
 
 grade-checks: grade-models
@@ -200,10 +200,10 @@ grade-sdf-tap: grade-models
 grade-sdf-fabric: grade-models
 	$(GRADE_AFTER) check-netlist-bist-fabric-sdf SDF_PLUSARGS="$(GRADE_SDF_PLUSARGS) $(GRADE_FAULT_ARGS)"
 
-grade-signoff: grade-figures grade-picture grade-checks grade-equiv grade-sdf
+grade-signoff: grade-figures grade-picture grade-checks grade-equiv grade-sdf $(GRADE_SRC)/applied
 	$(GRADE_SIGNOFF)
 
-grade-handoff: grade-views
+grade-handoff: grade-views $(GRADE_SRC)/applied
 	@test -f $(GRADE_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(GRADE_SIGNOFF_RUN): make signoff first"; exit 1; }
 	$(GRADE_AFTER) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(GRADE_SIGNOFF_RUN)
 
