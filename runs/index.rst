@@ -27,6 +27,9 @@ r08    e093307  sign-off     +43.2     0         +11.6     0         0     --   
 r09    067b41e  release      +43.2     0         +11.6     0         0     --            ``r09_release.rst``
 r10    d311592  ECO 1, 1.1   +43.3     0         +7.5      0         0     --            ``r10_eco1.rst``
 r11    4c0d9e8  ECO 2, 1.2   +43.3     0         +7.5      0         0     --            ``r11_eco2.rst``
+r12    4bcf96e  placement    -11.2     -17.5     -8.5      0         --   7,288 synth.  ``r12_grade_trial.rst``
+r13    2a474d8  1.0 to 1.2   see rec.  0         see rec.  0         0     --            ``r13_releases.rst``
+r14    7930d66  2.0 release  +22.9     0         +12.4     0         0     8,624         ``r14_grade.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
@@ -34,5 +37,9 @@ r08 gives the whole sign-off's figures at the fixed outline, on the RTL of
 ``781d7bb``; run r09 is the clean-checkout release run of the same layout.
 Run r10 is ECO 1 on the layout of run r09 and the clean-checkout run of
 release 1.1. Run r11 is ECO 2, in metal alone, on the layout of run r10 and
-the clean-checkout run of release 1.2. Synthesis area includes the ten macros (4,541 um2); placement
+the clean-checkout run of release 1.2. Run r12 is the grade's trial at
+0.833 ns (setup at placement with ideal clocks; area is the synthesized cells'
+LEF area), run r13 builds releases 1.0 to 1.2 again after the grade's shared
+changes, and run r14 is the grade's sign-off and the clean-checkout run of
+release 2.0, whose area is sign-off's cell area. Synthesis area includes the ten macros (4,541 um2); placement
 area is that of the movable cells alone.
