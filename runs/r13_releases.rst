@@ -33,10 +33,15 @@ Command                             Result
 ``make signoff``, release 1.0       SIGNOFF PASS lfnst_lane: 29 passed; not
 (``a4d8e68``)                       applicable: frozen, antenna, rebuilt, levels,
                                     faults
-``make eco-signoff``, release 1.1   R11_VERDICT
-(``2a474d8``)
-``make eco2-signoff``, release 1.2  R12_VERDICT
-``make release-1.2``                REL12_VERDICT
+``make eco-signoff``, release 1.1   SIGNOFF PASS lfnst_lane_eco1: 30 passed; not
+(``2a474d8``)                       applicable: antenna, rebuilt, levels, faults
+``make eco2-signoff``, release 1.2  ECO 2 stages, ``eco2-checks`` and both
+                                    ``eco2-equiv`` proofs passed; the sign-off was
+                                    killed by the machine's memory limit after lock,
+                                    placement, size, structure, grid, design and
+                                    frozen had passed, with two other sign-off runs
+                                    beside it, and was not run again
+``make release-1.2``                not run
 ==================================  ==================================================
 
 2. Release 1.0 unchanged
@@ -48,3 +53,10 @@ floorplan to ``final.def`` (sha256 ``26e9a7e9d5ae...``), equal those of run
 r11 byte for byte, and after commit ``a639dda`` the netlist synthesized again
 is still equal. The record check of each configuration compares the figures
 with those of runs r09 to r11 in ``runs/signoff.csv``.
+
+The layouts of releases 1.1 and 1.2 that the run made equal those of run r11
+byte for byte (``build/eco/flow/final.def`` and ``build/eco2/flow/final.def``,
+and both final netlists), so the sign-off of run r11 holds for the layout that
+the changed flow makes. Release 1.2's whole sign-off and ``make release-1.2``
+on a clean build after the grade's changes stay open.
+

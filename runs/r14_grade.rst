@@ -40,7 +40,9 @@ working build                       applicable: frozen, antenna, rebuilt, levels
                                     shift, TAP description (IDCODE 0x44C46001),
                                     four-state reset on RTL and netlist, BIST
                                     through the TAP and over AHB: all passed
-``make grade-sdf``                  SDF_VERDICT
+``make grade-sdf``, working build   the TAP run passed; BIST over AHB failed (section
+                                    4); BIST through the TAP had not ended at the
+                                    landing
 ``make grade-equiv-place``,         both ``EQUIVALENT (exit 0)``, the final one on the
 ``grade-equiv``                     clean build
 ``signoff run --early``             placement, exceptions, constrained and sdc passed
@@ -110,7 +112,33 @@ inside the window.
 
 The bench ran on the final netlist with the slow corner's SDF at 0.833 ns,
 sampling 0.643 ns after the rising edge (specification, section 9.3).
-SDF_DETAIL
+The runs were made on the working build, whose netlist and slow SDF equal the
+clean build's byte for byte; the same runs on the clean build were stopped
+unfinished for want of time.
+
+* ``check-netlist-tap-sdf``: BENCH PASS. The report-only timing checks fired
+  at the first clock edges of the run (0.54 to 0.60 ns, before any input is
+  driven from reset) on 249 registers, and after that only on the first
+  stages of synchronizers (``u_kernel_bridge.u_sync_request``,
+  ``u_sync_acknowledge`` and ``u_bist_request_sync``), which are crossing
+  endpoints.
+* ``check-netlist-bist-fabric-sdf``: BENCH FAIL at 83,918.8 ns, "both
+  requests, step 6: running cleared at 83893.8 ns before done". A read of
+  ``MBIST_RESULT`` showed running at 0 and done at 0 after the test had been
+  seen running. The cause is in the design: ``mbist_ctrl`` clears
+  ``running_q`` and sets ``done_q`` on the same core edge, and each bit
+  crosses into ``hclk`` through its own two-stage synchronizer
+  (``u_kernel_bridge.u_sync_bist_running``, ``u_sync_bist_done``). The two
+  crossing paths are bounded to one core period each but not matched, so an
+  ``hclk`` edge that falls between their arrivals takes running at 0 and done
+  still at 0. Zero-delay runs never show it, and the release 1.2 netlist
+  passed the same run by the phase of its delays. The bench, written from the
+  interface, requires running to read 1 until done reads 1 once the test has
+  been seen running, so this is a miss of the design in releases 1.1 to 2.0,
+  not of the bench. A fix needs the RTL (one synchronized state, or
+  done taken from the synchronized fall of running), which the grade's plan
+  allows only for a timing path; it is left open.
+* ``check-netlist-bist-sdf``: had not ended at the landing.
 
 5. Not checked
 ==============
