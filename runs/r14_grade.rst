@@ -40,9 +40,8 @@ working build                       applicable: frozen, antenna, rebuilt, levels
                                     shift, TAP description (IDCODE 0x44C46001),
                                     four-state reset on RTL and netlist, BIST
                                     through the TAP and over AHB: all passed
-``make grade-sdf``, working build   the TAP run passed; BIST over AHB failed (section
-                                    4); BIST through the TAP had not ended at the
-                                    landing
+``make grade-sdf``, working build   BIST through the TAP and the TAP run passed;
+                                    BIST over AHB failed (section 4)
 ``make grade-equiv-place``,         both ``EQUIVALENT (exit 0)``, the final one on the
 ``grade-equiv``                     clean build
 ``signoff run --early``             placement, exceptions, constrained and sdc passed
@@ -138,7 +137,10 @@ unfinished for want of time.
   not of the bench. A fix needs the RTL (one synchronized state, or
   done taken from the synchronized fall of running), which the grade's plan
   allows only for a timing path; it is left open.
-* ``check-netlist-bist-sdf``: had not ended at the landing.
+* ``check-netlist-bist-sdf``: BENCH PASS (BIST done at 90,161.4 ns). After
+  the first clock edges the timing checks fired only on synchronizers' first
+  stages (``u_sync_request``, ``u_sync_acknowledge``, ``u_sync_grant_echo``
+  and ``u_bist_request_sync``).
 
 5. Not checked
 ==============
