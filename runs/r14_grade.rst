@@ -35,7 +35,9 @@ Command                             Result
 ``signoff run ... --record``,       SIGNOFF PASS lfnst_lane_1200: 28 passed; not
 working build                       applicable: frozen, antenna, rebuilt, levels,
                                     faults, record (37 minutes)
-``make grade-release``              RELEASE_VERDICT
+``signoff run ... --release`` and   SIGNOFF PASS lfnst_lane_1200: 29 passed
+``make grade-handoff``, working     (release bars); the hand-off set of 20 files
+build (``939c997``)                 and its manifest, ``check-sdc`` in every mode
 ``make grade-checks``, clean        layout check placed and final, spares, M7, scan
                                     shift, TAP description (IDCODE 0x44C46001),
                                     four-state reset on RTL and netlist, BIST
