@@ -118,8 +118,12 @@ FORCE:
 # Model, simulation and continuous integration
 # ----------------------------------------------------------------------------
 
+# Sign-off runs take turns, in any make: two at their timing stage need more
+# memory than the machine has, so each waits for the build folder's lock.
+SIGNOFF_TURN := mkdir -p build && flock build/.signoff.lock
+
 CONFIG  := signoff/lfnst_lane.toml
-SIGNOFF := signoff run $(CONFIG)
+SIGNOFF := $(SIGNOFF_TURN) signoff run $(CONFIG)
 
 .PHONY: model model-check ci ci-function ci-early
 model:

@@ -8,7 +8,7 @@ ECO_FLOW    := $(ECO_DIR)/flow
 ECO_STAMPS  := $(ECO_FLOW)/stamps
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_CONFIG  := signoff/lfnst_lane_eco1.toml
-ECO_SIGNOFF := signoff run $(ECO_CONFIG)
+ECO_SIGNOFF := $(SIGNOFF_TURN) signoff run $(ECO_CONFIG)
 ECO_SIGNOFF_RUN := build/signoff/lfnst_lane_eco1
 
 .PHONY: eco-src eco-synth eco-function

@@ -11,7 +11,7 @@ ECO2_FLOW    := $(ECO2_DIR)/flow
 ECO2_STAMPS  := $(ECO2_FLOW)/stamps
 ECO2_PATCHES := eco/rtl2.patch eco/tb2.patch
 ECO2_CONFIG  := signoff/lfnst_lane_eco2.toml
-ECO2_SIGNOFF := signoff run $(ECO2_CONFIG)
+ECO2_SIGNOFF := $(SIGNOFF_TURN) signoff run $(ECO2_CONFIG)
 ECO2_SIGNOFF_RUN := build/signoff/lfnst_lane_eco2
 
 .PHONY: eco2-src eco2-synth eco2-function
