@@ -451,10 +451,19 @@ check-m7: $(M7_LEF)
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --abstract $(M7_LEF)
 
 # The whole sign-off, after the project's own checks, from whatever the build
-# folder lacks: release 1.0's layout, then ECO 1 on it, then ECO 2 on that.
+# folder lacks: release 1.0's layout, then ECO 1 on it, then ECO 2 on that,
+# and beside them the speed grade. The releases' targets run one at a time,
+# since an ECO's targets run makes of their own in one folder, which must not
+# compute its stages' stamps at once; the grade's targets are made to run side
+# by side. The cell libraries, which both read, are made first.
 # The layout checks run on the routed layout too.
-.PHONY: signoff-layout
-signoff: signoff-layout eco-signoff eco2-signoff grade-signoff
+.PHONY: signoff-layout signoff-releases
+signoff: signoff-releases grade-signoff
+
+signoff-releases: $(CELL_LIBS)
+	$(MAKE) --no-print-directory -j1 signoff-layout
+	$(MAKE) --no-print-directory -j1 eco-signoff
+	$(MAKE) --no-print-directory -j1 eco2-signoff
 
 signoff-layout: layout figures check-layout check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap
 	LAYOUT_DEF=$(FLOW_DIR)/final.def openroad -no_splash -exit scripts/check_layout.tcl
