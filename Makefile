@@ -153,8 +153,9 @@ ci-locks:
 	$(ECO_SIGNOFF) --only lock --out build/signoff/eco_ci_lock
 	$(ECO2_SIGNOFF) --only lock --out build/signoff/eco2_ci_lock
 
-ci: model-check ci-locks grade-function grade-check-placed grade-early grade-equiv-place
-	@echo "ci: 6 passed, 0 failed"
+ci: model-check ci-locks grade-function grade-check-placed grade-early grade-equiv-place \
+    grade-check-status grade-check-status-bad
+	@echo "ci: 8 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 

@@ -176,7 +176,7 @@ GRADE_CHECK_ARGS    = BIST_FABRIC_ARGS="+test=bist_fabric $(GRADE_FAULT_ARGS)"
 grade-models: grade-views $(GRADE_SRC)/applied
 	$(GRADE_AFTER) build/checks/cells/cells.v build/checks/cells/clock_gates.v
 
-grade-checks: grade-models
+grade-checks: grade-models grade-check-status
 	LAYOUT_DEF=$(GRADE_FLOW)/7_place.def \
 	  LANE_SETTINGS=grade/settings.tcl openroad -no_splash -exit scripts/check_layout.tcl
 	LAYOUT_DEF=$(GRADE_FLOW)/final.def LANE_SETTINGS=grade/settings.tcl \
@@ -211,3 +211,43 @@ grade-release: grade-handoff
 	$(GRADE_SIGNOFF) --release --out build/signoff/grade_release
 	$(GRADE_AFTER) check-sdc SDC_REFERENCE=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/report.json \
 	  SDC_SPEF=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/parasitics/SS.spef
+
+# ----------------------------------------------------------------------------
+# Crossing of the BIST status
+# ----------------------------------------------------------------------------
+
+# The sign-off's crossing check passes running and done as two synchronizers
+# and does not judge where they reconverge, so the bench places each reader's
+# clock edge between their arrivals. STATUS_RTL_DIR may name another RTL copy,
+# to see the bench fail on release 1.2.
+STATUS_RTL_DIR   ?= $(GRADE_SRC)/rtl
+STATUS_CHECK_DIR := $(GRADE_DIR)/status_check
+STATUS_FILES      = $(addprefix $(STATUS_RTL_DIR)/,bit_sync.sv kernel_bridge.sv tap_ctrl.sv) \
+                    grade/status_crossing_tb.sv
+
+.PHONY: grade-check-status
+grade-check-status: $(GRADE_SRC)/rtl.applied
+	@mkdir -p $(STATUS_CHECK_DIR)
+	printf '%s\n' $(STATUS_FILES) > $(STATUS_CHECK_DIR)/files.f
+	$(call run_check,$(STATUS_CHECK_DIR)/files.f,status_crossing_tb,,$(STATUS_CHECK_DIR)/sim.log,STATUS CROSSING PASS)
+
+# The same bench on release 1.2's RTL, which must fail with both of the
+# hazard's properties and not on a compile error
+STATUS_BAD_DIR := $(STATUS_CHECK_DIR)/release_1.2
+
+.PHONY: grade-check-status-bad
+grade-check-status-bad:
+	rm -rf $(STATUS_BAD_DIR)
+	mkdir -p $(STATUS_BAD_DIR)
+	cp -r rtl $(STATUS_BAD_DIR)/
+	for patch in eco/rtl.patch eco/rtl2.patch; do patch -p1 -s -d $(STATUS_BAD_DIR) < $$patch || exit 1; done
+	printf '%s\n' $(addprefix $(STATUS_BAD_DIR)/rtl/,bit_sync.sv kernel_bridge.sv tap_ctrl.sv) \
+	  grade/status_crossing_tb.sv > $(STATUS_BAD_DIR)/files.f
+	-$(call simulate,$(STATUS_BAD_DIR)/files.f,status_crossing_tb,,$(STATUS_BAD_DIR)/sim.log)
+	@tail -n 1 $(STATUS_BAD_DIR)/sim.log | grep -qx "STATUS CROSSING FAIL" \
+	  || { tail -n 20 $(STATUS_BAD_DIR)/sim.log; echo "release 1.2: no STATUS CROSSING FAIL"; exit 1; }
+	@for property in "fabric together" "fabric held" "tap together" "tap held"; do \
+	  grep -q "status crossing: $$property failed" $(STATUS_BAD_DIR)/sim.log \
+	    || { echo "release 1.2: $$property did not fail"; exit 1; }; \
+	done
+	@echo "$(STATUS_BAD_DIR)/sim.log: STATUS CROSSING FAIL, as expected"
