@@ -155,7 +155,8 @@ M3    the read-data cones of ``hrdata_q[0]`` and   medium    the mapping takes n
 
 The plan of the 1,200 MHz grade (release 2.0, the function of release 1.2
 laid out again at 0.833 ns in the same outline) was reviewed in the same way.
-Its findings are listed below.
+Its findings are listed below, with G4, which the grade's delayed simulation
+found in the RTL of releases 1.1 to 1.2.
 
 ====  ===========================================  ========  ===============================================  ================================
 ID    Failing case                                 Severity  Fix or reason                                    Cover
@@ -178,5 +179,12 @@ G3    the fixed outline leaves about 25 um2 for    medium    area is budgeted by
       1.4 to 1.7 points after placement                      SLVT before sizing, and the spare provision      integration and ``make signoff``;
                                                              stays for the metal-only ECO path                the area by stage in the runs'
                                                                                                               records
+G4    at a test's end running falls and done       high      each reader holds its synchronized running       the delayed BIST-over-AHB run at
+      rises on one core edge but cross through               through a cycle in which running has fallen      0.833 ns; the status crossing
+      synchronizers of their own, so one read of             and done has not yet risen, and takes it as 0    bench, which fails on the release
+      ``MBIST_RESULT`` or ``MBIST_STATUS`` can               once done is seen; the grade's RTL patch         1.2 RTL; the grade's bench
+      show neither or both (the delayed                      carries it, as the plan allows for a path that   unchanged at zero delay
+      BIST-over-AHB run at 0.833 ns read                     no sizing or placement can close
+      neither)
 ====  ===========================================  ========  ===============================================  ================================
 

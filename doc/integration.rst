@@ -377,3 +377,10 @@ Firmware reads ``ID`` (0x4C460003 or 0x4C460004) before it sets the core
 clock, and must not run a release 1.2 part above 1,100 MHz. Release 1.2's
 hand-off set stays buildable (``make release-1.2``).
 
+
+At a test's end, running and done of memory BIST reach the fabric and the
+TAP through synchronizers of their own. Release 2.0 holds running against
+done in each reader, so that one read of ``MBIST_RESULT``, ``STATUS`` or
+``MBIST_STATUS`` never shows both or neither. On releases 1.1 and 1.2 one
+read can show both or neither, so firmware for those parts must poll until
+done reads 1 and must not take a read with neither as the end of a test.

@@ -14,7 +14,9 @@ TAP, the resets, and the outcome wherever two requests meet on one resource.
 The arithmetic of the decision is given in the specification, section 3.
 
 This document describes release 1.2 and release 2.0, which has the function
-of release 1.2 at a core clock of 1,200 MHz and identifiers of its own.
+of release 1.2 at a core clock of 1,200 MHz and identifiers of its own, and
+in which running and done change in one read at a test's end (sections 5.2
+and 6.3).
 Release 1.2 gives ``STATUS.BIST_DONE``
 the mask of ``MBIST_RESULT`` bit 10, so that both registers read the same done,
 and raises the revision in both identifiers; it is made in metal alone from
@@ -31,7 +33,8 @@ Release  ``ID``       IDCODE        Change
 1.2      0x4C460003   0x34C46001    ``STATUS.BIST_DONE`` masked as
                                     ``MBIST_RESULT`` done (ECO 2, metal only)
 2.0      0x4C460004   0x44C46001    speed grade: release 1.2 at 1,200 MHz,
-                                    laid out again
+                                    laid out again; running and done of
+                                    BIST change in one read at a test's end
 =======  ===========  ============  ===========================================
 
 Release 1.1 differs from this document only in ``STATUS.BIST_DONE``, which
@@ -294,7 +297,16 @@ so they lag the core by up to four ``hclk`` cycles. ``KCMD`` reads as 0.
 Unused bits of every register read as 0.
 
 ``MBIST_RESULT`` gives the memory BIST status as the fabric sees it. Running
-and done come through the same synchronizers as the ``STATUS`` bits. The pass
+and done come through the same synchronizers as the ``STATUS`` bits. At a
+test's end the core clears running and sets done on one edge, but the two
+cross through synchronizers of their own and can reach ``hclk`` a cycle
+apart. In release 2.0 the fabric's running is therefore held through an
+``hclk`` cycle in which running has fallen and done has not yet risen, and
+reads 0 once done is seen, so that one read shows running and the next done,
+never both and never neither. A reset of the core during a test shows in
+running one ``hclk`` cycle later than the synchronizer alone would. In
+releases 1.1 and 1.2 one read at a test's end can show both or neither. The
+pass
 bits are numbered by macro as in section 6.3, 1 = passed, and read as 0
 unless done reads 1 in the same read. From the write that raises
 ``CTRL.MBIST`` until the fabric has seen running at 1, done reads 0, so a
@@ -441,6 +453,10 @@ Bits      Content
 The pass bits are numbered by macro as follows: 0 to 3 kernel macros 0 to 3,
 4 and 5 luma map banks 0 and 1, 6 and 7 the coefficient buffer macros for
 even and odd slots, 8 and 9 the level macros of index 1 and index 2.
+
+Running in ``MBIST_STATUS`` is held and cleared against done in release 2.0
+as on the fabric side (section 5.2), in ``tck`` cycles, so that one capture
+never shows both or neither at a test's end.
 
 Done in ``MBIST_STATUS`` is the core's done through the ``tck``
 synchronizer, without the mask that ``MBIST_RESULT`` and ``STATUS`` have

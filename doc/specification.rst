@@ -714,3 +714,21 @@ edge was congested, and none of the worst ten paths crossed the die between
 the MAC array and the kernel or coefficient macros. The misses were closed by
 sizing and Vt in the flow's repair, so no band or macro moved.
 
+9.5 RTL change
+--------------
+
+The delayed run of BIST over AHB at 0.833 ns read ``MBIST_RESULT`` with
+neither running nor done at a test's end. The BIST controller clears running
+and sets done on one core edge, and each bit crosses into ``hclk`` and into
+``tck`` through a synchronizer of its own. When the two arrive on either side
+of a reader's clock edge, the reader shows the new running with the old done
+for one cycle, or the old running with the new done. No sizing, placement or
+clock tree can close this, since the reader's clock is asynchronous to the
+core's, so the grade's RTL patch mends it in both readers. A flip-flop keeps
+the synchronized running of the previous cycle, running reads as the OR of
+both while done is 0, and running reads 0 whenever done is 1. At zero delay
+the registers change in the same cycles as before, because both bits then
+arrive on one edge. A core reset during a test shows in running one reader
+cycle later. The patch adds one flip-flop on ``hclk`` and one on ``tck``, and
+leaves the chains, the BIST and the interval and latency as they were.
+
