@@ -729,6 +729,8 @@ the synchronized running of the previous cycle, running reads as the OR of
 both while done is 0, and running reads 0 whenever done is 1. At zero delay
 the registers change in the same cycles as before, because both bits then
 arrive on one edge. A core reset during a test shows in running one reader
-cycle later. The patch adds one flip-flop on ``hclk`` and one on ``tck``, and
-leaves the chains, the BIST and the interval and latency as they were.
+cycle later. The patch adds one flip-flop on ``hclk``, which joins the scan
+chains (still 16 of 660 to 661 flops), and one on ``tck``, which stays off
+them like the TAP's other flops. The BIST and the interval and latency are
+unchanged.
 
