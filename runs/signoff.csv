@@ -16,19 +16,19 @@ lfnst_lane,timed_endpoints,108273
 lfnst_lane,wire_length_um,303309
 lfnst_lane_1200,bench_pair_interval_cycles,198
 lfnst_lane_1200,bench_pair_latency_cycles,217
-lfnst_lane_1200,cell_area_um2,8624.33
+lfnst_lane_1200,cell_area_um2,8691.76
 lfnst_lane_1200,core_area_um2,24945.7
 lfnst_lane_1200,die_area_um2,26358.6
 lfnst_lane_1200,excepted_endpoints,1428
 lfnst_lane_1200,exceptions,16
-lfnst_lane_1200,hold_slack_ns,0.01237
+lfnst_lane_1200,hold_slack_ns,0.008738
 lfnst_lane_1200,max_delays_ns,0.833
 lfnst_lane_1200,period_ns,0.833
-lfnst_lane_1200,power_mw,45.0195
-lfnst_lane_1200,setup_slack_ns,0.022893
-lfnst_lane_1200,synth_cells,48636
-lfnst_lane_1200,timed_endpoints,108475
-lfnst_lane_1200,wire_length_um,306415
+lfnst_lane_1200,power_mw,45.0014
+lfnst_lane_1200,setup_slack_ns,0.019743
+lfnst_lane_1200,synth_cells,48562
+lfnst_lane_1200,timed_endpoints,108490
+lfnst_lane_1200,wire_length_um,311748
 lfnst_lane_eco1,bench_pair_interval_cycles,198
 lfnst_lane_eco1,bench_pair_latency_cycles,217
 lfnst_lane_eco1,cell_area_um2,8776.4
