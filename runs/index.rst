@@ -30,6 +30,7 @@ r11    4c0d9e8  ECO 2, 1.2   +43.3     0         +7.5      0         0     --   
 r12    4bcf96e  placement    -11.2     -17.5     -8.5      0         --   7,288 synth.  ``r12_grade_trial.rst``
 r13    2a474d8  1.0 to 1.2   see rec.  0         see rec.  0         0     --            ``r13_releases.rst``
 r14    7930d66  2.0 release  +22.9     0         +12.4     0         0     8,624         ``r14_grade.rst``
+r15    74e38ea  2.0 release  +19.7     0         +8.7      0         0     8,692         ``r15_status_fix.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
@@ -40,6 +41,8 @@ release 1.1. Run r11 is ECO 2, in metal alone, on the layout of run r10 and
 the clean-checkout run of release 1.2. Run r12 is the grade's trial at
 0.833 ns (setup at placement with ideal clocks; area is the synthesized cells'
 LEF area), run r13 builds releases 1.0 to 1.2 again after the grade's shared
-changes, and run r14 is the grade's sign-off and the clean-checkout run of
-release 2.0, whose area is sign-off's cell area. Synthesis area includes the ten macros (4,541 um2); placement
+changes, run r14 is the grade's first sign-off, whose area is sign-off's cell area,
+and run r15 mends the BIST status readers in the grade's RTL and is the
+clean-checkout run of ``make signoff`` for all four configurations and of
+release 2.0. Synthesis area includes the ten macros (4,541 um2); placement
 area is that of the movable cells alone.
