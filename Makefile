@@ -490,9 +490,7 @@ signoff-summary:
 # ----------------------------------------------------------------------------
 
 HANDOFF_DIR   := build/handoff
-SIGNOFF_SPEF_RUN ?=
-HANDOFF_SDC_DIR  := $(FLOW_DIR)/handoff_sdc
-SDC_VIEWS     ?= $(if $(SIGNOFF_SPEF_RUN),$(HANDOFF_SDC_DIR),$(VIEW_DIR))
+SDC_VIEWS     ?= $(VIEW_DIR)
 SDC_CHECK_DIR := $(CHECK_DIR)/sdc
 SDC_SPEF      ?= $(VIEW_DIR)/$(TOP)_slow.spef
 SDC_REFERENCE ?=
@@ -525,26 +523,10 @@ check-sdc: $(SDC_INPUTS)
 	@printf "%-8s %10s %10s %10s %10s   (ps, slow corner)\n" mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"
 	@cat $(foreach mode,$(VIEW_MODES),$(SDC_CHECK_DIR)/$(mode).txt)
 
-# Where a sign-off run is named (SIGNOFF_SPEF_RUN), each mode's constraints are
-# written again on its slow parasitics, so that their reference pins are those
-# that sign-off picked and check-sdc can hold the two to one picosecond.
-ifneq ($(SIGNOFF_SPEF_RUN),)
-$(HANDOFF_SDC_DIR)/written: $(VIEW_DIR)/$(TOP).lef $(SIGNOFF_SPEF_RUN)/parasitics/SS.spef \
-                            flow/11_mode_sdc.tcl $(SDC_FILE)
-	@rm -rf $(HANDOFF_SDC_DIR)
-	@mkdir -p $(HANDOFF_SDC_DIR)
-	@for mode in $(VIEW_MODES); do \
-	  echo "hand-off constraints: $$mode"; \
-	  $(call view_session,11_mode_sdc,11_mode_sdc_signoff_$$mode,VIEW_MODE=$$mode \
-	    MODE_SDC_SPEF=$(SIGNOFF_SPEF_RUN)/parasitics/SS.spef MODE_SDC_DIR=$(HANDOFF_SDC_DIR)); \
-	done
-	touch $@
-$(foreach mode,$(VIEW_MODES),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_SDC_DIR)/written
-endif
-
 # The slow and fast parasitics are sign-off's own extraction where a sign-off
-# run is named; the typical ones, which sign-off does not extract, are the
-# layout tool's.
+# run is named (SIGNOFF_SPEF_RUN); the typical ones, which sign-off does not
+# extract, are the layout tool's.
+SIGNOFF_SPEF_RUN ?=
 spef_piece = $(if $(and $(SIGNOFF_SPEF_RUN),$(filter-out typical,$(1))),signoff:$(SIGNOFF_SPEF_RUN)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef:$(TOP)_$(1).spef,views:$(VIEW_DIR)/$(TOP)_$(1).spef)
 
 # Each piece names the target that builds it and, where it differs, its name
@@ -556,7 +538,7 @@ HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
                   $(foreach corner,$(VIEW_CORNERS),$(call spef_piece,$(corner))) \
                   $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).sdf) \
                   views:$(VIEW_DIR)/$(TOP).v \
-                  $(foreach mode,$(VIEW_MODES),handoff-set:$(SDC_VIEWS)/$(TOP)_$(mode).sdc) \
+                  $(foreach mode,$(VIEW_MODES),views:$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
                   chains:$(CHAIN_FILE) chains:$(TAP_FILE)
 
 # The views and the GDS are brought up to date and checked first. The chain and
@@ -605,4 +587,4 @@ release: grade-release
 release-1.2: eco2-handoff
 	$(ECO2_SIGNOFF) --release --out build/signoff/release
 	$(ECO2_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/report.json \
-	  SDC_SPEF=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/parasitics/SS.spef SIGNOFF_SPEF_RUN=$(CURDIR)/$(ECO2_SIGNOFF_RUN)
+	  SDC_SPEF=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/parasitics/SS.spef

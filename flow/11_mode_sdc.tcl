@@ -6,19 +6,12 @@ source flow/settings.tcl
 
 # Each budget counts from the register nearest the mean clock arrival, picked
 # here at the slow corner on its extracted parasitics. The file holds one such
-# pin for each clock, where sign-off picks one at each corner. The hand-off's
-# files are written again on sign-off's slow parasitics (MODE_SDC_SPEF), so
-# that they pick the pins that sign-off picked there.
+# pin for each clock, where sign-off picks one at each corner.
 set mode $::env(VIEW_MODE)
 set corner slow
 set corner_process [list $corner [dict get $view_corners $corner]]
 set view_dir $flow_dir/views
 set spef $view_dir/${design}_$corner.spef
-set sdc_dir $view_dir
-if {[info exists ::env(MODE_SDC_SPEF)] && $::env(MODE_SDC_SPEF) ne ""} {
-  set spef $::env(MODE_SDC_SPEF)
-  set sdc_dir $::env(MODE_SDC_DIR)
-}
 
 read_libraries
 read_db $flow_dir/final.odb
@@ -31,4 +24,4 @@ read_sdc $sdc_file
 # The writer keeps the reference pins, the case values on ports, the derates
 # of the macros' library cells and -ignore_clock_latency of the bounds, so
 # its file is handed off as written.
-write_sdc $sdc_dir/${design}_$mode.sdc
+write_sdc $view_dir/${design}_$mode.sdc
