@@ -130,7 +130,32 @@ added six there and the grid kept 39, so the grade has 45 groups and 235
 spare cells, one group more than release 1.1's 44, with the same cell types
 and 32 flops.
 
-4. Not checked
+4. Release
+==========
+
+On the same build, brought to commit ``8b1391b``, which adds the status
+bench, the record file and documents and changes no input of the layouts,
+``make -j3 release release-1.2`` built both hand-off sets (20 files and a
+manifest each) and gave SIGNOFF PASS for both ``--release`` runs
+(``lfnst_lane_1200`` 29 passed, ``lfnst_lane_eco2`` 30 passed). Release 1.2's
+standalone constraints agree with its sign-off in every mode. The grade's
+``check-sdc`` against sign-off failed in func:
+
+::
+
+   Check: func     setup WNS     21.26 ps, reference     19.74 ps, differs
+   Check: func     hold  WNS     19.67 ps, reference     18.27 ps, differs
+
+The worst path starts at ``res_ready``, whose budget counts from a reference
+register. The view session picks the register nearest the mean clock arrival
+on the layout tool's parasitics (``u_lmap_store.u_lmap_ram0.read_data_q[31]``)
+and sign-off on its own (``u_coef_ingress.descriptor[3][120]``), and their
+arrivals differ by 1.5 ps on sign-off's parasitics. Commit ``f3d544f`` wrote
+the hand-off's constraints again on sign-off's parasitics; they then named a
+third register (``u_kernel_store.u_kernel_ram1.read_data_q[25]``) and read
+21.83 ps, so the change was reverted and the miss stays open.
+
+5. Not checked
 ==============
 
 The delayed runs apply only unconditional SDF entries and report timing
