@@ -490,7 +490,9 @@ signoff-summary:
 # ----------------------------------------------------------------------------
 
 HANDOFF_DIR   := build/handoff
-SDC_VIEWS     ?= $(VIEW_DIR)
+SIGNOFF_SPEF_RUN ?=
+HANDOFF_SDC_DIR  := $(FLOW_DIR)/handoff_sdc
+SDC_VIEWS     ?= $(if $(SIGNOFF_SPEF_RUN),$(HANDOFF_SDC_DIR),$(VIEW_DIR))
 SDC_CHECK_DIR := $(CHECK_DIR)/sdc
 SDC_SPEF      ?= $(VIEW_DIR)/$(TOP)_slow.spef
 SDC_REFERENCE ?=
@@ -523,10 +525,32 @@ check-sdc: $(SDC_INPUTS)
 	@printf "%-8s %10s %10s %10s %10s   (ps, slow corner)\n" mode "setup WNS" "setup TNS" "hold WNS" "hold TNS"
 	@cat $(foreach mode,$(VIEW_MODES),$(SDC_CHECK_DIR)/$(mode).txt)
 
+# Where a sign-off run is named (SIGNOFF_SPEF_RUN), each mode's constraints are
+# written again for the hand-off by OpenROAD on the run's slow parasitics.
+# Each budget then counts from the reference register that sign-off picked;
+# the layout tool picked another one on the same parasitics.
+ifneq ($(SIGNOFF_SPEF_RUN),)
+$(HANDOFF_SDC_DIR)/written: $(VIEW_DIR)/$(TOP).lef $(FLOW_DIR)/final.def \
+                            $(SIGNOFF_SPEF_RUN)/parasitics/SS.spef scripts/handoff_sdc.tcl \
+                            scripts/slow_liberty.tcl $(SDC_FILE) $(SETTINGS)
+	@rm -rf $(HANDOFF_SDC_DIR)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@for mode in $(VIEW_MODES); do \
+	  echo "hand-off constraints: $$mode"; \
+	  VIEW_MODE=$$mode HANDOFF_DEF=$(FLOW_DIR)/final.def HANDOFF_SPEF=$(SIGNOFF_SPEF_RUN)/parasitics/SS.spef \
+	  HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(STAGE_ENV) openroad -no_splash -threads $(THREADS) \
+	    -exit scripts/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_SDC_DIR)/$$mode.log; exit 1; }; \
+	  if grep -E "$(UNMATCHED)" $(HANDOFF_SDC_DIR)/$$mode.log; then echo "$$mode: a constraint matches nothing"; exit 1; fi; \
+	  test -s $(HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc || { echo "$$mode: no constraints written"; exit 1; }; \
+	done
+	touch $@
+$(foreach mode,$(VIEW_MODES),$(HANDOFF_SDC_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_SDC_DIR)/written
+endif
+
 # The slow and fast parasitics are sign-off's own extraction where a sign-off
-# run is named (SIGNOFF_SPEF_RUN); the typical ones, which sign-off does not
-# extract, are the layout tool's.
-SIGNOFF_SPEF_RUN ?=
+# run is named; the typical ones, which sign-off does not extract, are the
+# layout tool's.
 spef_piece = $(if $(and $(SIGNOFF_SPEF_RUN),$(filter-out typical,$(1))),signoff:$(SIGNOFF_SPEF_RUN)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef:$(TOP)_$(1).spef,views:$(VIEW_DIR)/$(TOP)_$(1).spef)
 
 # Each piece names the target that builds it and, where it differs, its name
@@ -538,7 +562,7 @@ HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
                   $(foreach corner,$(VIEW_CORNERS),$(call spef_piece,$(corner))) \
                   $(foreach corner,$(VIEW_CORNERS),views:$(VIEW_DIR)/$(TOP)_$(corner).sdf) \
                   views:$(VIEW_DIR)/$(TOP).v \
-                  $(foreach mode,$(VIEW_MODES),views:$(VIEW_DIR)/$(TOP)_$(mode).sdc) \
+                  $(foreach mode,$(VIEW_MODES),handoff-set:$(SDC_VIEWS)/$(TOP)_$(mode).sdc) \
                   chains:$(CHAIN_FILE) chains:$(TAP_FILE)
 
 # The views and the GDS are brought up to date and checked first. The chain and
@@ -587,4 +611,4 @@ release: grade-release
 release-1.2: eco2-handoff
 	$(ECO2_SIGNOFF) --release --out build/signoff/release
 	$(ECO2_MAKE) check-sdc SDC_REFERENCE=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/report.json \
-	  SDC_SPEF=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/parasitics/SS.spef
+	  SDC_SPEF=$(CURDIR)/$(ECO2_SIGNOFF_RUN)/parasitics/SS.spef SIGNOFF_SPEF_RUN=$(CURDIR)/$(ECO2_SIGNOFF_RUN)

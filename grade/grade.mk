@@ -210,7 +210,7 @@ grade-handoff: grade-views $(GRADE_SRC)/applied
 grade-release: grade-handoff
 	$(GRADE_SIGNOFF) --release --out build/signoff/grade_release
 	$(GRADE_AFTER) check-sdc SDC_REFERENCE=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/report.json \
-	  SDC_SPEF=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/parasitics/SS.spef
+	  SDC_SPEF=$(CURDIR)/$(GRADE_SIGNOFF_RUN)/parasitics/SS.spef SIGNOFF_SPEF_RUN=$(CURDIR)/$(GRADE_SIGNOFF_RUN)
 
 # ----------------------------------------------------------------------------
 # Crossing of the BIST status

@@ -31,26 +31,8 @@ read_def $layout_def
 # warns of once each and ignores.
 suppress_message STA 1212
 
-# The kit's clock gate gives its falling arc the condition "ENA or SE", which
-# the timer applies to the rising edge too, so a gate held open by scan_en
-# passes no clock and its registers go untimed in shift mode. Those files are
-# read from copies without that condition, as sign-off reads them.
-file mkdir $check_dir/lib
-foreach file [liberty_files SS] {
-  if {[file extension $file] eq ".lib"} {
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count > 0} {
-      set file $check_dir/lib/[file tail $file]
-      set stream [open $file w]
-      puts -nonewline $stream $text
-      close $stream
-    }
-  }
-  read_liberty $file
-}
+source scripts/slow_liberty.tcl
+read_slow_liberty $check_dir/lib
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
