@@ -35,7 +35,8 @@ File                               Content                                     T
                                    own extraction                              ``make views``
 ``lfnst_lane_CORNER.sdf``          delays for simulation                       ``make views``
 ``lfnst_lane.v``                   final netlist, scan stitched                ``make views``
-``lfnst_lane_MODE.sdc``            constraints of one mode, standing alone     ``make views``
+``lfnst_lane_MODE.sdc``            constraints of one mode, standing alone,    ``make handoff``
+                                   on sign-off's slow parasitics
 ``lfnst_lane.chains``              cells of each chain in shift order          ``make chains``
 ``lfnst_lane.tap``                 instructions and registers                  ``make chains``
 ``manifest.json``                  commit, and size, SHA-256 and target of     ``make handoff``
@@ -52,11 +53,12 @@ Each mode's SDC is written on the final layout from ``sdc/lfnst_lane.sdc``
 with its port budgets, case analysis, derates and exceptions resolved and the
 clocks propagated, so that any timer reads it alone. A port budget counts
 from the register whose clock arrives nearest the mean at the slow corner,
-which the SDC names by ``-reference_pin``. The SDC picks that register on
-the layout tool's parasitics, and sign-off picks its own on its extraction.
-On release 2.0 the two picks lie 1.5 ps apart in clock arrival, so its
-``make check-sdc`` against sign-off fails by 0.5 ps in func, the first mode
-it reads (open). ``make check-sdc`` reads each SDC
+which the SDC names by ``-reference_pin``. The views' SDC picks that
+register on the layout tool's parasitics. The hand-off's SDC is written
+again by ``make handoff`` in OpenROAD on the sign-off run's slow parasitics,
+so that it names the register that sign-off picked. On release 2.0 the
+views' pick lies 1.5 ps from sign-off's in clock arrival. ``make check-sdc``
+reads each SDC
 alone in OpenROAD on the final DEF with the slow corner's Liberty and
 parasitics, fails on a name that matches nothing or on an unclean
 ``check_setup``, and reports the worst and total setup and hold slack of each

@@ -138,7 +138,7 @@ bench, the record file and documents and changes no input of the layouts,
 ``make -j3 release release-1.2`` built both hand-off sets (20 files and a
 manifest each) and gave SIGNOFF PASS for both ``--release`` runs
 (``lfnst_lane_1200`` 29 passed, ``lfnst_lane_eco2`` 30 passed). Release 1.2's
-standalone constraints agree with its sign-off in every mode. The grade's
+standalone constraints agreed with its sign-off in every mode. The grade's
 ``check-sdc`` against sign-off failed in func:
 
 ::
@@ -146,14 +146,26 @@ standalone constraints agree with its sign-off in every mode. The grade's
    Check: func     setup WNS     21.26 ps, reference     19.74 ps, differs
    Check: func     hold  WNS     19.67 ps, reference     18.27 ps, differs
 
-The worst path starts at ``res_ready``, whose budget counts from a reference
-register. The view session picks the register nearest the mean clock arrival
-on the layout tool's parasitics (``u_lmap_store.u_lmap_ram0.read_data_q[31]``)
-and sign-off on its own (``u_coef_ingress.descriptor[3][120]``), and their
-arrivals differ by 1.5 ps on sign-off's parasitics. Commit ``f3d544f`` wrote
-the hand-off's constraints again on sign-off's parasitics; they then named a
-third register (``u_kernel_store.u_kernel_ram1.read_data_q[25]``) and read
-21.83 ps, so the change was reverted and the miss stays open.
+The worst path starts at ``res_ready``, whose budget counts from the register
+nearest the mean clock arrival. The view session in the layout tool picked
+``u_lmap_store.u_lmap_ram0.read_data_q[31]`` on its own parasitics and
+sign-off ``u_coef_ingress.descriptor[3][120]``, 1.5 ps apart in arrival on
+sign-off's parasitics. Writing the constraints again in the layout tool on
+sign-off's parasitics (``f3d544f``) picked a third register
+(``u_kernel_store.u_kernel_ram1.read_data_q[25]``, 21.83 ps) and was
+reverted. OpenROAD, reading the same layout, Liberty and parasitics, picked
+sign-off's register, so the hand-off's constraints are now written there
+(``365260f``), with the slow Liberty read as sign-off reads it. On the same
+build brought to ``42ba5bd``, ``make -j3 release release-1.2`` passed:
+
+::
+
+   Check: func     setup WNS     19.74 ps, reference     19.74 ps, agrees
+   Check: func     hold  WNS     18.27 ps, reference     18.27 ps, agrees
+
+Both ``--release`` runs gave SIGNOFF PASS again, both hand-off sets were
+built, and ``check-sdc`` agreed in every mode of both parts. The make exited 0 after 40 minutes, with the
+manifests at ``42ba5bd``.
 
 5. Not checked
 ==============
