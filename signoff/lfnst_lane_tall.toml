@@ -1,0 +1,149 @@
+# ============================================================================
+# lfnst_lane_tall.toml : sign-off configuration of the tall outline derivative
+# ============================================================================
+
+include = "signoff/lfnst_lane_tall.limits.toml"
+design  = "tall/design.json"
+
+# The RTL of release 2.0 with the derivative's identifiers, synthesized and
+# laid out again at 1,100 MHz in the 1:2 die
+[files]
+synth = "build/tall/flow/1_synth.v"
+def   = "build/tall/flow/final.def"
+gds   = "build/tall/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The constraints take release 1.0's core period; shift mode keeps its own clocks
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/lfnst_lane.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/lfnst_lane.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc  = ["sdc/lfnst_lane.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["sdc/lfnst_lane.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+[[mode]]
+name = "tap"
+sdc  = ["sdc/lfnst_lane.sdc"]
+vars = { CORE_PERIOD_PS = "909" }
+
+# ----------------------------------------------------------------------------
+# Macros: the project's own simulation models
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/tall/src/tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["build/tall/src/tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/tall/src/tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["build/tall/src/tb/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan cells, chains and lockup latches are inserted after the floorplan and stitched after global placement"
+
+# The wrappers' scan_en gating is visible only in the RTL, which has no
+# chains: on a stitched netlist scan_en shifts every register
+[[extra_bench]]
+top      = "lfnst_lane_tb"
+files    = ["build/tall/src/tb/lfnst_tb_ahb.sv", "build/tall/src/tb/lfnst_tb_tap.sv", "build/tall/src/tb/lfnst_lane_tb.sv"]
+plusargs = ["+test=scan_hold"]
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core and fabric clocks"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every transfer is a word, so the byte address is ignored, and NONSEQ and SEQ are served alike"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.ctrl_load_q", "u_ahb_regs.ctrl_mbist_q", "u_core_control.grant_q", "u_core_control.kernel_valid_q", "u_kernel_bridge.acknowledge_line_q", "u_kernel_bridge.request_line_q", "u_kernel_bridge.u_sync_grant.stage2_q", "u_mbist_ctrl.done_q", "u_mbist_ctrl.running_q", "u_tap_ctrl.bist_request_q"]
+reason = "single-bit levels between the core, fabric and test clocks: load state, grant and its echo, the bridge handshake, the STATUS flags and the TAP's and fabric's BIST requests"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_sync.stage1_q"]
+reason = "the asynchronous core reset enters the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_kernel_bridge.hold_write_q", "u_kernel_bridge.hold_command_q", "u_kernel_bridge.hold_macro_q", "u_kernel_bridge.hold_address_q", "u_kernel_bridge.hold_write_data_q"]
+reason = "bridge request fields, held by the fabric from the request until the acknowledge and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_kernel_bridge.c_read_data_q"]
+to     = ["u_kernel_bridge.fabric_read_data_q"]
+reason = "kernel read data, held by the core from the acknowledge until the next request and taken by the fabric on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.pass_q"]
+to     = ["u_tap_ctrl.dr_shift_q", "u_ahb_regs.hrdata_q"]
+reason = "BIST pass bits, changed only when a March ends while done is 0 in every domain, and read by the TAP and the fabric only behind their own synchronized done"
+
+# ----------------------------------------------------------------------------
+# Timing beyond the limits
+# ----------------------------------------------------------------------------
+
+# The chains are idle outside shift mode; their ports are timed like the
+# coefficient stream beside them so that none is left open
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "capture", "mbist", "tap"]
+input_ns  = [0.0, 0.365]
+output_ns = [0.0, 0.365]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+# Generated by scripts/power_sources.tcl (make power-sources) from the grid:
+# each bump on a 50 um pitch per rail, as points on the M8 and M9 straps
+# under its 16 um pad
