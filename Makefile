@@ -139,22 +139,26 @@ ci-function:
 ci-early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
 
-# Releases 1.0 to 1.2 keep their RTL, testbench and layout, so continuous
-# integration holds only their lock, and takes the speed grade, the layout
-# under work, through its function checks, placement, the placed layout check,
-# the early sign-off and the equivalence proof of the placed netlist. make
-# signoff runs every check of all four configurations.
+# Releases 1.0 to 2.0 keep their RTL, testbench and layout, so continuous
+# integration holds only their lock, and takes the tall outline derivative,
+# the layout under work, through its function checks, the BIST status bench,
+# placement, the placed layout check, the early sign-off and the equivalence
+# proof of the placed netlist. make signoff runs every check of all five
+# configurations.
 CI_BASE_CHECKS := lock,design,bench
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-.PHONY: ci-locks
+.PHONY: ci-locks ci-tall
 ci-locks:
 	$(SIGNOFF) --only lock --out build/signoff/ci_lock
 	$(ECO_SIGNOFF) --only lock --out build/signoff/eco_ci_lock
 	$(ECO2_SIGNOFF) --only lock --out build/signoff/eco2_ci_lock
+	$(SIGNOFF_TURN) signoff run signoff/lfnst_lane_1200.toml --only lock --out build/signoff/grade_ci_lock
 
-ci: model-check ci-locks grade-function grade-check-placed grade-early grade-equiv-place \
-    grade-check-status grade-check-status-bad
+ci-tall: $(CELL_LIBS)
+	$(call variant_make,tall,function check-status check-status-bad check-placed early equiv-place)
+
+ci: model-check ci-locks ci-tall
 	@echo "ci: 8 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
@@ -459,7 +463,11 @@ check-m7: $(M7_LEF)
 # by side. The cell libraries, which both read, are made first.
 # The layout checks run on the routed layout too.
 .PHONY: signoff-layout signoff-releases
-signoff: signoff-releases grade-signoff
+signoff: signoff-releases parts-signoff
+
+# The two parts' sign-off in one make each, side by side
+.PHONY: parts-signoff
+parts-signoff: grade-signoff tall-signoff
 
 signoff-releases: $(CELL_LIBS)
 	$(MAKE) --no-print-directory -j1 signoff-layout
@@ -590,23 +598,62 @@ eco-base-function: $(ECO_SRC)/applied
 include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
-# Speed grade 1,200 MHz
+# Parts laid out again: speed grade 1,200 MHz and tall outline derivative
 # ----------------------------------------------------------------------------
 
-include grade/grade.mk
+# Each part has a make of its own (VARIANT), which reads the part's variables
+# and flow/variant.mk; grade-TARGET and tall-TARGET call its variant-TARGET.
+# Targets that share a layout are named in one call, so that one make builds
+# it.
+VARIANTS        := grade tall
+VARIANT_TARGETS := src function synth place layout views figures picture chains equiv-place equiv \
+                   early check-placed models checks sdf sdf-bist sdf-tap sdf-fabric signoff handoff \
+                   release check-status check-status-bad power-sources
+variant_make     = +$(MAKE) --no-print-directory VARIANT=$(1) $(addprefix variant-,$(2))
+
+ifeq ($(VARIANT),)
+define variant_wrapper
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$(CELL_LIBS)
+	$$(call variant_make,$(1),$(2))
+endef
+$(foreach part,$(VARIANTS),$(foreach target,$(VARIANT_TARGETS),$(eval $(call variant_wrapper,$(part),$(target)))))
+else
+include $(VARIANT)/variant.mk
+include flow/variant.mk
+endif
+
+define newline
+
+
+endef
+
+# The spare stage of both parts, named inside a part's folder: the spare
+# provision of release 1.1, placed after global placement
+$(STAMP_DIR)/5_spares.sum: grade/5_spares.tcl eco/eco_common.tcl $(SETTINGS) $(FLOW_DIR)/5_global_place.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/5_spares.odb: $(STAMP_DIR)/5_spares.sum
+	@mkdir -p $(FLOW_DIR)
+	@start=$$(date +%s); \
+	$(STAGE_ENV) $(PNR) grade/5_spares.tcl > $(FLOW_DIR)/5_spares.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/5_spares.log; exit 1; }; \
+	echo "5_spares: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/5_spares.time
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 
-# After make signoff: the hand-off set of release 2.0 (the speed grade), its
-# release bars, and each mode's standalone constraints timed against that
-# sign-off run's slow corner. Release 1.2's set stays buildable as
-# release-1.2; releases 1.0 and 1.1 are made from their commits.
-.PHONY: handoff release release-1.2
-handoff: grade-handoff
+# After make signoff: the hand-off set of release 3.0 (the tall outline
+# derivative), its release bars, and each mode's standalone constraints timed
+# against that sign-off run's slow corner. The sets of releases 2.0 and 1.2
+# stay buildable as release-2.0 and release-1.2; releases 1.0 and 1.1 are
+# made from their commits.
+.PHONY: handoff release release-2.0 release-1.2
+handoff: tall-handoff
 
-release: grade-release
+release: tall-release
+
+release-2.0: grade-release
 
 release-1.2: eco2-handoff
 	$(ECO2_SIGNOFF) --release --out build/signoff/release

@@ -143,7 +143,7 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/fina
 # files are taken as they stand, so nothing of the release flow is rebuilt
 # there.
 ECO_ROOT := $(ECO_DIR)/root
-ECO_LINKS := Makefile tools flow scripts sdc eco grade doc model tests signoff design.json
+ECO_LINKS := Makefile tools flow scripts sdc eco grade tall doc model tests signoff design.json
 
 $(ECO_ROOT)/.made: $(ECO_SRC)/applied
 	rm -rf $(ECO_ROOT) $(ECO_DIR)/root_build

@@ -7,7 +7,6 @@
 module status_crossing_tb;
 
   localparam real FABRIC_PERIOD_NS = 2.5;
-  localparam real CORE_PERIOD_NS   = 0.833;
   localparam real TCK_PERIOD_NS    = 20.0;
   localparam real PS               = 0.001;
 
@@ -16,8 +15,17 @@ module status_crossing_tb;
   // of running, which a core reset during a test waits out in full.
   localparam int BOUND_EDGES = 3;
 
-  localparam int SKEWS           = 7;
-  localparam int SKEW_PS [SKEWS] = '{2, 5, 20, 100, 300, 600, 833};
+  // The core period is 0.833 ns unless +core_period_ns gives another; the
+  // widest skew is one core period.
+  function automatic real core_period_from_plusargs();
+    real period = 0.833;
+    void'($value$plusargs("core_period_ns=%f", period));
+    return period;
+  endfunction
+
+  localparam int SKEWS = 7;
+  real CORE_PERIOD_NS  = core_period_from_plusargs();
+  int  SKEW_PS [SKEWS] = '{2, 5, 20, 100, 300, 600, $rtoi(core_period_from_plusargs() * 1000.0 + 0.5)};
 
   localparam int SETTLE_EDGES  = 4;
   localparam int WATCH_EDGES   = 7;
@@ -544,8 +552,8 @@ module status_crossing_tb;
       tap_case(cases[index]);
 
     // Summary
-    $display("status crossing: %0d cases, %0d fabric runs, %0d TAP captures, bound %0d reader edges",
-             cases.size(), fabric_cases, tap_captures, BOUND_EDGES);
+    $display("status crossing: %0d cases, %0d fabric runs, %0d TAP captures, bound %0d reader edges, core period %0.3f ns",
+             cases.size(), fabric_cases, tap_captures, BOUND_EDGES, CORE_PERIOD_NS);
     for (int side = 0; side < 2; side++)
       for (int check = 0; check < CHECKS; check++)
         if (failures[side][check] != 0)
