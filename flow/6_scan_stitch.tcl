@@ -398,6 +398,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set moved [lindex $members $index]
     set members [linsert [lreplace $members $index $index] end $moved]
   }
+
+  # Where the settings name scan_end_clock, a chain ends on a flop of that
+  # clock: outside shift mode scan_out is timed against it, so a flop of
+  # another clock there would cross into the port. The chain is turned round
+  # when its first flop qualifies.
+  if {[info exists scan_end_clock] && [lindex $members end 3] ne $scan_end_clock} {
+    set head [lindex $members 0]
+    if {[lindex $head 3] ne $scan_end_clock || [string match $sync_first_stage [[lindex $head 0] getName]]} {
+      error "chain $chain has no $scan_end_clock flop at either end"
+    }
+    set members [lreverse $members]
+    puts "Scan: chain $chain turned round to end on a $scan_end_clock flop"
+  }
   lappend chains $members
 }
 
