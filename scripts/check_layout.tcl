@@ -75,7 +75,7 @@ foreach {label box x0 y0 x1 y1} [list \
 set die_dx [expr {double([$die_box dx]) / $dbu}]
 set die_dy [expr {double([$die_box dy]) / $dbu}]
 if {abs($die_dx - $die_aspect * $die_dy) > $site_width + 1e-6 && abs($die_dy - $die_dx / $die_aspect) > $row_height + 1e-6} {
-  lappend outline_faults [format "die ratio %.4f, not 3:2" [expr {$die_dx / $die_dy}]]
+  lappend outline_faults [format "die ratio %.4f, not %.4f" [expr {$die_dx / $die_dy}] $die_aspect]
 }
 result outline [expr {[llength $outline_faults] == 0}] \
   [format "die %.3f x %.3f um (%.1f um2, ratio %.4f), %d faults %s" $die_dx $die_dy [expr {$die_dx * $die_dy}] \
@@ -155,29 +155,70 @@ dict for {role spec} $macro_roles {
 result macro-orientation [expr {[llength $macros] == 10 && [llength $wrong] == 0}] \
   "[llength $macros] macros, [llength $wrong] turned wrong [lrange $wrong 0 2]"
 
-# West to east: luma map, coefficient buffer back to back with it, kernels 0 and 2,
-# kernels 1 and 3, levels; stacked pairs share a column, first name to the north.
-set order_faults {}
-proc column_x {role {pick {}}} {
-  set entries [dict get $::columns $role]
-  if {[llength $pick]} { set entries [lmap i $pick { lindex $entries $i }] }
-  lsort -unique [lmap entry $entries { lindex $entry 1 }]
+# A layout whose settings give macro_columns (the tall outline derivative) is
+# checked against them; the release layouts against their bands.
+if {[info exists macro_columns]} {
+  # Each column: its macros by role and index in name order, north to south,
+  # their pin edge aligned within a site; columns west to east, each clear of the one before
+  # it, and the first two back to back
+  set order_faults {}
+  set previous_east -1
+  set previous_label {}
+  set boxes {}
+  foreach {label spec} $macro_columns {
+    set edge [dict get $spec edge]
+    set edges {}
+    set last_y {}
+    set west {}
+    set east {}
+    foreach {role index} [dict get $spec members] {
+      set box [lindex [dict get $columns $role] $index 3]
+      lappend edges [expr {$edge eq "west" ? [$box xMin] : [$box xMax]}]
+      if {$last_y ne "" && [$box yMax] > $last_y} { lappend order_faults "$label: $role $index out of order" }
+      set last_y [$box yMin]
+      set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+      set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+    }
+    set edges [lsort -integer $edges]
+    if {[lindex $edges end] - [lindex $edges 0] >= round($site_width * $dbu)} {
+      lappend order_faults "$label: $edge edges not aligned within a site"
+    }
+    if {$west <= $previous_east} { lappend order_faults "$label overlaps or lies west of $previous_label" }
+    dict set boxes $label [list $west $east]
+    set previous_east $east
+    set previous_label $label
+  }
+  lassign [dict keys $boxes] first second
+  if {[lindex [dict get $boxes $second] 0] - [lindex [dict get $boxes $first] 1] > $halo} {
+    lappend order_faults "$first and $second not back to back"
+  }
+  result column-order [expr {[llength $order_faults] == 0}] \
+    "[llength $order_faults] faults [lrange $order_faults 0 2]"
+} else {
+  # West to east: luma map, coefficient buffer back to back with it, kernels 0 and 2,
+  # kernels 1 and 3, levels; stacked pairs share a column, first name to the north.
+  set order_faults {}
+  proc column_x {role {pick {}}} {
+    set entries [dict get $::columns $role]
+    if {[llength $pick]} { set entries [lmap i $pick { lindex $entries $i }] }
+    lsort -unique [lmap entry $entries { lindex $entry 1 }]
+  }
+  set previous -1
+  foreach {label role pick} {lmap lmap {} coef coef {} kernel_west kernel {0 2} kernel_east kernel {1 3} level level {}} {
+    set xs [column_x $role $pick]
+    if {[llength $xs] != 1} { lappend order_faults "$label not in one column" ; continue }
+    if {$xs <= $previous} { lappend order_faults "$label out of order" }
+    set previous $xs
+    set entries [dict get $columns $role]
+    if {[llength $pick]} { set entries [lmap i $pick { lindex $entries $i }] }
+    if {[lindex $entries 0 2] <= [lindex $entries 1 2]} { lappend order_faults "$label stacked upside down" }
+  }
+  set lmap_box [lindex [dict get $columns lmap] 0 3]
+  set coef_box [lindex [dict get $columns coef] 0 3]
+  if {[$coef_box xMin] - [$lmap_box xMax] > $halo} { lappend order_faults "luma map and coefficient buffer not back to back" }
+  result band-order [expr {[llength $order_faults] == 0}] \
+    "[llength $order_faults] faults [lrange $order_faults 0 2]"
 }
-set previous -1
-foreach {label role pick} {lmap lmap {} coef coef {} kernel_west kernel {0 2} kernel_east kernel {1 3} level level {}} {
-  set xs [column_x $role $pick]
-  if {[llength $xs] != 1} { lappend order_faults "$label not in one column" ; continue }
-  if {$xs <= $previous} { lappend order_faults "$label out of order" }
-  set previous $xs
-  set entries [dict get $columns $role]
-  if {[llength $pick]} { set entries [lmap i $pick { lindex $entries $i }] }
-  if {[lindex $entries 0 2] <= [lindex $entries 1 2]} { lappend order_faults "$label stacked upside down" }
-}
-set lmap_box [lindex [dict get $columns lmap] 0 3]
-set coef_box [lindex [dict get $columns coef] 0 3]
-if {[$coef_box xMin] - [$lmap_box xMax] > $halo} { lappend order_faults "luma map and coefficient buffer not back to back" }
-result band-order [expr {[llength $order_faults] == 0}] \
-  "[llength $order_faults] faults [lrange $order_faults 0 2]"
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -1,0 +1,89 @@
+# ============================================================================
+# settings.tcl : flow settings of the tall outline derivative
+# ============================================================================
+
+# Read after the release settings and the grade's; only what the derivative
+# does differently
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# A 1:2 die of 2,130 sites by 852 rows, 115.020 x 230.040 um, with the core
+# inset by 2.16 um on every side as in release 1.0: 2,050 sites by 836 rows,
+# 110.700 x 225.720 um (specification, section 12.1)
+set core_rows           836
+set core_sites          2050
+set die_aspect          0.5
+set core_width          [expr {$core_sites * $site_width}]
+set core_height         [expr {$core_rows * $row_height}]
+set die_width           [expr {$core_width + 2 * $core_margin}]
+set die_height          [expr {$core_height + 2 * $core_margin}]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Logic between the macro columns in the rows of the kernel stacks, as shares
+# of the width that the columns and their channels leave: ingress west of the
+# luma map, the MAC array between the columns, evaluation and egress east of
+# the east column
+set tall_logic_shares {ingress 0.25 mac 0.45 eval 0.30}
+
+# Units held between the columns' pin edges in the rows of the kernel stacks
+# (instance name prefixes), and how
+set tall_between_columns {}
+set tall_region_type     INCLUSIVE
+
+# Pin sides by port name. The core clock and reset enter the west edge at the
+# kernel stacks' middle, the shortest trunk to the MAC array and the columns
+# around it; the core height is twice its width, so a north entry would add
+# about 115 um of trunk.
+set pin_sides {
+  left   {coef_* lmap_* clk_core rst_core_n}
+  right  {res_*}
+  top    {}
+  bottom {h* t* scan_*}
+}
+set fixed_pin_size      {0.084 0.024}
+set pin_locations [list \
+  clk_core   M4 0.0 [expr {$core_margin + 8 * $row_height * round($core_height / 2.0 / (8 * $row_height)) + 0.6}] \
+  rst_core_n M4 0.0 [expr {$core_margin + 8 * $row_height * round($core_height / 2.0 / (8 * $row_height)) - 3.0}]]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Two bump columns a rail fit the 115 um die on the 50 um pitch; they are set
+# so that the widest strip without a bump of a rail is as narrow as the pitch
+# allows (VDD at 21 and 71 um, VSS at 46 and 96 um). The 230 um height holds
+# five rows of VDD bumps and four of VSS.
+set bump_offsets        {VDD {21.0 16.0} VSS {46.0 41.0}}
+
+# ----------------------------------------------------------------------------
+# Macro columns, for the layout check
+# ----------------------------------------------------------------------------
+
+# West to east; each column's macros by role and index in name order, north to
+# south, and the edge that holds their pins
+set macro_columns {
+  luma_map {edge west members {lmap 0 lmap 1}}
+  west     {edge east members {coef 0 kernel 0 kernel 2 coef 1}}
+  east     {edge west members {level 0 kernel 1 kernel 3 level 1}}
+}
+
+# A column steps east by up to this many sites until an M3 track crosses its
+# macros' pins and a regfile's pin edge has the phase (nm in the 144 nm period
+# of the M3 and M5 tracks) of the release floorplan's regfiles
+set column_steps        16
+set regfile_pin_phase   {MY 134 R0 36}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The AHB registers lie by the south pins, beside scan_out, so a chain could
+# end on an hclk flop; outside shift mode scan_out is timed against clk_core,
+# and sign-off's crossing check found hclk u_ahb_regs.hrdata_q[0] into
+# scan_out[0] on the derivative's first routed layout
+set scan_end_clock      clk_core
