@@ -629,13 +629,16 @@ define newline
 endef
 
 # The spare stage of both parts, named inside a part's folder: the spare
-# provision of release 1.1, placed after global placement
-$(STAMP_DIR)/5_spares.sum: grade/5_spares.tcl eco/eco_common.tcl $(SETTINGS) $(FLOW_DIR)/5_global_place.odb FORCE
+# provision of release 1.1, placed after global placement (SPARE_STAGE names
+# the part's own script)
+SPARE_STAGE ?= grade/5_spares.tcl
+$(STAMP_DIR)/5_spares.sum: $(SPARE_STAGE) grade/spare_places.tcl grade/spare_cells.tcl eco/eco_common.tcl \
+                           $(SETTINGS) $(FLOW_DIR)/5_global_place.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/5_spares.odb: $(STAMP_DIR)/5_spares.sum
 	@mkdir -p $(FLOW_DIR)
 	@start=$$(date +%s); \
-	$(STAGE_ENV) $(PNR) grade/5_spares.tcl > $(FLOW_DIR)/5_spares.log 2>&1 \
+	$(STAGE_ENV) $(PNR) $(SPARE_STAGE) > $(FLOW_DIR)/5_spares.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/5_spares.log; exit 1; }; \
 	echo "5_spares: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/5_spares.time
 

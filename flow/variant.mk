@@ -167,7 +167,7 @@ variant-models: variant-views $(V_SRC)/applied
 variant-checks: variant-models variant-check-status
 	$(call check_layout,$(V_FLOW)/7_place.def)
 	$(call check_layout,$(V_FLOW)/final.def)
-	SPARE_DEF=$(V_FLOW)/final.def openroad -no_splash -exit scripts/check_spares.tcl
+	SPARE_DEF=$(V_FLOW)/final.def LANE_SETTINGS="$(V_LANE_SETTINGS)" openroad -no_splash -exit scripts/check_spares.tcl
 	$(V_AFTER) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
 	  check-netlist-bist-fabric
 

@@ -126,6 +126,13 @@ if {[dict size $used]} {
 result "spare flops" [expr {$flops == $spare_flops_a_chain * $scan_chains}] \
   "$flops, [expr {$spare_flops_a_chain * $scan_chains}] planned"
 
+# A layout whose settings fix the number of groups (spare_group_count) has
+# exactly that many
+if {[info exists spare_group_count]} {
+  result "spare groups" [expr {[dict size $groups] == $spare_group_count}] \
+    "[dict size $groups], $spare_group_count planned"
+}
+
 # ----------------------------------------------------------------------------
 # Spacing
 # ----------------------------------------------------------------------------

@@ -87,3 +87,11 @@ set regfile_pin_phase   {MY 134 R0 36}
 # and sign-off's crossing check found hclk u_ahb_regs.hrdata_q[0] into
 # scan_out[0] on the derivative's first routed layout
 set scan_end_clock      clk_core
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Release 1.1's provision: 44 groups (tall/5_spares.tcl takes the tall core's
+# extra groups out) and 32 spare flops
+set spare_group_count   44

@@ -16,7 +16,7 @@ V_TB_PATCHES    := eco/tb.patch eco/tb2.patch grade/tb.patch $(wildcard tall/tb.
 V_LANE_SETTINGS := grade/settings.tcl tall/settings.tcl
 V_PICTURE       := doc/layout_tall.png
 V_MAKE_ARGS     := SYNTH_EFFORT=high SCAN_STITCH_START=build/flow/5_spares.odb \
-                   SCRIPT_2_floorplan=tall/2_floorplan.tcl
+                   SCRIPT_2_floorplan=tall/2_floorplan.tcl SPARE_STAGE=tall/5_spares.tcl
 
 # The BIST status bench runs at the derivative's core period and with every
 # case it has at the grade's
