@@ -581,6 +581,29 @@ handoff-set: views gds chains check-m7 check-sdc
 	  $(addprefix --piece ,$(HANDOFF_PIECES))
 
 # ----------------------------------------------------------------------------
+# Roots of the parts
+# ----------------------------------------------------------------------------
+
+# A part's root is a folder that looks like the project to the release
+# targets, with the part's RTL and testbench (DIR/src) and a build folder of
+# its own whose flow, checks and hand-off are DIR's: $(call make_root,DIR)
+ROOT_LINKS := Makefile tools flow scripts sdc eco grade tall doc model tests signoff design.json
+
+define make_root
+	rm -rf $(1)/root $(1)/root_build
+	mkdir -p $(1)/root $(1)/root_build $(1)/flow $(1)/checks $(1)/handoff
+	for name in $(ROOT_LINKS); do ln -s $(CURDIR)/$$name $(1)/root/$$name; done
+	ln -s ../src/rtl $(1)/root/rtl
+	ln -s ../src/tb $(1)/root/tb
+	ln -s ../root_build $(1)/root/build
+	ln -s ../flow $(1)/root_build/flow
+	ln -s ../checks $(1)/root_build/checks
+	ln -s ../handoff $(1)/root_build/handoff
+	ln -s $(CURDIR)/build/syn $(1)/root_build/syn
+	touch $(1)/root/.made
+endef
+
+# ----------------------------------------------------------------------------
 # ECO 1
 # ----------------------------------------------------------------------------
 

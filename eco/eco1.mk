@@ -143,20 +143,8 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/fina
 # files are taken as they stand, so nothing of the release flow is rebuilt
 # there.
 ECO_ROOT := $(ECO_DIR)/root
-ECO_LINKS := Makefile tools flow scripts sdc eco grade tall doc model tests signoff design.json
-
 $(ECO_ROOT)/.made: $(ECO_SRC)/applied
-	rm -rf $(ECO_ROOT) $(ECO_DIR)/root_build
-	mkdir -p $(ECO_ROOT) $(ECO_DIR)/root_build $(ECO_DIR)/checks $(ECO_DIR)/handoff
-	for name in $(ECO_LINKS); do ln -s $(CURDIR)/$$name $(ECO_ROOT)/$$name; done
-	ln -s ../src/rtl $(ECO_ROOT)/rtl
-	ln -s ../src/tb $(ECO_ROOT)/tb
-	ln -s ../root_build $(ECO_ROOT)/build
-	ln -s ../flow $(ECO_DIR)/root_build/flow
-	ln -s ../checks $(ECO_DIR)/root_build/checks
-	ln -s ../handoff $(ECO_DIR)/root_build/handoff
-	ln -s $(CURDIR)/build/syn $(ECO_DIR)/root_build/syn
-	touch $@
+	$(call make_root,$(ECO_DIR))
 
 ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_ROOT) RELEASE=1.1 \
             $(foreach file,12_eco.time final.odb final.def final.v final.spef 7_place.odb,-o build/flow/$(file))

@@ -135,17 +135,7 @@ $(ECO2_FLOW)/spares_used.txt: $(ECO2_FLOW)/2_map.edits.tcl
 ECO2_ROOT := $(ECO2_DIR)/root
 
 $(ECO2_ROOT)/.made: $(ECO2_SRC)/applied
-	rm -rf $(ECO2_ROOT) $(ECO2_DIR)/root_build
-	mkdir -p $(ECO2_ROOT) $(ECO2_DIR)/root_build $(ECO2_DIR)/checks $(ECO2_DIR)/handoff
-	for name in $(ECO_LINKS); do ln -s $(CURDIR)/$$name $(ECO2_ROOT)/$$name; done
-	ln -s ../src/rtl $(ECO2_ROOT)/rtl
-	ln -s ../src/tb $(ECO2_ROOT)/tb
-	ln -s ../root_build $(ECO2_ROOT)/build
-	ln -s ../flow $(ECO2_DIR)/root_build/flow
-	ln -s ../checks $(ECO2_DIR)/root_build/checks
-	ln -s ../handoff $(ECO2_DIR)/root_build/handoff
-	ln -s $(CURDIR)/build/syn $(ECO2_DIR)/root_build/syn
-	touch $@
+	$(call make_root,$(ECO2_DIR))
 
 ECO2_MAKE := $(MAKE) --no-print-directory -C $(ECO2_ROOT) RELEASE=1.2 \
              $(foreach file,12_eco.time final.odb final.def final.v final.spef 7_place.odb,-o build/flow/$(file))

@@ -9,15 +9,6 @@ source flow/floorplan_setup.tcl
 # Bands west to east
 # ----------------------------------------------------------------------------
 
-set lmap_width [dict get $roles lmap width]
-set coef_width [dict get $roles coef width]
-set kernel_width [dict get $roles kernel width]
-set level_width [dict get $roles level width]
-set lmap_channel [channel_width lmap]
-set coef_channel [channel_width coef]
-set kernel_channel [channel_width kernel]
-set level_channel [channel_width level]
-
 set fixed_width [expr {$lmap_channel + $lmap_width + $macro_pair_gap + $coef_width + $coef_channel \
   + 2 * ($kernel_width + $kernel_channel) + $level_channel + $level_width}]
 set logic_width [expr {$core_width - $fixed_width}]

@@ -139,6 +139,12 @@ proc channel_width {role} {
   return $width
 }
 
+# Width and pin channel of each role's macros, as ROLE_width and ROLE_channel
+foreach role [dict keys $macro_roles] {
+  set ${role}_width [dict get $roles $role width]
+  set ${role}_channel [channel_width $role]
+}
+
 # Origins snap to sites in x and to 2.16 um in y, a whole number of rows that also keeps
 # the macros' M4 pins on M4 tracks.
 set snap_y [expr {8 * $row_height}]

@@ -66,17 +66,7 @@ variant-function: $(V_SRC)/applied
 V_ROOT := $(V_DIR)/root
 
 $(V_ROOT)/.made:
-	rm -rf $(V_ROOT) $(V_DIR)/root_build
-	mkdir -p $(V_ROOT) $(V_DIR)/root_build $(V_FLOW) $(V_DIR)/checks $(V_DIR)/handoff
-	for name in $(ECO_LINKS); do ln -s $(CURDIR)/$$name $(V_ROOT)/$$name; done
-	ln -s ../src/rtl $(V_ROOT)/rtl
-	ln -s ../src/tb $(V_ROOT)/tb
-	ln -s ../root_build $(V_ROOT)/build
-	ln -s ../flow $(V_DIR)/root_build/flow
-	ln -s ../checks $(V_DIR)/root_build/checks
-	ln -s ../handoff $(V_DIR)/root_build/handoff
-	ln -s $(CURDIR)/build/syn $(V_DIR)/root_build/syn
-	touch $@
+	$(call make_root,$(V_DIR))
 
 # VARIANT is emptied, so that the inner make is the release make.
 V_MAKE = LANE_SETTINGS="$(V_LANE_SETTINGS)" CORE_PERIOD_PS=$(V_PERIOD_PS) \

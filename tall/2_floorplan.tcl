@@ -20,15 +20,6 @@ source flow/floorplan_setup.tcl
 # Column widths
 # ----------------------------------------------------------------------------
 
-set lmap_width   [dict get $roles lmap width]
-set kernel_width [dict get $roles kernel width]
-set coef_width   [dict get $roles coef width]
-set level_width  [dict get $roles level width]
-set lmap_channel   [channel_width lmap]
-set coef_channel   [channel_width coef]
-set kernel_channel [channel_width kernel]
-set level_channel  [channel_width level]
-
 # The west column faces the MAC array with the wider of its two channels
 set west_channel [expr {max($coef_channel, $kernel_channel)}]
 set fixed_width [expr {$lmap_channel + $lmap_width + $macro_pair_gap + $kernel_width + $west_channel \
