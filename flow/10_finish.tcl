@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/stage_common.tcl
 source scripts/clock_report.tcl
 
 read_libraries
@@ -36,42 +37,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$open_nets > 0} { lappend faults "$open_nets nets without wires" }
 
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
-
 # ----------------------------------------------------------------------------
-# Timing on extracted wires
+# Final files and timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+write_final
 timing_line "final"
 
 set figures [design_figures]
 report_clock_insertion $report.clocks.rpt {slow fast}
 puts [exec cat $report.clocks.rpt]
 
-set summary [open $report.summary.txt w]
-foreach {label value} [list \
+stage_summary $report [list \
   "cells placed"              [dict get $figures cells] \
   "utilization %"             [format %.1f [dict get $figures utilization]] \
   "SLVT share %"              [format %.1f [dict get $figures slvt_share]] \
   "DRC markers"               $markers \
   "antenna violations"        $antennas \
-  "nets without wires"        $open_nets] {
-  puts $summary [format "%-26s %s" $label $value]
-}
-puts $summary ""
-timing_table $summary
-close $summary
-puts [exec cat $report.summary.txt]
-
-report_checks -path_delay max -scene slow -group_path_count 10 -fields {slew cap fanout} \
-  -digits 3 > $report.setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 5 -digits 3 > $report.hold.rpt
-report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 >> $report.hold.rpt
-with_test_nets_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt }
+  "nets without wires"        $open_nets]
 
 if {[llength $faults]} { error "final checks: [join $faults {, }]" }

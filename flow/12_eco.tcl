@@ -3,20 +3,11 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/stage_common.tcl
 
-read_libraries
-read_db $flow_dir/final.odb
-set ::clock_tree_built 1
-read_modes $repair_modes
-set_thread_count $route_threads
-
+open_for_routing final.odb
 set block [ord::get_db_block]
 set report $flow_dir/12_eco
-set_dont_use $dont_use_cells
-set_routing_layers -signal $routing_layers -clock $clock_layers
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # ----------------------------------------------------------------------------
 # Violations on extracted wires
@@ -145,13 +136,7 @@ drt::check_drc -output_file $report.drc_filled.rpt
 set markers [llength [lsearch -all [split [exec cat $report.drc_filled.rpt] \n] "violation type:*"]]
 if {$markers > 0} { error "$markers DRC markers after the ECO, see $report.drc_filled.rpt" }
 
-write_db $flow_dir/final.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+write_final
 timing_line "repaired"
 set left [violations]
 if {[llength $left]} { puts "ECO: still [join $left {, }]" }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/stage_common.tcl
 source scripts/clock_report.tcl
 
 read_libraries
@@ -74,26 +75,13 @@ set cells [dict get $figures cells]
 report_clock_insertion $report.clocks.rpt [lmap scene [get_scenes] { get_name $scene }]
 puts [exec cat $report.clocks.rpt]
 
-set summary [open $report.summary.txt w]
-foreach {label value} [list \
+stage_summary $report [list \
   "cells placed"              $cells \
   "port buffers"              $port_buffers \
   "clock buffers"             $clock_buffers \
   "repair cells"              [expr {$cells - $cells_placed - $port_buffers - $clock_buffers}] \
   "utilization %"             [format %.1f [dict get $figures utilization]] \
-  "SLVT share %"              [format %.1f [dict get $figures slvt_share]]] {
-  puts $summary [format "%-26s %s" $label $value]
-}
-puts $summary ""
-timing_table $summary
-close $summary
-puts [exec cat $report.summary.txt]
-
-report_checks -path_delay max -scene slow -group_path_count 10 -fields {slew cap fanout} \
-  -digits 3 > $report.setup.rpt
-report_checks -path_delay min -scene fast -group_path_count 5 -digits 3 > $report.hold.rpt
-report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 >> $report.hold.rpt
-with_test_nets_free { report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt }
+  "SLVT share %"              [format %.1f [dict get $figures slvt_share]]]
 
 write_db $flow_dir/8_cts.odb
 write_def $flow_dir/8_cts.def

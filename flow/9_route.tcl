@@ -3,20 +3,11 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/stage_common.tcl
 
-read_libraries
-read_db $flow_dir/8_cts.odb
-set ::clock_tree_built 1
-read_modes $repair_modes
-set_thread_count $route_threads
-
+open_for_routing 8_cts.odb
 set block [ord::get_db_block]
 set report $flow_dir/9_route
-set_dont_use $dont_use_cells
-set_routing_layers -signal $routing_layers -clock $clock_layers
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # ----------------------------------------------------------------------------
 # Global route
