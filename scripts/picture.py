@@ -389,8 +389,19 @@ def draw(design, masters, group, resolution, out):
 
     label_height = 3.0
     gap = tick + round(2.2 * um)
+    # Labels on one side keep their group's middle unless they would overlap
+    # the label before them along the edge, which then pushes them on
+    middles = {key: sorted(places)[len(places) // 2] for key, places in spots.items()}
+    for side in ("west", "east", "south", "north"):
+        keys = sorted((key for key in spots if key[1] == side), key=lambda key: middles[key])
+        end = None
+        for key in keys:
+            half = text_region(key[0], label_height, layout.dbu).bbox().width() // 2 + round(1.5 * um)
+            if end is not None and middles[key] - half < end:
+                middles[key] = end + half
+            end = middles[key] + half
     for (label, side), places in spots.items():
-        middle = sorted(places)[len(places) // 2]
+        middle = middles[(label, side)]
         centre = {
             "west":  db.Point(die.left - gap, middle),
             "east":  db.Point(die.right + gap, middle),
@@ -399,19 +410,24 @@ def draw(design, masters, group, resolution, out):
         }[side]
         place_text(top.shapes(text_layer), [label], centre, label_height, layout.dbu, side in ("west", "east"))
 
-    # Legend under the die, three columns
+    # Legend under the die, in three columns, or fewer where the widest entry
+    # would run into the next column (a narrow die)
     swatch = round(4 * um)
     pitch = round(7 * um)
-    column_width = die.width() // 3
     legend_top = die.bottom - gap - round((label_height + 4) * um)
     legend = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(GROUPS)]
     legend += [(NO_UNIT_NAME, unit_layers[NO_UNIT]), ("macro", macro_layer)]
-    rows = (len(legend) + 2) // 3
-    for place, (name, layer) in enumerate(legend):
+    entries = [(name, layer, text_region(name, 3.5, layout.dbu)) for name, layer in legend]
+    widest = max(swatch + round(4 * um) + words.bbox().width() for _, _, words in entries)
+    columns = 3
+    while columns > 1 and die.width() // columns < widest:
+        columns -= 1
+    column_width = die.width() // columns
+    rows = (len(legend) + columns - 1) // columns
+    for place, (name, layer, words) in enumerate(entries):
         x = die.left + (place // rows) * column_width
         y = legend_top - (place % rows) * pitch
         top.shapes(layer).insert(db.Box(x, y - swatch, x + swatch, y))
-        words = text_region(name, 3.5, layout.dbu)
         words.move(x + swatch + round(2 * um) - words.bbox().left, y - swatch // 2 - words.bbox().center().y)
         top.shapes(text_layer).insert(words)
 
