@@ -59,3 +59,18 @@ lfnst_lane_eco2,setup_slack_ns,0.043307
 lfnst_lane_eco2,synth_cells,50228
 lfnst_lane_eco2,timed_endpoints,108475
 lfnst_lane_eco2,wire_length_um,313173
+lfnst_lane_tall,bench_pair_interval_cycles,198
+lfnst_lane_tall,bench_pair_latency_cycles,217
+lfnst_lane_tall,cell_area_um2,8674.87
+lfnst_lane_tall,core_area_um2,24987.2
+lfnst_lane_tall,die_area_um2,26459.2
+lfnst_lane_tall,excepted_endpoints,1444
+lfnst_lane_tall,exceptions,16
+lfnst_lane_tall,hold_slack_ns,0.0129
+lfnst_lane_tall,max_delays_ns,0.909
+lfnst_lane_tall,period_ns,0.909
+lfnst_lane_tall,power_mw,43.6447
+lfnst_lane_tall,setup_slack_ns,0.02727
+lfnst_lane_tall,synth_cells,50225
+lfnst_lane_tall,timed_endpoints,108490
+lfnst_lane_tall,wire_length_um,330440
