@@ -54,7 +54,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-$(STAMP_DIR)/2_floorplan.sum: $(call script,2_floorplan) $(SETTINGS) $(SYNTH_NETLIST) $(SDC_FILE) FORCE
+$(STAMP_DIR)/2_floorplan.sum: $(call script,2_floorplan) flow/floorplan_setup.tcl flow/floorplan_finish.tcl \
+                              $(SETTINGS) $(SYNTH_NETLIST) $(SDC_FILE) FORCE
 	$(stamp)
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.sum
 	$(call stage,2_floorplan)
@@ -364,17 +365,17 @@ gds:    $(FLOW_DIR)/final.gds
 layout: gds
 views:  $(VIEW_DIR)/$(TOP).lef
 
-$(STAMP_DIR)/8_cts.sum: $(call script,8_cts) scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/7_place.odb FORCE
+$(STAMP_DIR)/8_cts.sum: $(call script,8_cts) scripts/clock_report.tcl flow/stage_common.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/7_place.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/8_cts.odb: $(STAMP_DIR)/8_cts.sum
 	$(call stage,8_cts)
 
-$(STAMP_DIR)/9_route.sum: $(call script,9_route) $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/8_cts.odb FORCE
+$(STAMP_DIR)/9_route.sum: $(call script,9_route) flow/stage_common.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/8_cts.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/9_route.odb: $(STAMP_DIR)/9_route.sum
 	$(call stage,9_route,$(PNR_ROUTE))
 
-$(STAMP_DIR)/10_finish.sum: $(call script,10_finish) scripts/clock_report.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/9_route.odb FORCE
+$(STAMP_DIR)/10_finish.sum: $(call script,10_finish) scripts/clock_report.tcl flow/stage_common.tcl $(SETTINGS) $(SDC_FILE) $(FLOW_DIR)/9_route.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/10_finish.sum
 	$(call stage,10_finish)
@@ -382,7 +383,7 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
 
 # The ECO stage rewrites the final layout where it still misses timing or a
 # limit, and leaves it as it is otherwise; it reruns whenever the final does.
-$(STAMP_DIR)/12_eco.sum: $(call script,12_eco) $(SETTINGS) $(SDC_FILE) $(STAMP_DIR)/10_finish.sum FORCE
+$(STAMP_DIR)/12_eco.sum: $(call script,12_eco) flow/stage_common.tcl $(SETTINGS) $(SDC_FILE) $(STAMP_DIR)/10_finish.sum FORCE
 	$(stamp)
 $(FLOW_DIR)/12_eco.time: $(STAMP_DIR)/12_eco.sum $(FLOW_DIR)/final.odb
 	$(call stage,12_eco,$(PNR_ROUTE))

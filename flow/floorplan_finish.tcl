@@ -17,11 +17,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A layout may fix some pins first (pin_locations: port, layer and the
-# centre of the pin on the die's edge in um); place_pins leaves them there.
+# centre of the pin on the die's edge in um, with fixed_pin_size giving each
+# layer's pin width and depth); place_pins leaves them there.
 set fixed_pins {}
 if {[info exists pin_locations]} {
   foreach {port layer x y} $pin_locations {
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $fixed_pin_size \
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [dict get $fixed_pin_size $layer] \
       -force_to_die_boundary
     lappend fixed_pins $port
   }

@@ -35,20 +35,26 @@ set tall_logic_shares {ingress 0.25 mac 0.45 eval 0.30}
 set tall_between_columns {}
 set tall_region_type     INCLUSIVE
 
-# Pin sides by port name. The core clock and reset enter the west edge at the
-# kernel stacks' middle, the shortest trunk to the MAC array and the columns
-# around it; the core height is twice its width, so a north entry would add
-# about 115 um of trunk.
+# Pin sides by port name. The core clock enters the west edge at the kernel
+# stacks' middle, the shortest trunk to the MAC array and the columns around
+# it; the core height is twice its width, so a north entry would add about
+# 55 um of trunk. The core reset needs no trunk, since its synchronizer's
+# second stage drives the reset tree, and enters the south edge beside
+# scan_en: the synchronizer's first stage must sample the reset at the first
+# core edge, and at the west middle the scan enable, held at 0 from the start,
+# reached it 0.68 ns after the start, after that edge (0.63 ns), so the
+# delayed TAP run saw the reset one edge late.
 set pin_sides {
-  left   {coef_* lmap_* clk_core rst_core_n}
+  left   {coef_* lmap_* clk_core}
   right  {res_*}
   top    {}
-  bottom {h* t* scan_*}
+  bottom {h* t* scan_* rst_core_n}
 }
-set fixed_pin_size      {0.084 0.024}
+set fixed_pin_size      {M4 {0.084 0.024} M5 {0.024 0.084}}
 set pin_locations [list \
-  clk_core   M4 0.0 [expr {$core_margin + 8 * $row_height * round($core_height / 2.0 / (8 * $row_height)) + 0.6}] \
-  rst_core_n M4 0.0 [expr {$core_margin + 8 * $row_height * round($core_height / 2.0 / (8 * $row_height)) - 3.0}]]
+  clk_core   M4 0.0    [expr {$core_margin + 8 * $row_height * round($core_height / 2.0 / (8 * $row_height)) + 0.6}] \
+  scan_en    M5 56.844 0.0 \
+  rst_core_n M5 57.228 0.0]
 
 # ----------------------------------------------------------------------------
 # Power grid
