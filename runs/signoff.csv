@@ -64,7 +64,7 @@ lfnst_lane_tall,bench_pair_latency_cycles,217
 lfnst_lane_tall,cell_area_um2,8674.87
 lfnst_lane_tall,core_area_um2,24987.2
 lfnst_lane_tall,die_area_um2,26459.2
-lfnst_lane_tall,excepted_endpoints,1444
+lfnst_lane_tall,excepted_endpoints,1428
 lfnst_lane_tall,exceptions,16
 lfnst_lane_tall,hold_slack_ns,0.0129
 lfnst_lane_tall,max_delays_ns,0.909
