@@ -188,3 +188,30 @@ G4    at a test's end running falls and done       high      each reader holds i
       neither)
 ====  ===========================================  ========  ===============================================  ================================
 
+
+7. Tall outline derivative review
+=================================
+
+The plan of the tall outline derivative (release 3.0, the function of release
+2.0 at 1,100 MHz in a 1:2 die with its floorplan designed again) was reviewed
+in the same way. Its findings are listed below.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+D1    no die inside the slot keeps the core: the   medium    the die is 2,130 sites by 852 rows, 115.020 x    the layout check of the
+      plan's "about 114.9 x 229.8 um" snaps to               230.040 um (26,459.2 um2, ratio 2.000), with a   derivative's placed and final
+      2,128 sites by 851 rows, whose core with               core of 110.700 x 225.720 um (24,987.2 um2),     layouts (die, core, ratio 1:2
+      the 2.16 um inset is 24,933.0 um2, 12.7 um2            and the chip's slot is that die (specification,  within a site and a row), in
+      under release 1.0's 24,945.7 um2; the                  section 10.1)                                    continuous integration and
+      largest die inside 115 x 230 um (2,129 x                                                                ``make signoff``; sign-off's
+      851) is still 0.6 um2 short                                                                             die-area goal
+D2    no landing would run the bench: continuous   medium    continuous integration runs ``--only             ``make ci`` on every landing
+      integration reached design, bench,                     lock,design,bench,coverage,mutants`` and the
+      coverage and mutants only through the                  BIST status bench on ``lfnst_lane_tall`` in
+      grade's configuration, so a derivative RTL             place of the grade's, with the lock of every
+      patch with a wrong IDCODE would pass it                configuration
+      (the equivalence proof compares the
+      netlist with the same wrong RTL, and the
+      early sign-off runs no simulation)
+====  ===========================================  ========  ===============================================  ================================

@@ -10,16 +10,20 @@ Chroma LFNST Decision Lane: Integration Notes
 1. Hand-off
 ===========
 
-The lane is delivered as one hard block in two parts. Release 1.2 (section
-7) is the 1,100 MHz part, the layout of release 1.0 after ECO 1 and then
-ECO 2. Release 2.0 (section 8) is the 1,200 MHz speed grade, laid out again.
-``make handoff`` brings the grade's views and GDS up to date, runs the M7 and
+The lane is delivered as one hard block in three parts. Release 1.2 (section
+7) is the 1,100 MHz part in the 3:2 outline, the layout of release 1.0 after
+ECO 1 and then ECO 2. Release 2.0 (section 8) is the 1,200 MHz speed grade,
+laid out again in the same outline. Release 3.0 (section 9) is the tall
+outline derivative, release 2.0's function at 1,100 MHz in a 1:2 die. ``make
+handoff`` brings the derivative's views and GDS up to date, runs the M7 and
 constraint checks on them and copies the files below into
-``build/grade/handoff``, each with the target that builds it; ``make
-release-1.2`` does the same for release 1.2 into ``build/eco2/handoff``. The
-targets run through ``build/grade/root`` or ``build/eco2/root``, folders that
-give the release targets the part's RTL, testbench and layout as their own;
-the sets of releases 1.0 and 1.1 are made from their commits. CORNER
+``build/tall/handoff``, each with the target that builds it; ``make
+release-2.0`` and ``make release-1.2`` do the same for release 2.0 into
+``build/grade/handoff`` and for release 1.2 into ``build/eco2/handoff``. The
+targets run through ``build/tall/root``, ``build/grade/root`` or
+``build/eco2/root``, folders that give the release targets the part's RTL,
+testbench and layout as their own; the sets of releases 1.0 and 1.1 are made
+from their commits. CORNER
 stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
 ``shift``, ``capture``, ``mbist`` and ``tap``.
 
@@ -390,3 +394,46 @@ done in each reader, so that one read of ``MBIST_RESULT``, ``STATUS`` or
 ``MBIST_STATUS`` never shows both or neither. On releases 1.1 and 1.2 one
 read can show both or neither, so firmware for those parts must poll until
 done reads 1 and must not take a read with neither as the end of a test.
+
+9. Release 3.0
+==============
+
+Release 3.0 is the tall outline derivative: the function of release 2.0,
+``clk_core`` at 1,100 MHz (0.909 ns) and every timing figure of release 1.2
+(section 3 and the table of section 8), in a die 1:2 in width to height, for
+a column of lanes beside the luma stage. Its layout, chains, abstract and
+timing views are its own (specification, section 10).
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+die                        115.020 x 230.040 um (26,459.2 um2), origin at the
+                           lower left corner; the chip's slot is this die
+core                       110.700 x 225.720 um at (2.16, 2.16) um
+``coef_*``, ``lmap_*``     west edge, on M4
+``res_*``                  east edge, on M4
+``clk_core``               west edge on M4, at y = 115.068 um, the middle of
+                           the kernel stacks
+AHB, TAP, scan,            south edge (133 pins) on M5; ``rst_core_n`` at
+``hclk``, ``hresetn``,     x = 57.228 um, beside ``scan_en`` at 56.844 um
+``tck``, ``rst_core_n``
+M7 reserved tracks         first at x = 0.144 um, pitch 0.192 um, 599 tracks
+                           (the last at x = 114.960 um)
+bumps, each rail           two columns on a 50 um pitch: VDD at x = 21 and
+                           71 um from y = 16 um (five rows), VSS at x = 46
+                           and 96 um from y = 41 um (four rows)
+=========================  ==================================================
+
+The pins' exact positions are those of the abstract ``lfnst_lane.lef`` in the
+derivative's hand-off set. The set holds the files of section 1, in
+``build/tall/handoff`` with its own manifest; its chain description lists the
+chains in the derivative's placement order, and its TAP description gives
+IDCODE 0x54C46001. Launch-on-capture and memory BIST run at 1.1 GHz.
+
+A test program tells the three parts apart by the IDCODE before it loads any
+chain pattern: 0x34C46001 for release 1.2, 0x44C46001 for release 2.0 and
+0x54C46001 for release 3.0. Each has its own chain description, so a pattern
+set is bound to one IDCODE. Firmware reads ``ID`` (0x4C460003, 0x4C460004 or
+0x4C460005) before it sets the core clock; release 3.0, like release 1.2, must
+not run above 1,100 MHz. Release 3.0 holds BIST running against done in each
+reader, as release 2.0 does (section 8).

@@ -13,10 +13,14 @@ the streams and their beats, the AHB-Lite registers and kernel window, the
 TAP, the resets, and the outcome wherever two requests meet on one resource.
 The arithmetic of the decision is given in the specification, section 3.
 
-This document describes release 1.2 and release 2.0, which has the function
+This document describes release 1.2, release 2.0, which has the function
 of release 1.2 at a core clock of 1,200 MHz and identifiers of its own, and
 in which running and done change in one read at a test's end (sections 5.2
-and 6.3).
+and 6.3), and release 3.0, the tall outline derivative, which has the
+function of release 2.0 at 1,100 MHz in a 1:2 die and identifiers of its own.
+Ports, beats, registers and the TAP are the same in all three; only ``ID``,
+IDCODE and the pins' positions on the die differ (integration notes,
+section 9).
 Release 1.2 gives ``STATUS.BIST_DONE``
 the mask of ``MBIST_RESULT`` bit 10, so that both registers read the same done,
 and raises the revision in both identifiers; it is made in metal alone from
@@ -35,6 +39,9 @@ Release  ``ID``       IDCODE        Change
 2.0      0x4C460004   0x44C46001    speed grade: release 1.2 at 1,200 MHz,
                                     laid out again; running and done of
                                     BIST change in one read at a test's end
+3.0      0x4C460005   0x54C46001    tall outline derivative: release 2.0's
+                                    function at 1,100 MHz in a 115.020 x
+                                    230.040 um die, laid out again
 =======  ===========  ============  ===========================================
 
 Release 1.1 differs from this document only in ``STATUS.BIST_DONE``, which

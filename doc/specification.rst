@@ -734,3 +734,167 @@ chains (still 16 of 660 to 661 flops), and one on ``tck``, which stays off
 them like the TAP's other flops. The BIST and the interval and latency are
 unchanged.
 
+
+10. Tall Outline Derivative
+===========================
+
+Release 3.0 is the lane in another outline. The encoder's chroma
+mode-decision stage is laid out as one column of lanes beside the luma
+stage, so each lane must fit a slot 1:2 in width to height. Release 3.0 has
+the function of release 2.0 (release 1.2 with the BIST status readers of
+section 9.5), ``clk_core`` at 1,100 MHz (0.909 ns) and ``ID`` 0x4C460005 and
+IDCODE 0x54C46001. Every other limit is release 1.0's: clocks and
+uncertainty, modes, port budgets, 52% +-2 utilization placed and final, pin
+sides, the M7 reservation, M8 and M9 for power only, bumps on a 50 um pitch
+with a static drop of at most 2.4% at the workload's power, SLVT at most
+25%, scan, spares, interval and latency. Its RTL is release 2.0's with a
+patch that changes only the two identifiers, and its layout is made again by
+the release flow with a floorplan of its own.
+
+10.1 Outline
+------------
+
+A 1:2 die of release 1.0's area keeps less core than the 3:2 die, because its
+perimeter is longer and the inset is the same. About 114.9 x 229.8 um snaps
+to 2,128 sites by 851 rows, whose core is 24,933.0 um2, 12.7 um2 under release
+1.0's 24,945.7 um2, and the largest die inside a 115 x 230 um slot, 2,129
+sites by 851 rows, is still 0.6 um2 short. No die inside that slot keeps the
+core, so the slot is set to the smallest 1:2 die on whole sites and rows that
+does.
+
+=====================  =================================================
+Item                   Size
+=====================  =================================================
+die                    2,130 sites by 852 rows, 115.020 x 230.040 um
+                       = 26,459.2 um2, ratio 2.000 (height to width)
+core                   2,050 sites by 836 rows, 110.700 x 225.720 um
+                       = 24,987.2 um2, origin (2.16, 2.16) um
+inset                  2.16 um (80 sites and 16 rows across both sides)
+utilization            52.0% predicted at the floorplan
+=====================  =================================================
+
+The layout check holds the die and the core to these figures and the ratio to
+1:2 within one site and one row; sign-off's die-area goal is release 1.0's.
+
+10.2 Floorplan
+--------------
+
+The 3:2 plan's bands do not fit: its macro bands with their pin channels take
+87.5 um of the 110.7 um core width. The derivative stacks the macros in three
+columns about the core's middle instead, so that in the rows of the kernel
+stacks the data flow still runs west to east, and the rows above and below
+the columns hold the logic that the columns leave no room for.
+
+* The 128-bit kernel read reaches all 16 MAC columns and every input
+  coefficient fans out to all of them every cycle. The kernel macros stand in
+  two stacks with their pin edges facing each other across the space between
+  them, as in release 1.0; the coefficient buffers stand above and below the
+  west stack with their pins on the same edge.
+* The luma-map macros stand back to back with the west stack, their pins
+  west to the ingress logic and the west pins.
+* The level macros stand above and below the east stack with their pins on
+  its edge, toward the evaluation logic and the east pins.
+* Each macro keeps its pin channel and 1.08 um halo. Stacked macros stand
+  1.2 um apart (a whole number of 2.16 um steps, which keeps their M4 pins on
+  M4 tracks), and the luma map and the west stack stand back to back, 0.216
+  um apart, so no gap is left that no cell can use.
+
+======================  ==========================  ===========  ==========================
+Column (west to east)   Macros, north to south      Orientation  Place of the first (um)
+======================  ==========================  ===========  ==========================
+ingress logic           13.3 um wide in the
+                        stacks' rows
+luma map                ``u_lmap_ram0``, ``1``      R0, pins W   x 18.468, y 114.480
+west stack              coefficient buffer 0,       MY, pins E   x 27.324 (kernels),
+                        kernels 0 and 2,                         35.694 (buffers);
+                        coefficient buffer 1                     y 157.680 to 36.720
+space between stacks    8.0 + 24.0 + 4.4 um
+east stack              level 1, kernels 1 and 3,   R0, pins W   x 80.676;
+                        level 2                                  y 157.680 to 43.200
+evaluation and egress   16.0 um wide in the
+                        stacks' rows
+======================  ==========================  ===========  ==========================
+
+The placer decides where each unit's logic goes around the columns. On the
+derivative's placement the MAC array lies south of the stacks, beside
+coefficient buffer 1 and the south ends of the kernel stacks, the kernel
+store and the sequencer lie between the stacks against the kernel pins, the
+ingress logic north-west, and the evaluation around the east stack. Two
+trials that held the MAC array between the stacks, one by a region for its
+registers and one by a space 50 um wide, were longer on both buses and missed
+timing at placement (runs/r16_tall_trials.rst), so the floorplan leaves the
+placer its choice.
+
+A regfile's pins lie 24 nm from its pin edge, between the ends of its M4
+supply stripes. The floorplan gives each regfile's pin edge the position that
+release 1.0's regfiles have in the 144 nm period of the M3 and M5 tracks; at
+other positions the router left 25 and 628 faults at the coefficient buffers'
+pins.
+
+10.3 Pins
+---------
+
+The coefficient and map inputs are on the west edge, the results on the east
+and the 132 AHB, TAP and scan pins (``hclk``, ``hresetn`` and ``tck`` among
+them) and ``rst_core_n`` on the south edge, 110.7 um long, on M5 at a legal
+pitch. ``clk_core``
+enters the west edge on M4 at the middle of the kernel stacks' height (y =
+115.068 um). The registers' centre lies at (55.2, 118.9) um on the
+derivative's layout, 59 um from this entry by the Manhattan distance and 113
+um from the middle of the north edge, where release 1.0's clock enters; with
+the core twice as tall as it is wide, a north entry would add about 55 um of
+trunk.
+
+``rst_core_n`` needs no trunk, since the second stage of its synchronizer
+drives the reset tree, and it enters the south edge beside ``scan_en`` (x =
+57.228 and 56.844 um). The synchronizer's first stage samples the reset at
+the first core edge, and its scan enable must have settled by then. With the
+reset on the west middle, as first laid out, the scan enable, which the bench
+holds at 0 from the start, reached the first stage 0.68 ns after the start,
+after its first edge at 0.63 ns, and the delayed TAP run saw the core reset
+one edge late (runs/r16_tall_trials.rst, section 8).
+
+10.4 Power grid
+---------------
+
+The grid keeps release 1.0's layers and rules (section 7.3). The bumps are
+placed again for the 115 um die: two columns a rail on each rail's 50 um
+pitch, VDD at x = 21 and 71 um and VSS at x = 46 and 96 um, in five rows of
+VDD (from y = 16 um) and four of VSS (from y = 41 um), the rows that a 230 um
+height holds. The widest strip without a VDD bump is 44 um, at the east
+edge. The IR check is fed at points on the M8 and M9 straps under each bump's
+16 um pad, as the flow's ``power-sources`` target writes them into the
+sign-off configuration.
+
+10.5 Area by stage
+------------------
+
+The core is 24,987.2 um2, and 54% of it is 13,493.1 um2 for cells, taps and
+macros. Synthesis takes the grade's settings (high effort) at 0.909 ns; the
+cell area by unit is compared with releases 1.2 and 2.0 before placement in
+the runs' records. The spare provision of release 1.1 (44 groups of the same
+cells and 32 spare scan flip-flops on the chains, 230 cells and 22.5 um2) is
+placed by the derivative's own spare stage after the first global placement.
+Release 1.1's rule, a 20 um grid off the macros and a group at the farthest
+register while any register is more than 20 um from every group, gives the
+tall core 49 groups (37 on a 5 x 11 grid and 12 beside the macros). The stage
+then takes out one group at a time, each time the one whose registers are
+left nearest to another group, until 44 are left, and stops with an error if
+that would leave a register more than 20 um from every group. The spare check
+holds the layout to 44 groups.
+
+10.6 Test
+---------
+
+The scan chains, lockup latches and BIST are those of release 2.0, built again
+on the derivative's placement: 16 chains within one flip-flop of each other,
+stitched in placement order with no hop over 30 um and a lockup latch at each
+change of clock. The AHB registers lie by the south pins, beside the scan
+ports, and outside shift mode ``scan_out`` is timed against ``clk_core``, so
+every chain ends on a ``clk_core`` flip-flop; stitching turns a chain round
+where its placement order would end it on another clock. Launch-on-capture
+and memory BIST run at 1.1 GHz, and BIST runs March C- on all ten macros. The
+delayed-netlist runs sample the core outputs as release 1.0's do at the same
+period (``+sample_ns=0.25`` after the falling edge). The BIST status bench
+runs on the derivative's RTL at 0.909 ns, and with every case it has at
+0.833 ns.
