@@ -31,6 +31,8 @@ r12    4bcf96e  placement    -11.2     -17.5     -8.5      0         --   7,288 
 r13    2a474d8  1.0 to 1.2   see rec.  0         see rec.  0         0     --            ``r13_releases.rst``
 r14    7930d66  2.0 release  +22.9     0         +12.4     0         0     8,624         ``r14_grade.rst``
 r15    74e38ea  2.0 release  +19.7     0         +8.7      0         0     8,692         ``r15_status_fix.rst``
+r16    854ac5f  3.0 trials   +12.6     0         -3.7      0         0    7,351 synth.  ``r16_tall_trials.rst``
+r17    68405cf  3.0 release  +24.7     0         +12.2     0         0     8,721         ``r17_tall_release.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
@@ -44,5 +46,10 @@ LEF area), run r13 builds releases 1.0 to 1.2 again after the grade's shared
 changes, run r14 is the grade's first sign-off, whose area is sign-off's cell area,
 and run r15 mends the BIST status readers in the grade's RTL and is the
 clean-checkout run of ``make signoff`` for all four configurations and of
-release 2.0. Synthesis area includes the ten macros (4,541 um2); placement
-area is that of the movable cells alone.
+release 2.0. Run r16 is the tall outline derivative's synthesis and
+floorplan trials (setup and hold at placement of the layout as released,
+with ideal clocks; area is the synthesized cells' LEF area, macros aside; DRC
+is the routed layout's), and run r17 is the clean-checkout run of ``make
+signoff`` for all five configurations and of release 3.0 (area is sign-off's
+cell area). Synthesis area includes the ten macros (4,541 um2)
+unless marked; placement area is that of the movable cells alone.

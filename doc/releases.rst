@@ -1,0 +1,245 @@
+..
+   ==========================================================================
+   releases.rst : release notes and open items of each release
+   ==========================================================================
+
+===============================================
+Chroma LFNST Decision Lane: Release Notes
+===============================================
+
+The README gives the releases by commit and the current parts' figures
+against their targets. This document gives, for each release, how it was
+made, what it closed and what stays open. Release 2.0's figures are those of
+run r15 (``runs/r15_status_fix.rst``), the figures of releases 1.0 to 1.2
+those of runs r09 to r11.
+
+1. Parts
+========
+
+Releases 1.0 to 1.2 are the 1,100 MHz part in the 3:2 outline: release 1.1
+adds memory BIST started by firmware over AHB and spare cells (ECO 1), and
+release 1.2 masks ``STATUS.BIST_DONE`` as ``MBIST_RESULT`` done in metal
+alone (ECO 2). Release 2.0 is the 1,200 MHz speed grade: the function of
+release 1.2 with identifiers of its own and with running and done of memory
+BIST changing in one read at a test's end, laid out again on every layer in
+the same outline. Release 3.0 is the tall outline derivative: release 2.0's
+function at 1,100 MHz in a 1:2 die, laid out again with a floorplan of its
+own.
+
+2. Release 3.0
+==============
+
+Release 3.0 runs ``clk_core`` at 909 ps with every limit of release 1.0, in
+a die of 115.020 x 230.040 um (specification, section 10; integration notes,
+section 9). Its sources are release 2.0's RTL and bench with a derivative
+patch after the grade's: ``tall/rtl.patch`` sets ``ID`` 0x4C460005 and IDCODE
+0x54C46001, and ``tall/tb.patch`` expects them and changes nothing else. The
+bench patch landed in its own commit (``f1cfac5``) before any layout work,
+after lock, design, all 12 bench runs, coverage and mutants had passed on the
+derivative's RTL at 0.909 ns. The derivative's flow is the release flow in
+``build/tall/root``, with ``grade/settings.tcl`` and ``tall/settings.tcl``
+read after the shared settings, its own floorplan (``tall/2_floorplan.tcl``)
+and spare stage (``tall/5_spares.tcl``), which source the release floorplan's
+setup and finish and the grade's spare places and cells, and synthesis at
+the grade's high effort.
+
+Closed in release 3.0:
+
+* ``make signoff`` in one piece from a clean checkout, with SIGNOFF PASS for
+  the five configurations and every project check passing (run r17);
+* ``make release`` on that build, started once the derivative's sign-off had
+  passed: ``signoff run signoff/lfnst_lane_tall.toml --release`` (SIGNOFF
+  PASS), the hand-off set in ``build/tall/handoff`` with its own manifest,
+  chain and TAP descriptions, and each mode's standalone constraints timed
+  equal to sign-off on its parasitics (``check-sdc``); ``make grade-handoff
+  eco2-handoff`` after it built the sets of releases 2.0 and 1.2;
+* the outline of review row D1, held by the layout check placed and final
+  (die, core, ratio 1:2, pin sides, keep-outs, macro orientation, the macro
+  columns, chains, routing layers, utilization) and by sign-off's die-area
+  goal;
+* the floorplan designed again from the data flow (specification, section
+  10.2), judged at placement against release 1.2 and release 2.0
+  (``runs/r16_tall_trials.rst``): kernel read and coefficient fan-out no
+  longer than release 1.2's, no congestion;
+* the regfile pin phase that routes the coefficient buffers clean, the chain
+  end on a ``clk_core`` flop that keeps ``scan_out`` out of the crossing
+  check, and the reset pin beside ``scan_en`` that lets the delayed runs see
+  the core reset at the third edge, each found and fixed at its cause;
+* the bumps placed again, two columns a rail, with the IR check fed under each
+  pad; the grid's vias off the reserved M7 tracks (``make check-m7`` on the
+  GDS and the abstract);
+* release 1.1's spare provision, 44 groups and 32 spare flops on the chains,
+  placed by the derivative's own stage before the clock tree and held by the
+  spare check's group count;
+* on the derivative's layout and netlist: scan shift through every chain from
+  its chain description, four-state reset on its RTL and netlist, BIST on the
+  final netlist through the TAP and over AHB with the kernel reload at zero
+  delay and with the slow corner's SDF at 0.909 ns, the TAP description with
+  IDCODE 0x54C46001, the final netlist proved equal to its RTL, and the BIST
+  status bench at 0.909 ns and with every case it has at 0.833 ns;
+* continuous integration on the derivative (review row D2): the lock of every
+  configuration, ``--only lock,design,bench,coverage,mutants`` and the status
+  bench on ``lfnst_lane_tall``, and the derivative through placement with the
+  layout check, the early sign-off and the equivalence proof;
+* release 1.0's and release 2.0's ``final.def`` unchanged by every shared
+  change, checked after each (runs r16 and r17).
+
+Open in release 3.0:
+
+* The MAC array lies south of the macro stacks, beside coefficient buffer 1
+  and the kernel stacks' south ends, not between the stacks against the
+  kernels' pin edges as the plan draws it; the kernel store and sequencer lie
+  there instead. Two trials that held the MAC array between the stacks were
+  longer on both buses and missed timing at placement, and on the released
+  layout the kernel read is no longer and the coefficient fan-out shorter
+  than on release 1.2 (``runs/r16_tall_trials.rst``, section 3).
+* The grade's synthesis setting (high effort) keeps the default-effort build
+  at 909 ps, which the tool rates 0.4% better, so the derivative's netlist is
+  release 1.2's size, not release 2.0's (``tools/README.rst``, section 4.3).
+* The spare groups stand where release 1.1's rule puts them less five that
+  the coverage can spare, so their places differ from release 1.1's grid
+  (specification, section 10.5).
+* Pre-existing repetition between the grade's spare pieces
+  (``grade/spare_places.tcl``, ``grade/spare_cells.tcl``) and ECO 1's spare
+  stage (``eco/3_spares.tcl``) stays, since ECO 1's stage is an input of
+  release 1.1's layout.
+* Carried over from release 2.0: no boundary register and an IDCODE
+  manufacturer field of 0; typical-only SRAM views, so power and drop are
+  estimates; the TAP's ``MBIST_STATUS`` keeps its unmasked done; release
+  1.0's two mutant survivors; the typical SPEF from the layout tool; the
+  bench weaknesses and the status bench's reach listed under release 2.0;
+  the simulator's exit status on an aborted bench and its report-only,
+  unconditional-only handling of SDF.
+
+3. Release 2.0
+==============
+
+Release 2.0's figures come from run r15, a clean clone of commit ``74e38ea``
+with an empty build folder and an empty ``HOME``, in which ``make -j5 signoff`` built releases 1.0 to 1.2
+and the grade from their sources, ran the project's checks and signed off
+the four configurations in one piece:
+
+* SIGNOFF PASS lfnst_lane: 29 passed (release 1.0);
+* SIGNOFF PASS lfnst_lane_eco1: 30 passed (release 1.1);
+* SIGNOFF PASS lfnst_lane_eco2: 30 passed (release 1.2);
+* SIGNOFF PASS lfnst_lane_1200: 29 passed (release 2.0), in every mode at
+  the slow, typical and fast corners, the record check included.
+
+The make took 103 minutes with ``-j5``. The grade's delayed runs with the slow
+SDF passed there, BIST over AHB included, on the status readers that the
+grade's RTL patch mends (review row G4). On the same build, brought to commit
+``8b1391b`` (status bench, record file and documents, no input of the
+layouts), ``make -j3 release release-1.2`` gave SIGNOFF PASS for ``signoff run
+signoff/lfnst_lane_1200.toml --release`` (29 passed) and for release 1.2's (30
+passed) and built both hand-off sets, but the grade's standalone constraints
+missed sign-off's slacks by 0.5 ps beyond the 1 ps bound of ``check-sdc``.
+Their reference registers had been picked by the layout tool, which picks
+others than sign-off on the same parasitics. The hand-off's constraints are
+now written in OpenROAD on sign-off's slow parasitics (``365260f``), and on
+the same build brought to ``42ba5bd`` ``make -j3 release release-1.2`` passed
+as a whole: both ``--release`` runs SIGNOFF PASS, both hand-off sets of 20
+files and a manifest, and ``check-sdc`` equal to sign-off's worst slacks in
+every mode of both parts (grade func setup +19.74 and hold +18.27 ps). Release
+1.2's hand-off constraints are now written the same way and agree with its
+sign-off as before (func setup +43.31 ps). The make took 40 minutes. The
+commits up to release 3.0 changed no input of release 2.0's layout in a way
+that changes its database (runs r16 and r17). Excerpts of the grade's sign-off
+reports are ``signoff/reports/grade_final_summary.txt`` and
+``signoff/reports/grade_timing_paths.txt``.
+
+Release 2.0 runs ``clk_core`` at 833 ps in the functional, capture, BIST and
+TAP modes, with every external delay kept in ns, so the block's share of a
+coefficient or map port falls to 441 ps and of a result port to 351 ps
+(specification, section 9; integration notes, section 8). Its sources are the
+RTL and bench of release 1.2 with a grade patch after both ECO patches,
+applied to a copy under ``build/grade/src``. ``grade/rtl.patch`` sets the
+version 4 identifiers and makes running and done of memory BIST change in
+one read at a test's end in both readers (specification, section 9.5).
+``grade/tb.patch`` derives the sweep across a TAP test's end from both
+clocks' periods, opens each macro-fault window at a bench event, and expects
+the new identifiers. The bench patch landed in its own commit (``4bcf96e``)
+before any layout work, after all 12 runs passed on the release 1.2 RTL at
+0.909 and 0.833 ns and on the grade's RTL at 0.833 ns, and passed unchanged
+on the RTL with the readers' change. The grade's flow is the release flow in
+``build/grade/root``, with ``grade/settings.tcl`` read after the shared
+settings, the core period given to the constraints (``CORE_PERIOD_PS``),
+synthesis at high effort, and the spare stage ``grade/5_spares.tcl`` before
+stitching.
+
+Closed in release 2.0:
+
+* ``make signoff`` in one piece from a clean checkout, with SIGNOFF PASS for
+  the four configurations and every project check passing (run r15); the
+  status bench, added to the grade's checks after the run started, ran on
+  the same build;
+* ``make release`` on the clean build of run r15: ``signoff run
+  signoff/lfnst_lane_1200.toml --release`` (SIGNOFF PASS, 29 passed), the
+  hand-off set in ``build/grade/handoff`` (20 files with their own manifest,
+  chain and TAP descriptions), and each mode's standalone constraints timed
+  equal to sign-off on its parasitics (``check-sdc``);
+* the delayed runs on the grade's final netlist with the slow corner's SDF
+  at 0.833 ns, sampled at the point that the grade's budgets give
+  (specification, section 9.3): BIST over AHB with its macro fault, BIST
+  through the TAP and the TAP run, on the clean build;
+* the BIST status crossing: running and done reach the fabric and the TAP as
+  one pair (review row G4), tested by ``grade/status_crossing_tb.sv``, which
+  fails on release 1.2's RTL;
+* on the grade's layout and netlist: the layout check placed and final, the
+  spare check, the M7 check on the GDS and the abstract, scan shift through
+  every chain from the grade's chain description, four-state reset on the
+  grade's RTL and netlist, BIST on the final netlist through the TAP and over
+  AHB with the kernel reload, the TAP description with IDCODE 0x44C46001, and
+  the final netlist proved equal to the grade's RTL;
+* the trial at placement (run r12): synthesis 68.5 um2 under release 1.2 at
+  high effort and no congestion, so the release floorplan was kept and the
+  flow's own sizing and Vt choice closed the period with no ECO;
+* continuous integration on a clean clone of ``42ba5bd``: ``ci: 8 passed, 0
+  failed`` in 399 s on a machine shared with two sign-off runs;
+* release 1.0's database unchanged by every shared change, checked on its
+  DEF.
+
+Open in release 2.0:
+
+* The grade has 45 spare groups, one more than release 1.1's 44, with the
+  same cell types and 32 flops, because the grade's spare stage adds groups
+  beside the macros where its placement leaves registers far from the grid
+  (``runs/r15_status_fix.rst``, section 3).
+* The block has no boundary register, and the IDCODE's manufacturer field is
+  0, which is no JEDEC code (as in every release).
+* The SRAMs have typical Liberty views only, so their timing is derated at
+  the slow and fast corners and power and drop are estimates.
+* The TAP's ``MBIST_STATUS`` keeps its unmasked done (interface, section 6.3).
+* The simulator applies only unconditional SDF entries and reports timing
+  checks without enforcing them, so the delayed runs are no timing sign-off.
+* The default mutant draw leaves release 1.0's two survivors, argued
+  equivalent in ``runs/r09_release.rst``.
+* The typical SPEF of the hand-off is the layout tool's, since sign-off
+  extracts only the slow and fast corners.
+* The bench's known weaknesses stay (the TAP-end sweep's first-result rule is
+  lenient for a write made while running falls; the first read after
+  ``hresetn`` or ``rst_core_n`` does not check running); the grade's sweep
+  grid is shown complete only at 0.909 and 0.833 ns, and its coverage check
+  catches a gap at any other period. The status bench covers the two readers
+  alone, not ``ahb_regs`` or the top's wiring.
+* The simulator exits 0 when the bench aborts, so a run passes only on its
+  last line, as every check here reads it.
+
+4. Releases 1.0 to 1.2
+======================
+
+Release 1.2 (commit ``4c0d9e8``, run r11) is ECO 2 on release 1.1, made in
+metal alone from four spare gates: ``STATUS.BIST_DONE`` masked as
+``MBIST_RESULT`` done and ``ID`` 0x4C460003, IDCODE 0x34C46001, with no cell
+added, removed, moved or resized and 12 nets rerouted (specification, section
+7.5). Release 1.1 (``0759101``, run r10) is ECO 1 on release 1.0: memory BIST
+over AHB and 230 spare cells in 44 groups with 32 spare flip-flops. Release
+1.0 (``067b41e``, run r09) is the first layout, at the fixed outline
+(specification, section 7.1). Run r15 built and signed off all three again
+from a clean checkout. Releases 1.1 and 1.2 keep the BIST status hazard of
+review row G4: one read at a test's end can show running and done both at 0
+or both at 1, and firmware for them must poll until done reads 1
+(integration notes, section 8). Their other open items are those of release
+2.0 above, and also: BIST through the TAP and the TAP run with delays were
+last run on release 1.1, and two spare-flop counts differ from the plan's two
+a chain.
+
