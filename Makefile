@@ -18,7 +18,10 @@ scan_swap:    $(FLOW_DIR)/4_scan_swap.odb
 global_place: $(FLOW_DIR)/5_global_place.odb
 scan_stitch:  $(FLOW_DIR)/6_scan_stitch.odb
 place:        $(FLOW_DIR)/7_place.odb
-LAYOUT_PICTURE ?= doc/layout.png
+# Pictures are drawn into the build folder, so that no build writes into the
+# working tree; make pictures copies them into doc/ for a commit.
+export PICTURE_DIR ?= $(CURDIR)/build/pictures
+LAYOUT_PICTURE ?= $(PICTURE_DIR)/layout.png
 layout-picture: $(LAYOUT_PICTURE)
 
 # ----------------------------------------------------------------------------
@@ -98,12 +101,21 @@ $(FLOW_DIR)/7_place.odb: $(STAMP_DIR)/7_place.sum
 $(STAMP_DIR)/picture.sum: scripts/picture.py $(SETTINGS) $(FLOW_DIR)/12_eco.time $(FLOW_DIR)/final.def FORCE
 	$(stamp)
 $(LAYOUT_PICTURE): $(STAMP_DIR)/picture.sum
+	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/picture.py $(FLOW_DIR)/final.def --lef $(GDS_LEFS) --settings $(firstword $(SETTINGS)) \
 	  --out $(FLOW_DIR)/layout_full.png > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	convert $(FLOW_DIR)/layout_full.png png8:$@.part
 	@test $$(stat -c %s $@.part) -lt 204800 || { echo "$@ is over 200 kB"; rm $@.part; exit 1; }
 	mv $@.part $@
+
+# The pictures of the last build, copied into doc/ for a commit
+PICTURES := layout.png layout_1200.png layout_tall.png layout_lp.png
+.PHONY: pictures
+pictures:
+	@for name in $(PICTURES); do \
+	  test -f $(PICTURE_DIR)/$$name || { echo "no $(PICTURE_DIR)/$$name: make signoff first"; exit 1; }; \
+	  cp $(PICTURE_DIR)/$$name doc/$$name; echo "doc/$$name"; done
 
 check-layout: $(FLOW_DIR)/7_place.odb
 	openroad -no_splash -exit scripts/check_layout.tcl
@@ -140,26 +152,26 @@ ci-function:
 ci-early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
 
-# Releases 1.0 to 2.0 keep their RTL, testbench and layout, so continuous
-# integration holds only their lock, and takes the tall outline derivative,
-# the layout under work, through its function checks, the BIST status bench,
-# placement, the placed layout check, the early sign-off and the equivalence
-# proof of the placed netlist. make signoff runs every check of all five
-# configurations.
+# Releases 1.0 to 3.0 keep their RTL, testbench and layout, so continuous
+# integration holds only their lock, and takes the low-power part, the layout
+# under work, through its function checks, the BIST status bench, placement,
+# the placed layout check, the early sign-off and the equivalence proof of the
+# placed netlist. make signoff runs every check of all six configurations.
 CI_BASE_CHECKS := lock,design,bench
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-.PHONY: ci-locks ci-tall
+.PHONY: ci-locks ci-lp
 ci-locks:
 	$(SIGNOFF) --only lock --out build/signoff/ci_lock
 	$(ECO_SIGNOFF) --only lock --out build/signoff/eco_ci_lock
 	$(ECO2_SIGNOFF) --only lock --out build/signoff/eco2_ci_lock
 	$(SIGNOFF_TURN) signoff run signoff/lfnst_lane_1200.toml --only lock --out build/signoff/grade_ci_lock
+	$(SIGNOFF_TURN) signoff run signoff/lfnst_lane_tall.toml --only lock --out build/signoff/tall_ci_lock
 
-ci-tall: $(CELL_LIBS)
-	$(call variant_make,tall,function check-status check-status-bad check-placed early equiv-place)
+ci-lp: $(CELL_LIBS)
+	$(call variant_make,lp,function check-status check-status-bad check-placed early equiv-place)
 
-ci: model-check ci-locks ci-tall
+ci: model-check ci-locks ci-lp
 	@echo "ci: 8 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
@@ -466,9 +478,9 @@ check-m7: $(M7_LEF)
 .PHONY: signoff-layout signoff-releases
 signoff: signoff-releases parts-signoff
 
-# The two parts' sign-off in one make each, side by side
+# The three parts' sign-off in one make each, side by side
 .PHONY: parts-signoff
-parts-signoff: grade-signoff tall-signoff
+parts-signoff: grade-signoff tall-signoff lp-signoff
 
 signoff-releases: $(CELL_LIBS)
 	$(MAKE) --no-print-directory -j1 signoff-layout
@@ -588,7 +600,7 @@ handoff-set: views gds chains check-m7 check-sdc
 # A part's root is a folder that looks like the project to the release
 # targets, with the part's RTL and testbench (DIR/src) and a build folder of
 # its own whose flow, checks and hand-off are DIR's: $(call make_root,DIR)
-ROOT_LINKS := Makefile tools flow scripts sdc eco grade tall doc model tests signoff design.json
+ROOT_LINKS := Makefile tools flow scripts sdc eco grade tall lp doc model tests signoff design.json
 
 define make_root
 	rm -rf $(1)/root $(1)/root_build
@@ -622,14 +634,16 @@ eco-base-function: $(ECO_SRC)/applied
 include eco/eco2.mk
 
 # ----------------------------------------------------------------------------
-# Parts laid out again: speed grade 1,200 MHz and tall outline derivative
+# Parts laid out again: speed grade 1,200 MHz, tall outline derivative and
+# low-power part
 # ----------------------------------------------------------------------------
 
 # Each part has a make of its own (VARIANT), which reads the part's variables
-# and flow/variant.mk; grade-TARGET and tall-TARGET call its variant-TARGET.
+# and flow/variant.mk; grade-TARGET, tall-TARGET and lp-TARGET call its
+# variant-TARGET.
 # Targets that share a layout are named in one call, so that one make builds
 # it.
-VARIANTS        := grade tall
+VARIANTS        := grade tall lp
 VARIANT_TARGETS := src function synth place layout views figures picture chains equiv-place equiv \
                    early check-placed models checks sdf sdf-bist sdf-tap sdf-fabric signoff handoff \
                    release check-status check-status-bad power-sources

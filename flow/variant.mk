@@ -4,12 +4,13 @@
 
 # Read by a make of its own for one part (VARIANT names its folder), after the
 # part's variant.mk, which sets the V_ variables: the speed grade (release
-# 2.0) and the tall outline derivative (release 3.0). The part's RTL and
-# testbench are release 1.2's with patches of its own after both ECO patches.
+# 2.0), the tall outline derivative (release 3.0) and the low-power part
+# (release 4.0). The part's RTL and testbench are release 1.2's with patches
+# of its own after both ECO patches.
 # Its layout is made again by the release flow, in a folder of its own, with
 # the part's settings read after the shared ones and the core period given to
 # the constraints. The targets are named variant-*; the top make calls them
-# as grade-* and tall-*.
+# as grade-*, tall-* and lp-*.
 V_DIR      := build/$(VARIANT)
 V_SRC      := $(V_DIR)/src
 V_FLOW     := $(V_DIR)/flow
@@ -24,8 +25,9 @@ V_SIGNOFF_RUN := build/signoff/$(basename $(notdir $(V_CONFIG)))
 # ----------------------------------------------------------------------------
 
 # The RTL and the testbench are copied apart, so that a change to one leaves
-# the other, and what reads it, as it is.
-V_RTL_SOURCES := $(V_RTL_PATCHES) $(wildcard rtl/*.sv)
+# the other, and what reads it, as it is. A part may also hold whole modules
+# of its own (V_RTL_MODULES), copied over the patched copy after the patches.
+V_RTL_SOURCES := $(V_RTL_PATCHES) $(V_RTL_MODULES) $(wildcard rtl/*.sv)
 V_TB_SOURCES  := $(V_TB_PATCHES) $(wildcard tb/*.sv) $(wildcard tb/macros/*.sv)
 
 $(V_STAMPS)/rtl.sum: $(V_RTL_SOURCES) FORCE
@@ -38,6 +40,9 @@ $(V_SRC)/rtl.applied: $(V_STAMPS)/rtl.sum
 	mkdir -p $(V_SRC)
 	cp -r rtl $(V_SRC)/
 	for patch in $(V_RTL_PATCHES); do patch -p1 -s -d $(V_SRC) < $$patch || exit 1; done
+	for module in $(V_RTL_MODULES); do \
+	  test -f $(V_SRC)/rtl/$$(basename $$module) || { echo "$$module replaces no module of the RTL"; exit 1; }; \
+	  cp $$module $(V_SRC)/rtl/ || exit 1; done
 	touch $@
 
 $(V_SRC)/tb.applied: $(V_STAMPS)/tb.sum

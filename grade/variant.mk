@@ -14,7 +14,7 @@ V_DESIGN        := grade/design.json
 V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch
 V_TB_PATCHES    := eco/tb.patch eco/tb2.patch grade/tb.patch
 V_LANE_SETTINGS := grade/settings.tcl
-V_PICTURE       := doc/layout_1200.png
+V_PICTURE       := $(PICTURE_DIR)/layout_1200.png
 V_MAKE_ARGS     := SYNTH_EFFORT=high SCAN_STITCH_START=build/flow/5_spares.odb
 V_STATUS_PERIODS := 0.833
 

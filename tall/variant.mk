@@ -14,7 +14,7 @@ V_DESIGN        := tall/design.json
 V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch tall/rtl.patch
 V_TB_PATCHES    := eco/tb.patch eco/tb2.patch grade/tb.patch $(wildcard tall/tb.patch)
 V_LANE_SETTINGS := grade/settings.tcl tall/settings.tcl
-V_PICTURE       := doc/layout_tall.png
+V_PICTURE       := $(PICTURE_DIR)/layout_tall.png
 V_MAKE_ARGS     := SYNTH_EFFORT=high SCAN_STITCH_START=build/flow/5_spares.odb \
                    SCRIPT_2_floorplan=tall/2_floorplan.tcl SPARE_STAGE=tall/5_spares.tcl
 
