@@ -154,7 +154,8 @@ ci-early: $(FLOW_DIR)/7_place.odb
 
 # Releases 1.0 to 3.0 keep their RTL, testbench and layout, so continuous
 # integration holds only their lock, and takes the low-power part, the layout
-# under work, through its function checks, the BIST status bench, placement,
+# under work, through its function checks, the BIST status bench, the
+# sequencer's unit bench on its RTL and on release 2.0's, placement,
 # the placed layout check, the early sign-off and the equivalence proof of the
 # placed netlist. make signoff runs every check of all six configurations.
 CI_BASE_CHECKS := lock,design,bench
@@ -169,10 +170,11 @@ ci-locks:
 	$(SIGNOFF_TURN) signoff run signoff/lfnst_lane_tall.toml --only lock --out build/signoff/tall_ci_lock
 
 ci-lp: $(CELL_LIBS)
-	$(call variant_make,lp,function check-status check-status-bad check-placed early equiv-place)
+	$(call variant_make,lp,function check-status check-status-bad check-sequencer check-sequencer-bad \
+	  check-placed early equiv-place)
 
 ci: model-check ci-locks ci-lp
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 
@@ -646,7 +648,8 @@ include eco/eco2.mk
 VARIANTS        := grade tall lp
 VARIANT_TARGETS := src function synth place layout views figures picture chains equiv-place equiv \
                    early check-placed models checks sdf sdf-bist sdf-tap sdf-fabric signoff handoff \
-                   release check-status check-status-bad power-sources
+                   release check-status check-status-bad check-sequencer check-sequencer-bad power-sources \
+                   power-table
 variant_make     = +$(MAKE) --no-print-directory VARIANT=$(1) $(addprefix variant-,$(2))
 
 ifeq ($(VARIANT),)
