@@ -42,6 +42,10 @@ Release  ``ID``       IDCODE        Change
 3.0      0x4C460005   0x54C46001    tall outline derivative: release 2.0's
                                     function at 1,100 MHz in a 115.020 x
                                     230.040 um die, laid out again
+4.0      0x4C460006   0x64C46001    low-power part: release 2.0's function
+                                    at 1,100 MHz in release 1.0's die, with
+                                    less workload power; nothing else
+                                    changes at the ports or registers
 =======  ===========  ============  ===========================================
 
 Release 1.1 differs from this document only in ``STATUS.BIST_DONE``, which
