@@ -215,3 +215,33 @@ D2    no landing would run the bench: continuous   medium    continuous integrat
       netlist with the same wrong RTL, and the
       early sign-off runs no simulation)
 ====  ===========================================  ========  ===============================================  ================================
+
+The plan of the low-power part (release 4.0, release 2.0's function at
+1,100 MHz in release 1.0's die with its workload power recovered) was
+reviewed against the released project. Its findings are listed below, with
+the test or run that covers each.
+
+====  ===========================================  ========  ===============================================  ================================
+ID    Failing case                                 Severity  Fix or reason                                    Cover
+====  ===========================================  ========  ===============================================  ================================
+P1    interleaving Cb and Cr takes an idle         high      a pair is interleaved only if all its            the interleave is not made
+      lane's latency past 232: Cr's first word               coefficients are written when its first read     (specification, section 11.3);
+      is readable from cycle 20, so the result               is due; every other pair keeps its order         the bench's latency check of
+      header is valid at cycle 235 (240 with                                                                  ``lfnst_lane_lp`` (217 cycles,
+      the evaluation's registers as they are)                                                                 run r18)
+P2    two products finishing a cycle apart need    high      a second holding bank and a second set of the    the interleave is not made; the
+      a second holding bank: the Cr sums                     evaluation's per-product registers or a queue    bench's interval check (198
+      overwrite the Cb sums while they are read,             are counted as part of the interleave            cycles, run r18)
+      and without a second set of per-product
+      registers the interval becomes 216
+P3    the interleave's registers do not fit the    high      every change gets its area from the placed       the layout check (utilization
+      die: 480 running sums add 175.5 um2                    database beside its power; the goal rests on     placed and final) and the area
+      (54.3%) and the second bank as much again              the changes that fit                             and power by change in run r18
+      (55.0%)
+P4    the interleave would not hold the            low       only the kernel reads and the digit registers    the MAC array's power by kind in
+      partial-product rows, which follow the                 are claimed                                      run r18
+      coefficient that alternates every cycle
+P5    the DEF comparison left out releases 1.1     low       the final DEF of releases 1.0, 1.1, 1.2, 2.0     the comparison in the release
+      and 1.2, whose makes read shared scripts               and 3.0 is compared before and after             run's record (not yet made)
+      and the constraints
+====  ===========================================  ========  ===============================================  ================================

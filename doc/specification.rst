@@ -898,3 +898,130 @@ delayed-netlist runs sample the core outputs as release 1.0's do at the same
 period (``+sample_ns=0.25`` after the falling edge). The BIST status bench
 runs on the derivative's RTL at 0.909 ns, and with every case it has at
 0.833 ns.
+
+11. Low-Power Part
+==================
+
+Release 4.0 is the 3:2 part at 1,100 MHz with its workload power recovered.
+The encoder carries four lanes, and each lane's power sets the chroma stage's
+share of the chip's budget and its supply drop. Release 4.0 drops into the
+slot of release 1.2 with the same die, pins, layers, bumps, clocks, modes,
+port budgets and function at the ports, and it has the function of release
+2.0 (release 1.2 with the BIST status readers of section 9.5), so it also
+takes the place of release 1.2 for new designs. ``ID`` is 0x4C460006 and
+IDCODE 0x64C46001. Every limit is release 1.0's, with one goal more: the
+sign-off power of the workload at most 42.0 mW.
+
+11.1 Power figure
+-----------------
+
+The sign-off figure is the power of the final netlist on the testbench's
+sustained workload, with extracted parasitics at the typical corner, plus an
+assumed macro power that is added to every macro whatever its activity: 3 mW
+for each 256x64 kernel macro and 2 mW for each other macro, 24 mW in all.
+Those 24 mW are fixed. The rest, about 19.4 mW at release 1.2, is what the
+design controls: the macros' own Liberty power (mostly their clock pins,
+already gated by each port's enable) and the standard cells. The goal is
+1.4 mW under release 1.2's 43.4 mW (run r17).
+
+11.2 Baseline
+-------------
+
+The baseline is the part with the identifiers alone, laid out at 0.909 ns
+with release 2.0's floorplan and flow. Its power is 43.334 mW, of which
+19.334 mW is controlled. The table below gives it by kind (run r18,
+``scripts/power_by_unit.py``).
+
+=================  ==========  ============================================
+Kind               Power (mW)  Cells
+=================  ==========  ============================================
+sequential         9.501       flip-flops and latches, clock pins included
+clock network      3.895       tree buffers and inverters, clock gates
+combinational      1.563       every other cell
+macro (Liberty)    4.375       the ten macros' own power
+=================  ==========  ============================================
+
+By unit, the coefficient ingress takes 4.10 mW, the clock tree 3.87, the
+kernel store 3.38, the MAC array 2.52 and the coefficient buffers 1.74; every
+other unit is under 0.9 mW. The ingress is nearly all sequential: its eight
+slot descriptors (2,072 flip-flops) take 2.70 mW, because they are clocked in
+every cycle and hold their value through their enables, while each is written
+in only a few cycles of a pair's life. The coefficient buffers are read once
+for every input.
+
+11.3 Changes
+------------
+
+Two changes are made. Both keep each pair's result bit for bit, the interval
+(198 cycles) and the latency (217 cycles), the accumulate loop at one 30-bit
+add and multiplexer, the read-after-write order of the coefficient and kernel
+stores, and the bridge's and BIST's use of every macro.
+
+**Coefficient words read once.** The sequencer issues each product's inputs
+in the coefficient buffer's word order, four inputs to a word, and reads a
+word only with its first input; the wrapper's output register holds it for
+the other three. A transposed region covers the same positions as an
+untransposed one, so it is walked in the same order, and each input's kernel
+address is the raster index of its transposed position. The order of the
+inputs within a product is free: every partial sum of at most 48 products of
+a 16-bit input and an 8-bit weight lies within 48 x 32,768 x 128 =
+201,326,592, below 2^29, so the 30-bit sum is exact in any order. The buffer
+reads fall to a quarter.
+
+**Descriptor clock gates.** Each slot's descriptor is clocked through its own
+clock gate (the clock-gate wrapper, with ``scan_en`` as test enable), opened
+in a cycle that writes any field of that slot. The fields keep their own
+enables behind the gate. Every flip-flop stays on the chains, and in capture
+and BIST the functional enables control the gates.
+
+The table below gives each step's power and area (run r18). Cell area is
+that of the movable cells, spares included.
+
+=================================  ========  ========  ==========
+Figure                             Baseline  Words     Gates
+=================================  ========  ========  ==========
+power_mw                           43.334    43.070    39.119
+coefficient ingress (mW)           4.102     4.110     1.415
+coefficient buffers (mW)           1.738     1.069     1.069
+clock network (mW)                 3.895     4.308     3.069
+cell area placed (um2)             8,355.1   8,354.3   8,278.5
+cell area routed (um2)             8,744.3   8,712.0   8,750.3
+setup slack (ps)                   +27.2     +38.2     +25.6
+hold slack (ps)                    +12.0     +12.2     +7.1
+=================================  ========  ========  ==========
+
+The word-order reads saved 0.67 mW in the coefficient buffers, but that
+layout's clock tree came out of LVT and SLVT buffers where the baseline's was
+RVT, and cost 0.42 mW more. The descriptor gates took 2,064 sinks off the
+core tree, and with both changes the part is at 39.119 mW, 2.9 mW under the
+goal.
+
+The Cb/Cr interleave of kernel reads is not made. It needs a second running
+sum in each column, a second holding bank and a second set of the
+evaluation's per-product registers, about 960 scan flip-flops and 350 um2,
+where the die has about 100 um2 before 54% final, and only a pair whose
+coefficients are all written could be interleaved without passing 232 cycles
+of latency.
+
+11.4 Latency
+------------
+
+The schedule of section 4.3 is unchanged: the first read of a product is its
+first word, issued in the same cycle as before, and a product still takes one
+issue cycle an input. A transposed pair now reads its words in the order they
+are written, so it no longer waits for rows still in flight; every other pair
+keeps its cycles.
+
+11.5 Layout and test
+--------------------
+
+The die, core, pin sides and positions, power grid, bumps, floorplan and spare
+provision are release 2.0's, with no change for power. Utilization is held to
+52% +-2 placed and final. The scan chains, lockup latches and BIST are built
+again on the part's placement, and the descriptor gates' flip-flops join the
+chains like every other. The delayed-netlist runs sample the core outputs as
+release 1.0's do at the same period. The BIST status bench runs on the part's
+RTL at 0.909 ns, and with every case it has at 0.833 ns. A unit bench of the
+sequencer checks every product's set of inputs and weights, one buffer read a
+word, and the write and energy waits, and fails on release 2.0's sequencer on
+the read count.

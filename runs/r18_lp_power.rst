@@ -1,0 +1,166 @@
+..
+   ==========================================================================
+   r18_lp_power.rst : low-power part, baseline and power changes
+   ==========================================================================
+
+=============================================
+Run r18: Low-Power Part, Baseline and Changes
+=============================================
+
+Run r18 lays out the low-power part (release 4.0, configuration
+``lfnst_lane_lp``) three times in the working build, each at 0.909 ns with
+release 2.0's floorplan, flow and spare provision (``make lp-layout``, four
+threads), and takes each layout through sign-off's power and slack checks
+(``signoff run signoff/lfnst_lane_lp.toml --only power,slack``). Power is
+sign-off's ``power_mw``: the final netlist on the bench's sustained workload
+with sign-off's extraction at the typical corner, plus the limits' 24 mW of
+assumed macro power. The tables by unit and kind are written by
+``scripts/power_by_unit.py`` (``make lp-power-table``) from each run's
+``power/instances.tsv``.
+
+=====  ===============================================  ==================
+Step   RTL                                              Commit
+=====  ===============================================  ==================
+base   release 2.0 with the version 6 identifiers        ``922ecdc``
+A      base, sequencer in word order                     working tree, then
+                                                         ``4516164``
+B      A, descriptor clock gates                         ``4516164``
+=====  ===============================================  ==================
+
+Step A was built with ``lp/rtl/pair_sequencer.sv`` alone over the patched
+copy, before ``lp/rtl/coef_ingress.sv`` and ``lp/power.patch`` were added;
+both changes were then committed together. On each step the part's RTL passed
+lock, design, bench (17 of 17), coverage and mutants (``make lp-function``),
+with an interval of 198 and a latency of 217 cycles on the workload, as in
+release 2.0.
+
+1. Baseline
+===========
+
+The baseline is the part with the identifiers alone: 43.334 mW, 0.07 mW
+under release 1.2's 43.4 mW (run r17) at the same period. Of the 19.334 mW
+that the design controls, the cells take 14.96 mW and the macros' own
+Liberty power 4.38 mW. By kind: sequential 9.501, clock network 3.895,
+combinational 1.563 and macro 4.375 mW.
+
+The sequential power is the largest share, and the ingress holds 3.9 mW of
+it. Summed by register, the slot descriptors alone take 2.70 mW in 2,072
+flops: eight descriptors of 259 bits, written a few cycles in each pair's
+life and clocked in every cycle, each flop holding its value through its
+enable multiplexer. Every other register group is under 0.45 mW (the
+egress queue 0.42, the result buffer 0.33, the MAC columns' product and
+partial-sum registers 0.25 to 0.30 each). The coefficient buffers' macros
+take 1.30 mW, read once for every input.
+
+2. Change A: coefficient words read once
+========================================
+
+Each issue cycle read a 64-bit word of the coefficient buffer for one 16-bit
+input, so every word was read four times a product. The sequencer now walks
+each product's inputs in the buffer's word order, four inputs to a word, and
+enables the buffer's read only on a word's first input; the wrapper's output
+register holds the word for the other three. A transposed region covers the
+same positions, so it is walked alike, and each input's kernel address is the
+raster index of its transposed position. The order of the inputs within a
+product is free, because every partial sum lies within 48 x 32,768 x 128 =
+201,326,592, below 2^29.
+
+The coefficient buffers fell from 1.738 to 1.069 mW (their macros from 1.297
+to 0.632 mW), as planned. The total fell only 0.26 mW, because the clock
+network rose from 3.864 to 4.284 mW: the tree builder, free to pick any
+threshold voltage, built this layout's tree from LVT and SLVT buffers (189
+BUFx10 LVT, 148 BUFx6f SLVT and others), where the baseline's was RVT (243
+BUFx5, 79 BUFx8, 74 BUFx16f and others). The change itself did not move the
+clock sinks.
+
+3. Change B: descriptor clock gates
+===================================
+
+Each slot's descriptor is now clocked through a clock gate of its own behind
+the clock-gate wrapper, opened by the OR of that slot's five write enables
+(header, outside energies, Cb and Cr energies, kernel set) and with
+``scan_en`` as test enable, so every flop stays on the chains and the
+functional enables control the gates in capture and BIST. The fields keep
+their own enables inside.
+
+The ingress fell from 4.110 to 1.415 mW, and the clock network from 4.308 to
+3.069 mW, since 2,064 sinks left the core tree for eight gates; this layout's
+tree is RVT again (209 BUFx10, 149 BUFx12f, 55 BUFx16f and others).
+
+4. Results
+==========
+
+Sign-off's figures of the three layouts are given below. Cell area is the
+movable cells of the placed (``7_place.def``) and routed (``final.def``)
+layouts, spares included, summed from the LEF; utilization is the flow's.
+
+=========================  ========  ========  ========
+Figure                     base      A         B
+=========================  ========  ========  ========
+power_mw                   43.334    43.070    39.119
+sequential (mW)            9.501     9.511     6.798
+clock network (mW)         3.895     4.308     3.069
+combinational (mW)         1.563     1.539     1.541
+macro, Liberty (mW)        4.375     3.712     3.711
+internal (mW)              14.174    13.855    10.658
+switching (mW)             3.836     3.878     3.132
+leakage (mW)               1.324     1.337     1.329
+setup slack (ps)           +27.2     +38.2     +25.6
+hold slack (ps)            +12.0     +12.2     +7.1
+cell area placed (um2)     8,355.1   8,354.3   8,278.5
+cell area routed (um2)     8,744.3   8,712.0   8,750.3
+utilization placed (%)     52.2      52.2      51.9
+utilization final (%)      53.8      53.6      53.8
+=========================  ========  ========  ========
+
+The power by unit (mW, every kind) follows.
+
+=========================  ========  ========  ========
+Unit                       base      A         B
+=========================  ========  ========  ========
+coefficient ingress        4.102     4.110     1.415
+luma map and mode map      0.786     0.779     0.792
+coefficient buffers        1.738     1.069     1.069
+pair sequencer             0.074     0.074     0.076
+MAC array                  2.519     2.494     2.483
+kernel store               3.379     3.376     3.375
+kernel bridge              0.282     0.281     0.282
+evaluation                 0.346     0.352     0.354
+decision                   0.199     0.200     0.200
+level buffers              0.752     0.753     0.753
+egress                     0.896     0.900     0.896
+AHB registers              0.049     0.050     0.050
+BIST and TAP               0.276     0.275     0.275
+control and resets         0.023     0.023     0.023
+spare cells                0.043     0.043     0.043
+clock tree and scan        3.870     4.290     3.036
+=========================  ========  ========  ========
+
+Change B's layout meets the goal, 39.119 mW against at most 42.0 mW, with
+2.88 mW to spare; the whole sign-off of that layout is taken in the release
+run.
+
+5. Cases of the plan not taken
+==============================
+
+* The Cb/Cr interleave of kernel reads was not taken: it would add about 960
+  scan flops (about 350 um2) where the die has about 100 um2 before 54%
+  final, and the goal is met without it (review rows P1 to P4).
+* The tree's buffers were left to the tree builder. Its choice of threshold
+  voltage moved the clock network by 0.42 mW between layouts A and B of the
+  same floorplan; binding the tree to RVT buffers would make that choice
+  fixed, and is left open.
+* No change was made to drivers or broadcast buses: the MAC array's
+  combinational power is 1.06 mW of 2.48 mW, and the layout's SLVT share
+  stays under 3%.
+
+6. Not checked here
+===================
+
+Power and slack only were run on these layouts. The whole sign-off, the
+project's checks and the record of change B's layout are those of the
+release run. The unit bench of the sequencer (``make lp-check-sequencer``)
+passed on change A's RTL and failed, as it must, on release 2.0's sequencer
+on the read count alone (68 of 68 products). ``scripts/power_by_unit.py``
+was seen to fail on a run with one instance removed, one total not the sum of
+its parts, and one macro line raised by 1 uW.
