@@ -3,15 +3,16 @@
 # ============================================================================
 
 # The release floorplan's setup and finish are shared; only the placement of
-# the macros is the derivative's own (specification, section 12.2). In the
+# the macros is the derivative's own (specification, section 10.2). In the
 # rows of the kernel stacks the data flow runs west to east: ingress, luma
-# map, the west macro column, the MAC array, the east macro column, then
-# evaluation and egress. The west column holds kernels 0 and 2 with a
-# coefficient buffer above and below them, all with their pins to the east;
-# the east column holds kernels 1 and 3 with a level macro above and below,
-# all with their pins to the west. The MAC array lies between the two
-# columns' pin edges, against the 128-bit kernel read and the coefficient
-# buffers.
+# map, the west macro column, the east macro column, then evaluation and
+# egress. The west column holds kernels 0 and 2 with a coefficient buffer
+# above and below them, all with their pins to the east; the east column
+# holds kernels 1 and 3 with a level macro above and below, all with their
+# pins to the west. The columns' pin edges face each other across the space
+# between them. The placer puts the MAC array south of the stacks, below that
+# space, where the 128-bit kernel read and the coefficient fan-out are
+# shortest; no region holds it there.
 
 source flow/settings.tcl
 source flow/floorplan_setup.tcl
