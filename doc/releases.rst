@@ -25,8 +25,37 @@ BIST changing in one read at a test's end, laid out again on every layer in
 the same outline. Release 3.0 is the tall outline derivative: release 2.0's
 function at 1,100 MHz in a 1:2 die, laid out again with a floorplan of its
 own.
+Release 4.0, in work, is the low-power part: release 2.0's function at
+1,100 MHz in release 1.2's slot, with less workload power.
 
-2. Release 3.0
+2. Release 4.0, in Work
+=======================
+
+Release 4.0 is made from release 2.0's RTL with the version 6 identifiers and
+two power changes (specification, section 11): the sequencer reads each
+coefficient word once for its four inputs, and each slot descriptor of the
+ingress is clocked through its own clock gate. Run r18 took the baseline and
+each change through sign-off's power and slack checks in the working build:
+43.334 mW with the identifiers alone, 43.070 mW with the word-order reads and
+39.119 mW with both (commit ``4516164``), against a goal of at most 42.0 mW.
+On each step the bench passed 17 of 17 with an interval of 198 and a latency
+of 217 cycles, and coverage and mutants passed.
+
+Open:
+
+* The whole sign-off of the part, its record in ``runs/signoff.csv``, the
+  project's checks on its routed layout (the delayed runs included), and the
+  clean ``make signoff`` of all six configurations with releases 1.0 to 3.0's
+  final DEF compared to run r17's.
+* The release bars, the hand-off set and its manifest.
+* The clock tree's buffers are left to the tree builder, whose choice of
+  threshold voltage moved the clock network by 0.42 mW between two layouts
+  of run r18.
+* The integration notes for the part.
+* The testbench's pending file that the part's plan names does not exist in
+  the project; no bench row is pending.
+
+3. Release 3.0
 ==============
 
 Release 3.0 runs ``clk_core`` at 909 ps with every limit of release 1.0, in
@@ -111,7 +140,7 @@ Open in release 3.0:
   the simulator's exit status on an aborted bench and its report-only,
   unconditional-only handling of SDF.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
 Release 2.0's figures come from run r15, a clean clone of commit ``74e38ea``
@@ -224,7 +253,7 @@ Open in release 2.0:
 * The simulator exits 0 when the bench aborts, so a run passes only on its
   last line, as every check here reads it.
 
-4. Releases 1.0 to 1.2
+5. Releases 1.0 to 1.2
 ======================
 
 Release 1.2 (commit ``4c0d9e8``, run r11) is ECO 2 on release 1.1, made in
