@@ -437,3 +437,23 @@ set is bound to one IDCODE. Firmware reads ``ID`` (0x4C460003, 0x4C460004 or
 0x4C460005) before it sets the core clock; release 3.0, like release 1.2, must
 not run above 1,100 MHz. Release 3.0 holds BIST running against done in each
 reader, as release 2.0 does (section 8).
+
+10. Release 4.0
+===============
+
+Release 4.0 is the low-power part, in work. It drops into release 1.2's slot
+with the same die, pins, layers, bumps, clocks, modes and port timing as
+release 1.2 (sections 1 to 5), and it has release 2.0's function, so firmware
+and test programs treat it as release 2.0 at 1,100 MHz: running and done of
+memory BIST change in one read (section 8), and it must not run above
+1,100 MHz. Its layout, chains, abstract and timing views are its own. Its
+hand-off set, when released, holds the files of section 1 in
+``build/lp/handoff`` with its own manifest, chain description and a TAP
+description with IDCODE 0x64C46001. Firmware reads ``ID`` 0x4C460006.
+
+For the chip's power budget, the part's sign-off power on the workload is
+39.1 mW at the typical corner (run r18, routed layout, before the part's
+whole sign-off), against 43.4 mW for release 1.2. The figure includes 24 mW
+of assumed macro power; the rest is the cells and the macros' Liberty power.
+The part's design-controlled share falls most where the descriptors of the
+pair slots sit, in the ingress by the west pins.
