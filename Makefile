@@ -109,13 +109,15 @@ $(LAYOUT_PICTURE): $(STAMP_DIR)/picture.sum
 	@test $$(stat -c %s $@.part) -lt 204800 || { echo "$@ is over 200 kB"; rm $@.part; exit 1; }
 	mv $@.part $@
 
-# The pictures of the last build, copied into doc/ for a commit
+# The pictures of the build, copied into doc/ for a commit; a part whose
+# layout this build has not drawn keeps its committed picture
 PICTURES := layout.png layout_1200.png layout_tall.png layout_lp.png
 .PHONY: pictures
 pictures:
-	@for name in $(PICTURES); do \
-	  test -f $(PICTURE_DIR)/$$name || { echo "no $(PICTURE_DIR)/$$name: make signoff first"; exit 1; }; \
-	  cp $(PICTURE_DIR)/$$name doc/$$name; echo "doc/$$name"; done
+	@copied=0; for name in $(PICTURES); do \
+	  if test -f $(PICTURE_DIR)/$$name; then cp $(PICTURE_DIR)/$$name doc/$$name; echo "doc/$$name"; copied=1; \
+	  else echo "$(PICTURE_DIR)/$$name not drawn: doc/$$name kept"; fi; done; \
+	test $$copied = 1 || { echo "no pictures in $(PICTURE_DIR): make signoff first"; exit 1; }
 
 check-layout: $(FLOW_DIR)/7_place.odb
 	openroad -no_splash -exit scripts/check_layout.tcl
