@@ -164,3 +164,38 @@ passed on change A's RTL and failed, as it must, on release 2.0's sequencer
 on the read count alone (68 of 68 products). ``scripts/power_by_unit.py``
 was seen to fail on a run with one instance removed, one total not the sum of
 its parts, and one macro line raised by 1 uW.
+
+7. Whole sign-off of change B
+=============================
+
+Change B's layout was then taken through the project's checks and a whole
+sign-off in the working build (``make -j4 lp-signoff`` and ``signoff run
+signoff/lfnst_lane_lp.toml --record``, commit ``4f36773``, whose part's
+sources are those of ``4516164``). The layout check passed on the placed and
+routed layouts (16 chains of 660 to 661 flops, longest hop 22.1 um, 2
+lockup latches), the spare check (44 groups, 32 flops), the M7 check, scan
+shift, four-state reset on RTL and netlist, BIST through the TAP, the TAP run
+and BIST over AHB at zero delay, the TAP description with IDCODE 0x64C46001,
+the final equivalence proof (EQUIVALENT), and the delayed TAP run and BIST
+through the TAP with the slow SDF at 0.909 ns (BENCH PASS); the delayed BIST
+over AHB was stopped before its end. The first try of the TAP description
+failed because the interface's release table lacked release 4.0
+(``f92be3c`` adds it).
+
+The sign-off failed one check:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 275 s
+           error run: read_slang: these cells are in no Liberty file and no
+           [[macro]]: $mem_v2; ...
+   SIGNOFF FAIL lfnst_lane_lp (not signed off): 27 passed; failed: rtl; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, with power 39.119 mW, setup +25.6 ps and hold
++7.1 ps, as in section 4. The cause is change B's RTL: each slot's always
+block wrote its element of the descriptor array, and the RTL reader took the
+array for one memory with eight write ports, which no Liberty file holds. The
+fix gives each slot a register of its own, read through a net array
+(``lp/rtl/coef_ingress.sv``); synthesis and layout of the fix ran, and its
+power, the whole sign-off and the record are still to be run.

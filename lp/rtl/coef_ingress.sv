@@ -491,6 +491,8 @@ module coef_ingress
   // Slot descriptors
   // ==========================================================================
 
+  // Each slot's descriptor is a register of its own, read through a net array,
+  // so the slots are not taken for one memory with eight write ports
   pair_params_t           descriptor [SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_descriptor
@@ -502,6 +504,7 @@ module coef_ingress
     logic set_write;
     logic descriptor_enable;
     logic descriptor_clk;
+    pair_params_t descriptor_q;
 
     assign header_write      = pair_header & (intake_slot == SLOT_BITS'(slot));
     assign outside_write     = header1_valid & (intake_slot == SLOT_BITS'(slot));
@@ -519,33 +522,35 @@ module coef_ingress
 
     always_ff @(posedge descriptor_clk) begin
       if (header_write) begin
-        descriptor[slot].qp_cb  <= beat_data[12:7];
-        descriptor[slot].qp_cr  <= beat_data[18:13];
-        descriptor[slot].class8 <= header_class8;
-        descriptor[slot].keep8  <= header_keep8;
-        descriptor[slot].cost0  <= beat_data[63:33];
+        descriptor_q.qp_cb  <= beat_data[12:7];
+        descriptor_q.qp_cr  <= beat_data[18:13];
+        descriptor_q.class8 <= header_class8;
+        descriptor_q.keep8  <= header_keep8;
+        descriptor_q.cost0  <= beat_data[63:33];
       end
 
       if (outside_write) begin
-        descriptor[slot].outside_energy_cb <= beat_data[31:0];
-        descriptor[slot].outside_energy_cr <= beat_data[63:32];
+        descriptor_q.outside_energy_cb <= beat_data[31:0];
+        descriptor_q.outside_energy_cr <= beat_data[63:32];
       end
 
       if (cb_energy_write) begin
-        descriptor[slot].region_energy_cb <= region_energy;
-        descriptor[slot].rest_energy_cb   <= rest_energy;
+        descriptor_q.region_energy_cb <= region_energy;
+        descriptor_q.rest_energy_cb   <= rest_energy;
       end
 
       if (cr_energy_write) begin
-        descriptor[slot].region_energy_cr <= region_energy;
-        descriptor[slot].rest_energy_cr   <= rest_energy;
+        descriptor_q.region_energy_cr <= region_energy;
+        descriptor_q.rest_energy_cr   <= rest_energy;
       end
 
       if (set_write) begin
-        descriptor[slot].kernel_set <= set_kernel_set;
-        descriptor[slot].transpose  <= set_transpose;
+        descriptor_q.kernel_set <= set_kernel_set;
+        descriptor_q.transpose  <= set_transpose;
       end
     end
+
+    assign descriptor[slot] = descriptor_q;
 
   end
 
