@@ -43,10 +43,12 @@ of 217 cycles, and coverage and mutants passed.
 
 Open:
 
-* The whole sign-off of the part, its record in ``runs/signoff.csv``, the
-  project's checks on its routed layout (the delayed runs included), and the
-  clean ``make signoff`` of all six configurations with releases 1.0 to 3.0's
-  final DEF compared to run r17's.
+* A whole sign-off of change B's layout failed the ``rtl`` check (the
+  descriptor array read as a memory); the fix (``e4bd6f5``) is synthesized
+  and laid out, but its power, whole sign-off, record in
+  ``runs/signoff.csv`` and the project's checks on its routed layout are
+  still to be run, with the clean ``make signoff`` of all six configurations
+  and releases 1.0 to 3.0's final DEF compared to run r17's.
 * The release bars, the hand-off set and its manifest.
 * The clock tree's buffers are left to the tree builder, whose choice of
   threshold voltage moved the clock network by 0.42 mW between two layouts
