@@ -197,5 +197,7 @@ Every other check passed, with power 39.119 mW, setup +25.6 ps and hold
 block wrote its element of the descriptor array, and the RTL reader took the
 array for one memory with eight write ports, which no Liberty file holds. The
 fix gives each slot a register of its own, read through a net array
-(``lp/rtl/coef_ingress.sv``); synthesis and layout of the fix ran, and its
-power, the whole sign-off and the record are still to be run.
+(``lp/rtl/coef_ingress.sv``, ``e4bd6f5``). On the fix's synthesis,
+``signoff run signoff/lfnst_lane_lp.toml --only rtl,structure`` passed (rtl 7
+of 7, structure 7 of 7). The fix is laid out, but its power, the project's
+checks, the whole sign-off and the record are still to be run.
