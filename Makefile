@@ -689,15 +689,17 @@ $(FLOW_DIR)/5_spares.odb: $(STAMP_DIR)/5_spares.sum
 # Release
 # ----------------------------------------------------------------------------
 
-# After make signoff: the hand-off set of release 3.0 (the tall outline
-# derivative), its release bars, and each mode's standalone constraints timed
-# against that sign-off run's slow corner. The sets of releases 2.0 and 1.2
-# stay buildable as release-2.0 and release-1.2; releases 1.0 and 1.1 are
-# made from their commits.
-.PHONY: handoff release release-2.0 release-1.2
-handoff: tall-handoff
+# After make signoff: the hand-off set of release 4.0 (the low-power part),
+# its release bars, and each mode's standalone constraints timed against that
+# sign-off run's slow corner. The sets of releases 3.0, 2.0 and 1.2 stay
+# buildable as release-3.0, release-2.0 and release-1.2; releases 1.0 and 1.1
+# are made from their commits.
+.PHONY: handoff release release-3.0 release-2.0 release-1.2
+handoff: lp-handoff
 
-release: tall-release
+release: lp-release
+
+release-3.0: tall-release
 
 release-2.0: grade-release
 

@@ -10,20 +10,22 @@ Chroma LFNST Decision Lane: Integration Notes
 1. Hand-off
 ===========
 
-The lane is delivered as one hard block in three parts. Release 1.2 (section
+The lane is delivered as one hard block in four parts. Release 1.2 (section
 7) is the 1,100 MHz part in the 3:2 outline, the layout of release 1.0 after
 ECO 1 and then ECO 2. Release 2.0 (section 8) is the 1,200 MHz speed grade,
 laid out again in the same outline. Release 3.0 (section 9) is the tall
-outline derivative, release 2.0's function at 1,100 MHz in a 1:2 die. ``make
-handoff`` brings the derivative's views and GDS up to date, runs the M7 and
-constraint checks on them and copies the files below into
-``build/tall/handoff``, each with the target that builds it; ``make
-release-2.0`` and ``make release-1.2`` do the same for release 2.0 into
+outline derivative, release 2.0's function at 1,100 MHz in a 1:2 die. Release
+4.0 (section 10) is the low-power part, release 2.0's function at 1,100 MHz in
+release 1.2's slot. ``make handoff`` brings the low-power part's views and GDS
+up to date, runs the M7 and constraint checks on them and copies the files
+below into ``build/lp/handoff``, each with the target that builds it; ``make
+release-3.0``, ``make release-2.0`` and ``make release-1.2`` do the same for
+release 3.0 into ``build/tall/handoff``, for release 2.0 into
 ``build/grade/handoff`` and for release 1.2 into ``build/eco2/handoff``. The
-targets run through ``build/tall/root``, ``build/grade/root`` or
-``build/eco2/root``, folders that give the release targets the part's RTL,
-testbench and layout as their own; the sets of releases 1.0 and 1.1 are made
-from their commits. CORNER
+targets run through ``build/lp/root``, ``build/tall/root``,
+``build/grade/root`` or ``build/eco2/root``, folders that give the release
+targets the part's RTL, testbench and layout as their own; the sets of
+releases 1.0 and 1.1 are made from their commits. CORNER
 stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
 ``shift``, ``capture``, ``mbist`` and ``tap``.
 
