@@ -16,7 +16,7 @@ V_DESIGN        := lp/design.json
 V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch lp/rtl.patch lp/power.patch
 V_RTL_MODULES   := $(sort $(wildcard lp/rtl/*.sv))
 V_TB_PATCHES    := eco/tb.patch eco/tb2.patch grade/tb.patch $(wildcard lp/tb.patch)
-V_LANE_SETTINGS := grade/settings.tcl
+V_LANE_SETTINGS := grade/settings.tcl lp/settings.tcl
 V_PICTURE       := $(PICTURE_DIR)/layout_lp.png
 V_MAKE_ARGS     := SYNTH_EFFORT=high SCAN_STITCH_START=build/flow/5_spares.odb
 
