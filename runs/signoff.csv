@@ -59,6 +59,21 @@ lfnst_lane_eco2,setup_slack_ns,0.043307
 lfnst_lane_eco2,synth_cells,50228
 lfnst_lane_eco2,timed_endpoints,108475
 lfnst_lane_eco2,wire_length_um,313173
+lfnst_lane_lp,bench_pair_interval_cycles,198
+lfnst_lane_lp,bench_pair_latency_cycles,217
+lfnst_lane_lp,cell_area_um2,8763.75
+lfnst_lane_lp,core_area_um2,24945.7
+lfnst_lane_lp,die_area_um2,26358.6
+lfnst_lane_lp,excepted_endpoints,1444
+lfnst_lane_lp,exceptions,16
+lfnst_lane_lp,hold_slack_ns,0.009819
+lfnst_lane_lp,max_delays_ns,0.909
+lfnst_lane_lp,period_ns,0.909
+lfnst_lane_lp,power_mw,38.9584
+lfnst_lane_lp,setup_slack_ns,0.031964
+lfnst_lane_lp,synth_cells,49040
+lfnst_lane_lp,timed_endpoints,108530
+lfnst_lane_lp,wire_length_um,311065
 lfnst_lane_tall,bench_pair_interval_cycles,198
 lfnst_lane_tall,bench_pair_latency_cycles,217
 lfnst_lane_tall,cell_area_um2,8674.87
