@@ -996,6 +996,16 @@ RVT, and cost 0.42 mW more. The descriptor gates took 2,064 sinks off the
 core tree, and with both changes the part is at 39.119 mW, 2.9 mW under the
 goal.
 
+The released layout has two later fixes that change no power figure's
+cause. Each slot descriptor is a register of its own, read through a net
+array, since sign-off's RTL reader took the descriptor array, written from
+eight processes, for a memory; and each scan chain ends on a ``clk_core``
+flop (section 11.5). On that layout the part is at 38.958 mW: sequential
+6.800, clock network 2.899, combinational 1.543 and the macros' Liberty
+power 3.716 mW, with setup slack +32.0 ps, hold slack +9.8 ps and a cell area
+of 8,763.7 um2 (run r18, whole sign-off of ``e79220b``'s layout; the release
+run's figures are in the README).
+
 The Cb/Cr interleave of kernel reads is not made. It needs a second running
 sum in each column, a second holding bank and a second set of the
 evaluation's per-product registers, about 960 scan flip-flops and 350 um2,
@@ -1019,7 +1029,10 @@ The die, core, pin sides and positions, power grid, bumps, floorplan and spare
 provision are release 2.0's, with no change for power. Utilization is held to
 52% +-2 placed and final. The scan chains, lockup latches and BIST are built
 again on the part's placement, and the descriptor gates' flip-flops join the
-chains like every other. The delayed-netlist runs sample the core outputs as
+chains like every other. As in the derivative (section 10), each chain ends
+on a ``clk_core`` flop: the AHB registers lie by the south pins beside
+``scan_out``, which is timed against ``clk_core`` outside shift mode, and the
+part's per-slot descriptor registers moved a chain end onto one of them. The delayed-netlist runs sample the core outputs as
 release 1.0's do at the same period. The BIST status bench runs on the part's
 RTL at 0.909 ns, and with every case it has at 0.833 ns. A unit bench of the
 sequencer checks every product's set of inputs and weights, one buffer read a

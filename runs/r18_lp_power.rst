@@ -200,4 +200,83 @@ fix gives each slot a register of its own, read through a net array
 (``lp/rtl/coef_ingress.sv``, ``e4bd6f5``). On the fix's synthesis,
 ``signoff run signoff/lfnst_lane_lp.toml --only rtl,structure`` passed (rtl 7
 of 7, structure 7 of 7). The fix is laid out, but its power, the project's
-checks, the whole sign-off and the record are still to be run.
+checks, the whole sign-off and the record are run in section 8.
+
+8. Whole sign-off of the descriptor fix
+=======================================
+
+Layout C is the descriptor fix of ``e4bd6f5`` laid out by the same flow in
+the working build. Its project checks and whole sign-off (``make -j4
+lp-signoff`` with ``signoff run signoff/lfnst_lane_lp.toml --record``,
+commit ``ca5c11e``, whose part's sources are those of ``e4bd6f5``) failed
+one check:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 13 items passed, 217 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry:
+           u_ahb_regs.hrdata_q[9] (hclk) to scan_out[10] (clk_core). ...
+   SIGNOFF FAIL lfnst_lane_lp (not signed off): 27 passed; failed:
+   crossings; not applicable: frozen, antenna, rebuilt, levels, faults,
+   record
+
+The capture, mbist and tap modes failed on the same crossing. Every other
+check passed, with power 39.193 mW, setup +32.8 ps and hold +10.9 ps. The
+per-slot descriptor registers changed the flop set, so the scan stitch
+(``flow/6_scan_stitch.tcl``) cut the location order into chains at other
+places, and chain 10 ended on the AHB register ``hrdata_q[9]``, by the south
+pins beside ``scan_out``. Outside shift mode ``scan_out`` is timed against
+``clk_core``, so the hclk flop crossed into the port. The derivative met the
+same fault in its first routed layout and ends each chain on a ``clk_core``
+flop (``scan_end_clock`` in its settings); ``lp/settings.tcl`` now does the
+same for the part (``e79220b``), which turns chain 10 round, since its other
+end is a ``clk_core`` descriptor flop. Only the scan stitch and the stages
+after it changed.
+
+Layout D, the same sources with that setting, then passed the whole
+sign-off in the working build (``signoff run signoff/lfnst_lane_lp.toml
+--record``, commit ``e79220b``):
+
+.. code-block:: text
+
+   PASS  crossings    13 of 13 items passed, 312 s
+   PASS  power        5 of 5 items passed, 786 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lfnst_lane_lp: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Its 15 figures are committed in ``runs/signoff.csv`` (``fd9fcf8``); the
+summary, timing paths and power by unit and kind are
+``signoff/reports/lp_final_summary.txt``, ``lp_timing_paths.txt`` and
+``lp_power_by_unit.txt``, and ``doc/layout_lp.png`` is drawn from it. The
+project's checks on layout D (``make -j2 lp-signoff`` with an empty sign-off
+step, same commit) passed: the layout check on the placed and routed layouts,
+the spare check, M7, scan shift, four-state reset on RTL and netlist, BIST
+through the TAP, the TAP run and BIST over AHB at zero delay, the TAP
+description with IDCODE 0x64C46001 and the delayed runs listed in the
+release notes.
+
+Figures of layout B (sections 4 and 7) and of the fix (layout D), from
+sign-off:
+
+=========================  ========  ========
+Figure                     B         D
+=========================  ========  ========
+power_mw                   39.119    38.958
+sequential (mW)            6.798     6.800
+clock network (mW)         3.069     2.899
+combinational (mW)         1.541     1.543
+macro, Liberty (mW)        3.711     3.716
+coefficient ingress (mW)   1.415     1.425
+clock tree and scan (mW)   3.036     2.865
+setup slack (ps)           +25.6     +32.0
+hold slack (ps)            +7.1      +9.8
+cell area, sign-off (um2)  8,750.3   8,763.7
+synthesized cells          49,040    49,040
+wire length (um)           308,030   311,065
+=========================  ========  ========
+
+The fix's logic is B's, and its ingress power is within 0.01 mW of B's; the
+0.17 mW less in the clock network comes from a different tree over the
+changed placement, not from the fix. The goal is met with 3.04 mW to spare.
