@@ -254,8 +254,10 @@ project's checks on layout D (``make -j2 lp-signoff`` with an empty sign-off
 step, same commit) passed: the layout check on the placed and routed layouts,
 the spare check, M7, scan shift, four-state reset on RTL and netlist, BIST
 through the TAP, the TAP run and BIST over AHB at zero delay, the TAP
-description with IDCODE 0x64C46001 and the delayed runs listed in the
-release notes.
+description with IDCODE 0x64C46001, the final equivalence proof
+(EQUIVALENT), the BIST status bench at 0.909 and 0.833 ns, the sequencer's
+unit bench, and the delayed TAP run, BIST through the TAP and BIST over AHB
+with its macro fault, each with the slow SDF at 0.909 ns (BENCH PASS).
 
 Figures of layout B (sections 4 and 7) and of the fix (layout D), from
 sign-off:
