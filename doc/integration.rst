@@ -443,19 +443,26 @@ reader, as release 2.0 does (section 8).
 10. Release 4.0
 ===============
 
-Release 4.0 is the low-power part, in work. It drops into release 1.2's slot
-with the same die, pins, layers, bumps, clocks, modes and port timing as
-release 1.2 (sections 1 to 5), and it has release 2.0's function, so firmware
-and test programs treat it as release 2.0 at 1,100 MHz: running and done of
+Release 4.0 is the low-power part. It drops into release 1.2's slot with
+the same die, pins, layers, bumps, clocks, modes and port timing as release
+1.2 (sections 1 to 5), and it has release 2.0's function, so firmware and
+test programs treat it as release 2.0 at 1,100 MHz: running and done of
 memory BIST change in one read (section 8), and it must not run above
-1,100 MHz. Its layout, chains, abstract and timing views are its own. Its
-hand-off set, when released, holds the files of section 1 in
-``build/lp/handoff`` with its own manifest, chain description and a TAP
-description with IDCODE 0x64C46001. Firmware reads ``ID`` 0x4C460006.
+1,100 MHz. Its layout, chains, abstract and timing views are its own, so the
+chip's scan patterns and timing must be made again from its chain
+description and views, not reused from release 1.2's. Its hand-off set holds
+the files of section 1 in ``build/lp/handoff`` with its own manifest, chain
+description and a TAP description with IDCODE 0x64C46001. Firmware reads
+``ID`` 0x4C460006.
 
 For the chip's power budget, the part's sign-off power on the workload is
-39.1 mW at the typical corner (run r18, routed layout, before the part's
-whole sign-off), against 43.4 mW for release 1.2. The figure includes 24 mW
-of assumed macro power; the rest is the cells and the macros' Liberty power.
-The part's design-controlled share falls most where the descriptors of the
-pair slots sit, in the ingress by the west pins.
+38.96 mW at the typical corner (run r19), against 43.39 mW for release 1.2
+(run r17). The figure includes 24 mW of assumed macro power, added whatever
+the macros do; the rest, 14.96 mW, is the cells (sequential 6.80, clock
+network 2.90, combinational 1.54 mW) and the macros' Liberty power
+(3.72 mW). The saving is in the ingress, by the west pins, where the pair
+slots' descriptors are clocked only when written, and in the coefficient
+buffers, read once a word. The static drop on the workload is 0.66% on VDD
+and 0.64% on VSS with the bumps of release 1.0. Power and drop rest on the
+SRAMs' typical-only views and the assumed macro power, so the chip should
+budget from its own macro figures where it has them.
