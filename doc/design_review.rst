@@ -241,7 +241,7 @@ P3    the interleave's registers do not fit the    high      every change gets i
 P4    the interleave would not hold the            low       only the kernel reads and the digit registers    the MAC array's power by kind in
       partial-product rows, which follow the                 are claimed                                      run r18
       coefficient that alternates every cycle
-P5    the DEF comparison left out releases 1.1     low       the final DEF of releases 1.0, 1.1, 1.2, 2.0     the comparison in the release
-      and 1.2, whose makes read shared scripts               and 3.0 is compared before and after             run's record (not yet made)
+P5    the DEF comparison left out releases 1.1     low       the final DEF of releases 1.0, 1.1, 1.2, 2.0     run r19: all five equal byte
+      and 1.2, whose makes read shared scripts               and 3.0 is compared before and after             for byte to run r17's
       and the constraints
 ====  ===========================================  ========  ===============================================  ================================

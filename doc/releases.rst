@@ -9,9 +9,10 @@ Chroma LFNST Decision Lane: Release Notes
 
 The README gives the releases by commit and the current parts' figures
 against their targets. This document gives, for each release, how it was
-made, what it closed and what stays open. Release 2.0's figures are those of
-run r15 (``runs/r15_status_fix.rst``), the figures of releases 1.0 to 1.2
-those of runs r09 to r11.
+made, what it closed and what stays open. Release 4.0's figures are those of
+run r19 (``runs/r19_lp_release.rst``), release 3.0's those of run r17,
+release 2.0's those of run r15 (``runs/r15_status_fix.rst``), and the
+figures of releases 1.0 to 1.2 those of runs r09 to r11.
 
 1. Parts
 ========
@@ -25,37 +26,91 @@ BIST changing in one read at a test's end, laid out again on every layer in
 the same outline. Release 3.0 is the tall outline derivative: release 2.0's
 function at 1,100 MHz in a 1:2 die, laid out again with a floorplan of its
 own.
-Release 4.0, in work, is the low-power part: release 2.0's function at
-1,100 MHz in release 1.2's slot, with less workload power.
+Release 4.0 is the low-power part: release 2.0's function at 1,100 MHz in
+release 1.2's slot, with less workload power.
 
-2. Release 4.0, in Work
-=======================
+2. Release 4.0
+==============
 
-Release 4.0 is made from release 2.0's RTL with the version 6 identifiers and
-two power changes (specification, section 11): the sequencer reads each
-coefficient word once for its four inputs, and each slot descriptor of the
-ingress is clocked through its own clock gate. Run r18 took the baseline and
-each change through sign-off's power and slack checks in the working build:
-43.334 mW with the identifiers alone, 43.070 mW with the word-order reads and
-39.119 mW with both (commit ``4516164``), against a goal of at most 42.0 mW.
-On each step the bench passed 17 of 17 with an interval of 198 and a latency
-of 217 cycles, and coverage and mutants passed.
+Release 4.0 runs ``clk_core`` at 909 ps with every limit of release 1.0 and
+one goal more, sign-off's workload power at most 42.0 mW (specification,
+section 11; integration notes, section 10). Its sources are release 2.0's RTL
+and bench with the part's patches after the grade's: ``lp/rtl.patch`` sets
+``ID`` 0x4C460006 and IDCODE 0x64C46001, ``lp/power.patch`` connects
+``scan_en`` to the ingress, and the two modules that the power changes
+rewrite stand whole in ``lp/rtl/`` and replace the patched copies. The bench
+patch ``lp/tb.patch`` expects the new identifiers and changes nothing else;
+it landed in its own commit (``922ecdc``) after lock, design, bench, coverage,
+mutants and the BIST status bench had passed on the part's RTL with the
+identifiers alone. The part's flow is the release flow in ``build/lp/root``,
+with ``grade/settings.tcl`` and ``lp/settings.tcl`` read after the shared
+settings, release 2.0's floorplan and spare stage, and synthesis at the
+grade's high effort.
 
-Open:
+Closed in release 4.0:
 
-* A whole sign-off of change B's layout failed the ``rtl`` check (the
-  descriptor array read as a memory); the fix (``e4bd6f5``) is synthesized
-  and laid out, but its power, whole sign-off, record in
-  ``runs/signoff.csv`` and the project's checks on its routed layout are
-  still to be run, with the clean ``make signoff`` of all six configurations
-  and releases 1.0 to 3.0's final DEF compared to run r17's.
-* The release bars, the hand-off set and its manifest.
-* The clock tree's buffers are left to the tree builder, whose choice of
-  threshold voltage moved the clock network by 0.42 mW between two layouts
-  of run r18.
-* The integration notes for the part.
+* the baseline with the identifiers alone (43.334 mW) and each power change
+  judged on its own layout through sign-off's power and slack, with power by
+  unit and kind from ``scripts/power_by_unit.py`` (run r18);
+* the coefficient words read once for their four inputs, in the buffer's
+  word order with each input's kernel address (0.67 mW less in the
+  coefficient buffers), with a unit bench of the sequencer that fails on
+  release 2.0's sequencer on the read count alone;
+* each slot descriptor of the ingress behind its own clock gate with
+  ``scan_en`` as test enable (2.7 mW less in the ingress), every flop on the
+  chains;
+* the goal: 38.958 mW in run r19, against at most 42.0 mW and release 1.2's
+  43.389 mW; interval 198 and latency 217 cycles as before, no new timing
+  exception, setup +32.0 ps and hold +9.8 ps in every mode;
+* two faults found by whole sign-offs and mended at their cause: the
+  descriptor array read as a memory by sign-off's RTL reader (``e4bd6f5``),
+  and a chain ending on an hclk flop beside ``scan_out`` (``e79220b``);
+* ``make signoff`` in one piece from a clean checkout, with SIGNOFF PASS for
+  the six configurations and every project check passing, and the final DEF
+  of releases 1.0 to 3.0 equal byte for byte to run r17's (run r19, review
+  row P5);
+* ``make release`` on that build: ``signoff run signoff/lfnst_lane_lp.toml
+  --release`` (SIGNOFF PASS, 29 passed), the hand-off set of 20 files in
+  ``build/lp/handoff`` with its own manifest naming the clean commit
+  ``fd9fcf8``, chain and TAP descriptions, and each mode's standalone
+  constraints timed equal to sign-off on its parasitics (``check-sdc``);
+* no build target writes into the working tree: pictures go to
+  ``build/pictures`` and ``make pictures`` copies them for a commit;
+* on the part's layout and netlist: the layout and spare checks, scan shift
+  through every chain, four-state reset on RTL and netlist, BIST through the
+  TAP and over AHB with the kernel reload at zero delay and with the slow
+  corner's SDF at 0.909 ns, the TAP description with IDCODE 0x64C46001, the
+  M7 check on GDS and abstract, the final netlist proved equal to its RTL,
+  and the BIST status bench at 0.909 and 0.833 ns;
+* continuous integration on the part: the lock of every configuration,
+  ``--only lock,design,bench,coverage,mutants``, the status bench and the
+  sequencer's unit bench on ``lfnst_lane_lp``, and the part through placement
+  with the layout check, the early sign-off and the equivalence proof;
+* the opening comment of ``tall/2_floorplan.tcl`` now says that the MAC array
+  lies south of the stacks, with the derivative's DEF unchanged.
+
+Open in release 4.0:
+
+* The clock tree's buffers are left to the tree builder. Its choice of
+  threshold voltage moved the clock network by 0.42 mW between two layouts of
+  run r18 with the same floorplan; binding the tree to RVT buffers would make
+  the figure steadier and is not done.
+* The Cb/Cr interleave of kernel reads is not made (review rows P1 to P4): it
+  would need about 960 more scan flops where the die has about 100 um2 before
+  54% final, and the goal is met without it. Drivers and broadcast buses were
+  not changed.
+* Final utilization is 53.9%, within 52% +-2 but near its edge, so an ECO
+  that adds cells has little room.
+* The part's power and drop rest on the SRAMs' typical-only views and the
+  assumed macro power, as in every release.
 * The testbench's pending file that the part's plan names does not exist in
-  the project; no bench row is pending.
+  the project or its locked files; no bench row is pending.
+* Carried over from release 3.0 and earlier: no boundary register and an
+  IDCODE manufacturer field of 0; the TAP's ``MBIST_STATUS`` keeps its
+  unmasked done; release 1.0's two mutant survivors; the typical SPEF from
+  the layout tool; the bench weaknesses and the status bench's reach listed
+  under release 2.0; the simulator's exit status on an aborted bench and its
+  report-only, unconditional-only handling of SDF.
 
 3. Release 3.0
 ==============
