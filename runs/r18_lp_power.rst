@@ -137,8 +137,8 @@ clock tree and scan        3.870     4.290     3.036
 =========================  ========  ========  ========
 
 Change B's layout meets the goal, 39.119 mW against at most 42.0 mW, with
-2.88 mW to spare; the whole sign-off of that layout is taken in the release
-run.
+2.88 mW to spare; the whole sign-off of that layout and of its fixes is in
+sections 7 and 8, and the release run is run r19.
 
 5. Cases of the plan not taken
 ==============================
@@ -157,9 +157,9 @@ run.
 6. Not checked here
 ===================
 
-Power and slack only were run on these layouts. The whole sign-off, the
-project's checks and the record of change B's layout are those of the
-release run. The unit bench of the sequencer (``make lp-check-sequencer``)
+Power and slack only were run on the three layouts of sections 1 to 4. The
+whole sign-off and the project's checks of change B's layout and its fixes
+are in sections 7 and 8. The unit bench of the sequencer (``make lp-check-sequencer``)
 passed on change A's RTL and failed, as it must, on release 2.0's sequencer
 on the read count alone (68 of 68 products). ``scripts/power_by_unit.py``
 was seen to fail on a run with one instance removed, one total not the sum of
