@@ -111,8 +111,8 @@ Reset the lane as follows at boot.
 #. Send the luma map of CTU 0, then the coefficient stream.
 
 The TAP may be left without a clock in normal operation. ``tdo`` and
-``tdo_en`` are 0 while ``trst_n`` is low, and memory BIST cannot start while
-``test_mode`` is 0.
+``tdo_en`` are 0 while ``trst_n`` is low, and the TAP cannot start memory
+BIST while ``test_mode`` is 0.
 
 3. Timing at the Ports
 ======================

@@ -192,8 +192,13 @@ accepted is always taken whole.
 * Load state is requested or the grant is high, or the bridge is not yet idle
   after the grant fell (at a boundary).
 * Memory BIST has been started and has not finished (at a boundary).
-* All eight pair slots are in use, or the message queue is full (at a
-  boundary).
+* At a boundary, all eight pair slots are in use or the message queue, of
+  eight messages, is full (a marker needs two free entries).
+
+Apart from a core reset, ``coef_ready`` is 1 from header 0 to the last beat of
+a message. How many headers are still accepted after ``CTRL.LOAD`` rises or
+BIST starts is free. Every accepted pair finishes before the grant rises or
+the March starts.
 
 3. Luma map stream
 ==================
@@ -209,8 +214,9 @@ reset and after memory BIST, so the first map after either goes to bank 0.
 Each bank is empty, filling or complete. It is filling from its first word,
 and complete after its 256th. A bank becomes empty again when the end-of-CTU
 marker of its CTU leaves the lookup stage. ``lmap_ready`` is 0 while the core
-is in reset, while the March test runs, and whenever the bank that the next word
-goes to is complete. Both banks are empty after reset and after memory BIST.
+is in reset, from the start of the March until the edge after the one that
+sets done, and whenever the bank that the next word goes to is complete. It is
+1 otherwise. Both banks are empty after reset and after memory BIST.
 
 A CCLM pair waits in the lookup stage until its CTU's bank is complete. So
 does an end-of-CTU marker, so that a marker never frees a bank that is still
@@ -276,10 +282,11 @@ i, in the order of the kernel's rows.
 
 The slave follows AHB-Lite. A transfer is taken in a cycle in which ``hsel``,
 ``hready`` and ``htrans[1]`` are 1. Every transfer must be a word
-(``hsize`` = 2); any other size ends with an ERROR response. ``haddr[1:0]``
-is ignored. IDLE and BUSY transfers get an OKAY response with no wait state.
-An ERROR response takes two cycles, the first with ``hreadyout`` at 0, both
-with ``hresp`` at 1. ``hreadyout`` is 1 during ``hresetn``, and a transfer
+(``hsize`` = 2); any other size ends with an ERROR response and has no
+effect. ``haddr[1:0]`` is ignored. IDLE and BUSY transfers get an OKAY
+response with no wait state. An ERROR response takes two cycles, the first
+with ``hreadyout`` at 0, both with ``hresp`` at 1. ``hreadyout`` is 1 from the
+first rising edge of ``hclk`` that samples ``hresetn`` at 0, and a transfer
 issued in the first cycle after ``hresetn`` rises is served normally.
 
 5.2 Registers
@@ -353,7 +360,9 @@ A transfer that waits for the core crosses a two-stage synchronizer in each
 direction and, for a kernel word, the three-cycle read of the macro. At the
 nominal clocks of section 1 it completes after six to eight wait states, eight
 only directly behind another such transfer. A core reset that cuts it off can
-add one more before the ERROR response. No transfer has more than nine wait
+add one more before the ERROR response. Register transfers have no wait
+state. A ``KCMD`` write waits for the core like a kernel word when bit 0 is 1,
+and has one wait state when it is 0. No transfer has more than nine wait
 states, counting the first cycle of an ERROR response.
 
 5.4 Load sequence
@@ -365,9 +374,8 @@ Software loads the kernels as follows.
 #. Poll ``STATUS`` until ``GRANT`` is 1. The core raises the grant once it has
    stopped taking pairs at a message boundary and every accepted pair has
    left the result port.
-#. Write the kernel words. The first word written to a macro under each
-   grant (a high-half write) clears the kernel-valid flag, so pairs stay
-   blocked if the load is cut short.
+#. Write the kernel words. Every high-half write clears the kernel-valid
+   flag, so pairs stay blocked until ``KCMD`` follows the last word.
 #. Write ``KCMD`` = 1. The core sets the kernel-valid flag.
 #. Write ``CTRL.LOAD`` = 0. The grant falls, and pairs are taken again once
    the bridge is idle and ``KERNEL_VALID`` is 1.
@@ -560,6 +568,10 @@ Reset           Outcome
                 ``IDCODE`` selected and the BIST request at 0. The core is not
                 affected.
 ==============  ==============================================================
+
+A kernel word write that ``rst_core_n`` or ``hresetn`` cuts off may have
+written its word, and a ``KCMD`` write that ``hresetn`` cuts off may have set
+kernel-valid.
 
 The stream outputs follow ``rst_core_n`` on the rising edges of ``clk_core``
 listed below. Edge 1 is the first edge that samples ``rst_core_n`` at 0, and

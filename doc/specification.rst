@@ -85,9 +85,10 @@ BIST pass bits         core, tck,    change only at the end of a March,
 =====================  ============  ===================================
 
 ``CTRL.MBIST`` and the read of the pass bits by the fabric are added in
-release 1.1. The synchronizer of ``CTRL.MBIST`` is the only one that the core
-reset clears, so that a request that stands through a core reset is seen
-again as a rise.
+release 1.1. The core reset clears the synchronizer of ``CTRL.MBIST``, so
+that a request that stands through a core reset is seen again as a rise. It
+also clears the bridge's load, grant-echo and request synchronizers on the
+core side, so that the grant stays low until the fabric has seen it low.
 
 2.3 Modes
 ---------
