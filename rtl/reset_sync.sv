@@ -11,8 +11,9 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  // Both stages sample the raw reset, so assertion and release each take two
-  // edges and the reset is held without an asynchronous path.
+  // The first stage samples the raw reset and the second samples the first,
+  // so assertion and release each take two edges and the reset is held
+  // without an asynchronous path.
   always_ff @(posedge clk) begin
     stage1_q <= reset_n_in;
     stage2_q <= stage1_q;
