@@ -159,7 +159,8 @@ ci-early: $(FLOW_DIR)/7_place.odb
 # under work, through its function checks, the BIST status bench, the
 # sequencer's unit bench on its RTL and on release 2.0's, placement,
 # the placed layout check, the early sign-off and the equivalence proof of the
-# placed netlist. make signoff runs every check of all six configurations.
+# placed netlist, and then checks the power window of all six configurations.
+# make signoff runs every check of all six configurations.
 CI_BASE_CHECKS := lock,design,bench
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
@@ -176,7 +177,8 @@ ci-lp: $(CELL_LIBS)
 	  check-placed early equiv-place)
 
 ci: model-check ci-locks ci-lp
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) --no-print-directory check-power-window
+	@echo "ci: 11 passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 
@@ -319,6 +321,38 @@ check-netlist-tap: $(CELL_MODELS) $(GATE_MODELS)
 	$(call copy_netlist,tap)
 	printf '%s\n' $(call gate_files,tap) $(BENCH_FILES) > $(CHECK_DIR)/tap/files.f
 	$(call run_check,$(CHECK_DIR)/tap/files.f,lfnst_lane_tb,+test=tap +period_ns=$(CORE_PERIOD_NS),$(CHECK_DIR)/tap/sim.log,BENCH PASS)
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+
+# Sign-off's power window of each configuration must lie within sustained
+# evaluation: from the first pair that the workload's RTL run accepts to its
+# last result, and cover 99% of that span. A window that starts at 0, where the
+# kernel load of boot would count, must fail. Each entry is the configuration,
+# its design file and its core period.
+POWER_WINDOWS := lfnst_lane:design.json:0.909 lfnst_lane_eco1:eco/design.json:0.909 \
+                 lfnst_lane_eco2:eco/design2.json:0.909 lfnst_lane_1200:grade/design.json:0.833 \
+                 lfnst_lane_tall:tall/design.json:0.909 lfnst_lane_lp:lp/design.json:0.909
+WINDOW_DIR    := $(CHECK_DIR)/power_window
+
+.PHONY: check-power-window
+check-power-window: $(GATE_MODELS) build/eco/src/applied build/eco2/src/applied grade-src tall-src lp-src
+	@mkdir -p $(WINDOW_DIR)
+	$(foreach entry,$(POWER_WINDOWS),$(call power_window,$(subst :, ,$(entry)))$(newline))
+	-python3 scripts/power_window.py check $(WINDOW_DIR)/lfnst_lane.log --period-ns 0.909 --window 0 37230 \
+	  > $(WINDOW_DIR)/bad.log 2>&1
+	@grep -q "FAIL window: the window starts" $(WINDOW_DIR)/bad.log \
+	  || { cat $(WINDOW_DIR)/bad.log; echo "a window from 0 ns did not fail"; exit 1; }
+	@echo "check-power-window: a window from 0 ns fails, as expected"
+
+power_window = $(call power_window_run,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
+define power_window_run
+	python3 scripts/power_window.py files --design $(2) --models $(GATE_MODELS) > $(WINDOW_DIR)/$(1).f
+	$(call simulate,$(WINDOW_DIR)/$(1).f,lfnst_lane_tb,+test=workload +trace +period_ns=$(3),$(WINDOW_DIR)/$(1).log) \
+	  || { tail -n 20 $(WINDOW_DIR)/$(1).log; exit 1; }
+	python3 scripts/power_window.py check $(WINDOW_DIR)/$(1).log --period-ns $(3) --config signoff/$(1).toml
+endef
 
 # The same two runs with the delays of the slow corner, at its period. The
 # simulator only reports timing checks, so the run passes on BENCH PASS and
@@ -650,7 +684,8 @@ include eco/eco2.mk
 VARIANTS        := grade tall lp
 VARIANT_TARGETS := src function synth place layout views figures picture chains equiv-place equiv \
                    early check-placed models checks sdf sdf-bist sdf-tap sdf-fabric signoff handoff \
-                   release check-status check-status-bad check-sequencer check-sequencer-bad power-sources \
+                   release check-status check-status-bad check-fabric-reset check-fabric-reset-bad \
+                   check-sequencer check-sequencer-bad power-sources \
                    power-table
 variant_make     = +$(MAKE) --no-print-directory VARIANT=$(1) $(addprefix variant-,$(2))
 

@@ -256,12 +256,13 @@ set stack_pad_extension 0.027
 # Via pitch that the rule deck needs between M8 and M9
 set cut_pitch_m8_m9     0.114
 
-# Bumps for the drop analysis: the first of each rail, half a pitch apart, so that
-# four columns of each fit on the die and the SRAM bands lie between them
+# Bumps for the drop analysis: one array on a 50 um pitch shared by both rails,
+# which alternate from site to site in a checkerboard, VDD at the first site
 set bump_pitch          50.0
 set bump_pad            16.0
 set bump_point_step     4.0
-set bump_offsets        {VDD {11.0 16.0} VSS {36.0 41.0}}
+set bump_origin         {11.0 16.0}
+set bump_rails          {VDD VSS}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -29,16 +29,21 @@ set die_height [expr {double([$die dy]) / $dbu}]
 # Bumps
 # ----------------------------------------------------------------------------
 
-# Each rail has a bump every pitch in both directions, from the offset of its first
-# bump; only pads that lie wholly on the die are kept.
+# One array on bump_pitch in both directions from bump_origin, with the rails
+# of bump_rails taking turns from site to site in a checkerboard; only pads that
+# lie wholly on the die are kept.
 set half_pad [expr {$bump_pad / 2.0}]
-proc bump_sites {offset} {
-  global bump_pitch half_pad die_width die_height
-  lassign $offset x0 y0
+proc bump_sites {net} {
+  global bump_pitch bump_origin bump_rails half_pad die_width die_height
+  lassign $bump_origin x0 y0
+  set rails [llength $bump_rails]
   set sites {}
-  for {set x $x0} {$x + $half_pad <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $y0} {$y + $half_pad <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set column 0} {$x0 + $column * $bump_pitch + $half_pad <= $die_width} {incr column} {
+    set x [expr {$x0 + $column * $bump_pitch}]
+    for {set row 0} {$y0 + $row * $bump_pitch + $half_pad <= $die_height} {incr row} {
+      set y [expr {$y0 + $row * $bump_pitch}]
       if {$x - $half_pad < 0 || $y - $half_pad < 0} continue
+      if {[lindex $bump_rails [expr {($column + $row) % $rails}]] ne $net} continue
       lappend sites [list $x $y]
     }
   }
@@ -65,12 +70,12 @@ proc straps {net_name layer_name} {
 # The pad lands on the M9 straps beneath it, so each of them gets a point every
 # bump_point_step along the pad, and each M8 strap one at every crossing with them.
 set output [open $sources_file w]
-dict for {net offset} $bump_offsets {
+foreach net $bump_rails {
   set points {}
   set bumps 0
   set m9 [straps $net M9]
   set m8 [straps $net M8]
-  foreach site [bump_sites $offset] {
+  foreach site [bump_sites $net] {
     lassign $site x y
     set columns {}
     foreach box $m9 {

@@ -60,11 +60,9 @@ set pin_locations [list \
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Two bump columns a rail fit the 115 um die on the 50 um pitch; they are set
-# so that the widest strip without a bump of a rail is as narrow as the pitch
-# allows (VDD at 21 and 71 um, VSS at 46 and 96 um). The 230 um height holds
-# five rows of VDD bumps and four of VSS.
-set bump_offsets        {VDD {21.0 16.0} VSS {46.0 41.0}}
+# The 115 um die holds two columns of the bump array (21 and 71 um) and the
+# 230 um height five rows, so each rail gets five bumps.
+set bump_origin         {21.0 16.0}
 
 # ----------------------------------------------------------------------------
 # Macro columns, for the layout check
