@@ -156,8 +156,9 @@ ci-early: $(FLOW_DIR)/7_place.odb
 
 # Releases 1.0 to 3.0 keep their RTL, testbench and layout, so continuous
 # integration holds only their lock, and takes the low-power part, the layout
-# under work, through its function checks, the BIST status bench, the
-# sequencer's unit bench on its RTL and on release 2.0's, placement,
+# under work, through its function checks, the BIST status bench, the bench
+# of status and grant across a bus reset on its RTL with and without the
+# mend, the sequencer's unit bench on its RTL and on release 2.0's, placement,
 # the placed layout check, the early sign-off and the equivalence proof of the
 # placed netlist, and then checks the power window of all six configurations.
 # make signoff runs every check of all six configurations.
@@ -173,8 +174,8 @@ ci-locks:
 	$(SIGNOFF_TURN) signoff run signoff/lfnst_lane_tall.toml --only lock --out build/signoff/tall_ci_lock
 
 ci-lp: $(CELL_LIBS)
-	$(call variant_make,lp,function check-status check-status-bad check-sequencer check-sequencer-bad \
-	  check-placed early equiv-place)
+	$(call variant_make,lp,function check-status check-status-bad check-fabric-reset check-fabric-reset-bad \
+	  check-sequencer check-sequencer-bad check-placed early equiv-place)
 
 ci: model-check ci-locks ci-lp
 	$(MAKE) --no-print-directory check-power-window

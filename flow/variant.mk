@@ -159,7 +159,7 @@ V_CHECK_ARGS  = BIST_FABRIC_ARGS="+test=bist_fabric $(V_FAULT_ARGS)"
 variant-models: variant-views $(V_SRC)/applied
 	$(V_AFTER) build/checks/cells/cells.v build/checks/cells/clock_gates.v
 
-variant-checks: variant-models variant-check-status
+variant-checks: variant-models variant-check-status variant-check-fabric-reset
 	$(call check_layout,$(V_FLOW)/7_place.def)
 	$(call check_layout,$(V_FLOW)/final.def)
 	SPARE_DEF=$(V_FLOW)/final.def LANE_SETTINGS="$(V_LANE_SETTINGS)" openroad -no_splash -exit scripts/check_spares.tcl
@@ -233,3 +233,53 @@ variant-check-status-bad:
 	    || { echo "release 1.2: $$property did not fail"; exit 1; }; \
 	done
 	@echo "$(STATUS_BAD_DIR)/sim.log: STATUS CROSSING FAIL, as expected"
+
+# ----------------------------------------------------------------------------
+# Status and grant across a bus reset
+# ----------------------------------------------------------------------------
+
+# The whole lane with the clock gate and SRAM models: reads from the first
+# cycle after hresetn must show the core's settled flags, and a grant read as
+# 1 after it must be honoured, over a sweep of the core clock's phase. It runs
+# at the nominal 0.909 ns and at the part's own period. The RTL files are
+# those of the part's design.json, in its order.
+FABRIC_RESET_DIR     := $(V_DIR)/fabric_reset_check
+FABRIC_RESET_PERIODS := $(sort 0.909 $(V_PERIOD_NS))
+fabric_reset_rtl     := $(shell sed -n 's/^ *"build\/$(VARIANT)\/src\/rtl\/\([^"]*\.sv\)",*$$/\1/p' $(V_DESIGN))
+fabric_reset_list     = printf '%s\n' $(addprefix $(1)/,$(fabric_reset_rtl)) $(SIM_MODELS) \
+                          grade/fabric_reset_tb.sv > $(2)
+
+.PHONY: variant-check-fabric-reset
+variant-check-fabric-reset: $(V_SRC)/rtl.applied $(GATE_MODELS)
+	@test -n "$(fabric_reset_rtl)" || { echo "$(V_DESIGN) lists no RTL files"; exit 1; }
+	@mkdir -p $(FABRIC_RESET_DIR)
+	$(call fabric_reset_list,$(V_SRC)/rtl,$(FABRIC_RESET_DIR)/files.f)
+	$(foreach period,$(FABRIC_RESET_PERIODS),$(call run_check,$(FABRIC_RESET_DIR)/files.f,fabric_reset_tb,+core_period_ns=$(period),$(FABRIC_RESET_DIR)/sim_$(period).log,FABRIC RESET PASS)$(newline))
+
+# The same bench on the part's RTL without the mend, which must fail with
+# both properties, in no setup step and not on a compile error. It runs at
+# 0.909 ns alone: at 0.833 ns the core drops the old grant on its third edge
+# after edge A, which in a simulation without delays always comes before
+# edge B, so no read can see the grant left from before the reset.
+FABRIC_RESET_BAD_DIR := $(FABRIC_RESET_DIR)/unmended
+
+.PHONY: variant-check-fabric-reset-bad
+variant-check-fabric-reset-bad: $(GATE_MODELS)
+	@test -n "$(fabric_reset_rtl)" || { echo "$(V_DESIGN) lists no RTL files"; exit 1; }
+	rm -rf $(FABRIC_RESET_BAD_DIR)
+	mkdir -p $(FABRIC_RESET_BAD_DIR)
+	cp -r rtl $(FABRIC_RESET_BAD_DIR)/
+	for patch in $(filter-out grade/fabric_reset.patch,$(V_RTL_PATCHES)); do \
+	  patch -p1 -s -d $(FABRIC_RESET_BAD_DIR) < $$patch || exit 1; done
+	for module in $(V_RTL_MODULES); do cp $$module $(FABRIC_RESET_BAD_DIR)/rtl/ || exit 1; done
+	$(call fabric_reset_list,$(FABRIC_RESET_BAD_DIR)/rtl,$(FABRIC_RESET_BAD_DIR)/files.f)
+	-$(call simulate,$(FABRIC_RESET_BAD_DIR)/files.f,fabric_reset_tb,+core_period_ns=0.909,$(FABRIC_RESET_BAD_DIR)/sim.log)
+	@tail -n 1 $(FABRIC_RESET_BAD_DIR)/sim.log | grep -qx "FABRIC RESET FAIL" \
+	  || { tail -n 20 $(FABRIC_RESET_BAD_DIR)/sim.log; echo "unmended RTL: no FABRIC RESET FAIL"; exit 1; }
+	@for property in "status after reset" "grant honoured"; do \
+	  grep -q "fabric reset: $$property failed" $(FABRIC_RESET_BAD_DIR)/sim.log \
+	    || { echo "unmended RTL: $$property did not fail"; exit 1; }; \
+	done
+	@if grep -q "fabric reset: setup failed" $(FABRIC_RESET_BAD_DIR)/sim.log; then \
+	  echo "unmended RTL: a setup step failed"; exit 1; fi
+	@echo "$(FABRIC_RESET_BAD_DIR)/sim.log: FABRIC RESET FAIL, as expected"
