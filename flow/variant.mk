@@ -159,7 +159,7 @@ V_CHECK_ARGS  = BIST_FABRIC_ARGS="+test=bist_fabric $(V_FAULT_ARGS)"
 variant-models: variant-views $(V_SRC)/applied
 	$(V_AFTER) build/checks/cells/cells.v build/checks/cells/clock_gates.v
 
-variant-checks: variant-models variant-check-status variant-check-fabric-reset
+variant-checks: variant-models variant-check-status
 	$(call check_layout,$(V_FLOW)/7_place.def)
 	$(call check_layout,$(V_FLOW)/final.def)
 	SPARE_DEF=$(V_FLOW)/final.def LANE_SETTINGS="$(V_LANE_SETTINGS)" openroad -no_splash -exit scripts/check_spares.tcl
@@ -242,7 +242,8 @@ variant-check-status-bad:
 # cycle after hresetn must show the core's settled flags, and a grant read as
 # 1 after it must be honoured, over a sweep of the core clock's phase. It runs
 # at the nominal 0.909 ns and at the part's own period. The RTL files are
-# those of the part's design.json, in its order.
+# those of the part's design.json, in its order. A part whose RTL carries the
+# mend (grade/fabric_reset.patch) adds the check to its own checks.
 FABRIC_RESET_DIR     := $(V_DIR)/fabric_reset_check
 FABRIC_RESET_PERIODS := $(sort 0.909 $(V_PERIOD_NS))
 fabric_reset_rtl     := $(shell sed -n 's/^ *"build\/$(VARIANT)\/src\/rtl\/\([^"]*\.sv\)",*$$/\1/p' $(V_DESIGN))
