@@ -68,19 +68,27 @@ dict for {band spec} $logic_bands {
   dict set band_widths $band [expr {$logic_width * $share}]
 }
 
+# A part may fix a column's west edge instead (macro_columns, by column)
+proc column_x {column x} {
+  if {[info exists ::macro_columns] && [dict exists $::macro_columns $column]} {
+    return [dict get $::macro_columns $column]
+  }
+  return $x
+}
+
 set x [expr {$core_margin + [dict get $band_widths ingress] + $lmap_channel}]
-set x [place_stack lmap $x [dict get $roles lmap names] [dict get $roles lmap orientations]]
+set x [place_stack lmap [column_x lmap $x] [dict get $roles lmap names] [dict get $roles lmap orientations]]
 set x [expr {$x + $lmap_width + $macro_pair_gap}]
-set x [place_stack coef $x [dict get $roles coef names] [dict get $roles coef orientations]]
+set x [place_stack coef [column_x coef $x] [dict get $roles coef names] [dict get $roles coef orientations]]
 set x [expr {$x + $coef_width + $coef_channel}]
 
 lassign [dict get $roles kernel names] kernel0 kernel1 kernel2 kernel3
 lassign [dict get $roles kernel orientations] orient0 orient1
-set x [place_stack kernel $x [list $kernel0 $kernel2] $orient0]
+set x [place_stack kernel [column_x kernel_west $x] [list $kernel0 $kernel2] $orient0]
 set x [expr {$x + $kernel_width + $kernel_channel + [dict get $band_widths mac] + $kernel_channel}]
-set x [place_stack kernel $x [list $kernel1 $kernel3] $orient1]
+set x [place_stack kernel [column_x kernel_east $x] [list $kernel1 $kernel3] $orient1]
 set x [expr {$x + $kernel_width + [dict get $band_widths eval] + $level_channel}]
-place_stack level $x [dict get $roles level names] [dict get $roles level orientations]
+place_stack level [column_x level $x] [dict get $roles level names] [dict get $roles level orientations]
 
 dict for {band width} $band_widths {
   puts [format "Band: %-8s %7.1f um2 %6.2f um" $band [dict get $band_area $band] $width]

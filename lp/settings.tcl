@@ -13,3 +13,14 @@
 # registers moved the chain ends. Each chain now ends on a clk_core flop, as
 # in the derivative.
 set scan_end_clock      clk_core
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Macro columns of release 2.0, west edges in um. The bands of the part's own
+# netlist moved every column four sites east, where an M5 track crosses the
+# coefficient regfiles' edge pins 2 nm inside the macro's edge: the router's
+# via to M5 there meets the ends of the macro's M4 supply stripes, and 629
+# markers stayed after routing.
+set macro_columns       {lmap 34.452 coef 43.038 kernel_west 59.400 kernel_east 115.452 level 181.332}
