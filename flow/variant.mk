@@ -188,10 +188,12 @@ variant-handoff: variant-views $(V_SRC)/applied
 	@test -f $(V_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(V_SIGNOFF_RUN): make signoff first"; exit 1; }
 	$(V_AFTER) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(V_SIGNOFF_RUN)
 
+# The hand-off constraints are timed before the release bars, so that a part
+# with an open item still gets them checked
 variant-release: variant-handoff
-	$(V_SIGNOFF) --release --out build/signoff/$(VARIANT)_release
 	$(V_AFTER) check-sdc SDC_REFERENCE=$(CURDIR)/$(V_SIGNOFF_RUN)/report.json \
 	  SDC_SPEF=$(CURDIR)/$(V_SIGNOFF_RUN)/parasitics/SS.spef SIGNOFF_SPEF_RUN=$(CURDIR)/$(V_SIGNOFF_RUN)
+	$(V_SIGNOFF) --release --out build/signoff/$(VARIANT)_release
 
 # ----------------------------------------------------------------------------
 # Crossing of the BIST status
