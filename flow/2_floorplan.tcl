@@ -68,10 +68,10 @@ dict for {band spec} $logic_bands {
   dict set band_widths $band [expr {$logic_width * $share}]
 }
 
-# A part may fix a column's west edge instead (macro_columns, by column)
+# A part may fix a column's west edge instead (macro_column_edges, by column)
 proc column_x {column x} {
-  if {[info exists ::macro_columns] && [dict exists $::macro_columns $column]} {
-    return [dict get $::macro_columns $column]
+  if {[info exists ::macro_column_edges] && [dict exists $::macro_column_edges $column]} {
+    return [dict get $::macro_column_edges $column]
   }
   return $x
 }

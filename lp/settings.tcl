@@ -23,4 +23,4 @@ set scan_end_clock      clk_core
 # coefficient regfiles' edge pins 2 nm inside the macro's edge: the router's
 # via to M5 there meets the ends of the macro's M4 supply stripes, and 629
 # markers stayed after routing.
-set macro_columns       {lmap 34.452 coef 43.038 kernel_west 59.400 kernel_east 115.452 level 181.332}
+set macro_column_edges  {lmap 34.452 coef 43.038 kernel_west 59.400 kernel_east 115.452 level 181.332}
