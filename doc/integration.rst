@@ -114,6 +114,12 @@ The TAP may be left without a clock in normal operation. ``tdo`` and
 ``tdo_en`` are 0 while ``trst_n`` is low, and the TAP cannot start memory
 BIST while ``test_mode`` is 0.
 
+A bus reset alone (``hresetn`` with the core running) leaves the core's
+flags as they are. Release 4.0 serves an access from the first cycle after
+it with those flags. On releases 1.0 to 3.0 firmware must wait eight ``hclk``
+cycles after ``hresetn`` rises before its first access, because the reset
+clears the fabric's synchronizers of the flags (interface, section 8).
+
 3. Timing at the Ports
 ======================
 
@@ -159,7 +165,9 @@ check. ``hresetn`` is timed as an AHB input.
 The die is 198.828 x 132.570 um, with its origin at the lower left corner.
 The outline, pin sides and layers are given in the specification, section 7.
 The block routes signals on M1 to M7. M8 and M9 carry the block's power mesh,
-which the chip's bumps feed directly on a 50 um pitch for each rail.
+which the chip's bumps feed directly from one array on a 50 um pitch shared
+by VDD and VSS in a checkerboard, VDD at x = 11 um and y = 16 um from the
+block's origin (six bumps a rail).
 
 Every third M7 track is left empty for the chip's vertical buses over the
 block. The chip may route M7 wires of the layer's least width on the tracks
@@ -421,9 +429,10 @@ AHB, TAP, scan,            south edge (133 pins) on M5; ``rst_core_n`` at
 ``tck``, ``rst_core_n``
 M7 reserved tracks         first at x = 0.144 um, pitch 0.192 um, 599 tracks
                            (the last at x = 114.960 um)
-bumps, each rail           two columns on a 50 um pitch: VDD at x = 21 and
-                           71 um from y = 16 um (five rows), VSS at x = 46
-                           and 96 um from y = 41 um (four rows)
+bumps                      one 50 um array shared by both rails in a
+                           checkerboard, columns at x = 21 and 71 um, rows
+                           from y = 16 um (five), VDD at (21, 16) um, five
+                           bumps a rail
 =========================  ==================================================
 
 The pins' exact positions are those of the abstract ``lfnst_lane.lef`` in the

@@ -310,7 +310,8 @@ Address  Name                Access  Content
 
 Writes to ``ID``, ``STATUS`` and ``MBIST_RESULT`` are ignored with an OKAY
 response. ``STATUS`` bits are core-domain flags seen through synchronizers,
-so they lag the core by up to four ``hclk`` cycles. ``KCMD`` reads as 0.
+so they lag the core by up to four ``hclk`` cycles, from the first cycle
+after ``hresetn`` on as well in release 4.0 (section 8). ``KCMD`` reads as 0.
 ``CTRL`` and the write staging register are cleared by ``hresetn`` only.
 Unused bits of every register read as 0.
 
@@ -564,6 +565,10 @@ Reset           Outcome
                 drop the grant, and pairs resume once the bridge is idle. A
                 kernel write made under the grant has already cleared
                 kernel-valid, so pairs resume only after a complete load.
+                In release 4.0 the synchronizers that bring the grant,
+                kernel-valid and BIST running and done into ``hclk`` are
+                not cleared, and the fabric takes the grant again only once
+                it has seen it low.
 ``trst_n``      Synchronous to ``tck``. The TAP goes to Test-Logic-Reset with
                 ``IDCODE`` selected and the BIST request at 0. The core is not
                 affected.
@@ -572,6 +577,17 @@ Reset           Outcome
 A kernel word write that ``rst_core_n`` or ``hresetn`` cuts off may have
 written its word, and a ``KCMD`` write that ``hresetn`` cuts off may have set
 kernel-valid.
+
+In releases 1.0 to 3.0 ``hresetn`` clears those four synchronizers. Reads of
+``STATUS`` and ``MBIST_RESULT`` whose address is taken on the first or second
+edge after ``hresetn`` then return 0 whatever the core's flags are, and a
+``GRANT`` read of 1 within a few cycles of the bus reset can be followed by an
+ERROR response to the next kernel access, while the core drops the grant that
+``CTRL.LOAD`` held before the reset. Firmware for these releases waits eight
+``hclk`` cycles after ``hresetn`` rises before its first access, so that the
+synchronizers hold the core's flags again and the old grant has fallen. The
+wait follows from the synchronizer depth and the core's reaction to
+``CTRL.LOAD``; it was not simulated.
 
 The stream outputs follow ``rst_core_n`` on the rising edges of ``clk_core``
 listed below. Edge 1 is the first edge that samples ``rst_core_n`` at 0, and

@@ -90,6 +90,14 @@ that a request that stands through a core reset is seen again as a rise. It
 also clears the bridge's load, grant-echo and request synchronizers on the
 core side, so that the grant stays low until the fabric has seen it low.
 
+In release 4.0 the fabric's synchronizers of the grant, kernel-valid and BIST
+running and done, and the hold of running behind them, take no reset, so
+they follow the core through ``hresetn`` and a read from the first cycle
+after it shows the core's flags. ``hresetn`` still clears the flag that arms
+the grant, which the fabric then takes only after it has seen the
+synchronized grant low. In releases 1.0 to 3.0 ``hresetn`` clears those
+synchronizers (interface, section 8).
+
 2.3 Modes
 ---------
 
@@ -492,8 +500,11 @@ included, lies on a removed track, so that the chip can route its video buses
 over the lane. M8 and M9 carry power only. The grid has M1 and M2 rails, M5
 and M6 straps, grids over the macros' M4 pins and an M8/M9 mesh. The M8
 straps lie over the M6 straps, and their via stacks are single cuts on kept
-M7 tracks. Each rail's bumps lie on a 50 um pitch, and the IR check is fed at
-several points on the M8 and M9 straps under each bump's 16 um pad.
+M7 tracks. The bumps form one array on a 50 um pitch shared by both rails,
+which alternate from site to site in a checkerboard, with VDD at the first
+site (x = 11 um, y = 16 um), so each rail has a bump every 70.7 um along the
+diagonals: six of each rail on the 3:2 die. The IR check is fed at several
+points on the M8 and M9 straps under each bump's 16 um pad.
 
 7.4 Spare cells and the ECO budget
 ----------------------------------
@@ -858,14 +869,13 @@ one edge late (runs/r16_tall_trials.rst, section 8).
 10.4 Power grid
 ---------------
 
-The grid keeps release 1.0's layers and rules (section 7.3). The bumps are
-placed again for the 115 um die: two columns a rail on each rail's 50 um
-pitch, VDD at x = 21 and 71 um and VSS at x = 46 and 96 um, in five rows of
-VDD (from y = 16 um) and four of VSS (from y = 41 um), the rows that a 230 um
-height holds. The widest strip without a VDD bump is 44 um, at the east
-edge. The IR check is fed at points on the M8 and M9 straps under each bump's
-16 um pad, as the flow's ``power-sources`` target writes them into the
-sign-off configuration.
+The grid keeps release 1.0's layers and rules (section 7.3). The shared
+50 um bump array is placed again for the 115 um die, from its first site at
+x = 21 um and y = 16 um: two columns (x = 21 and 71 um) and the five rows
+that a 230 um height holds, with VDD and VSS alternating in a checkerboard,
+five bumps a rail. The IR check is fed at points on the M8 and M9 straps
+under each bump's 16 um pad, as the flow's ``power-sources`` target writes
+them into the sign-off configuration.
 
 10.5 Area by stage
 ------------------
