@@ -9,7 +9,7 @@ lfnst_lane,exceptions,16
 lfnst_lane,hold_slack_ns,0.011582
 lfnst_lane,max_delays_ns,0.909
 lfnst_lane,period_ns,0.909
-lfnst_lane,power_mw,43.3562
+lfnst_lane,power_mw,57.6013
 lfnst_lane,setup_slack_ns,0.043239
 lfnst_lane,synth_cells,50280
 lfnst_lane,timed_endpoints,108273
@@ -24,7 +24,7 @@ lfnst_lane_1200,exceptions,16
 lfnst_lane_1200,hold_slack_ns,0.008738
 lfnst_lane_1200,max_delays_ns,0.833
 lfnst_lane_1200,period_ns,0.833
-lfnst_lane_1200,power_mw,45.0014
+lfnst_lane_1200,power_mw,60.9481
 lfnst_lane_1200,setup_slack_ns,0.019743
 lfnst_lane_1200,synth_cells,48562
 lfnst_lane_1200,timed_endpoints,108490
@@ -39,7 +39,7 @@ lfnst_lane_eco1,exceptions,16
 lfnst_lane_eco1,hold_slack_ns,0.007483
 lfnst_lane_eco1,max_delays_ns,0.909
 lfnst_lane_eco1,period_ns,0.909
-lfnst_lane_eco1,power_mw,43.3888
+lfnst_lane_eco1,power_mw,57.6768
 lfnst_lane_eco1,setup_slack_ns,0.043307
 lfnst_lane_eco1,synth_cells,50189
 lfnst_lane_eco1,timed_endpoints,108475
@@ -54,26 +54,26 @@ lfnst_lane_eco2,exceptions,16
 lfnst_lane_eco2,hold_slack_ns,0.007485
 lfnst_lane_eco2,max_delays_ns,0.909
 lfnst_lane_eco2,period_ns,0.909
-lfnst_lane_eco2,power_mw,43.389
+lfnst_lane_eco2,power_mw,57.6773
 lfnst_lane_eco2,setup_slack_ns,0.043307
 lfnst_lane_eco2,synth_cells,50228
 lfnst_lane_eco2,timed_endpoints,108475
 lfnst_lane_eco2,wire_length_um,313173
 lfnst_lane_lp,bench_pair_interval_cycles,198
 lfnst_lane_lp,bench_pair_latency_cycles,217
-lfnst_lane_lp,cell_area_um2,8763.75
+lfnst_lane_lp,cell_area_um2,8618.28
 lfnst_lane_lp,core_area_um2,24945.7
 lfnst_lane_lp,die_area_um2,26358.6
-lfnst_lane_lp,excepted_endpoints,1444
+lfnst_lane_lp,excepted_endpoints,1428
 lfnst_lane_lp,exceptions,16
-lfnst_lane_lp,hold_slack_ns,0.009819
+lfnst_lane_lp,hold_slack_ns,0.011117
 lfnst_lane_lp,max_delays_ns,0.909
 lfnst_lane_lp,period_ns,0.909
-lfnst_lane_lp,power_mw,38.9584
-lfnst_lane_lp,setup_slack_ns,0.031964
-lfnst_lane_lp,synth_cells,49040
+lfnst_lane_lp,power_mw,51.6702
+lfnst_lane_lp,setup_slack_ns,0.031134
+lfnst_lane_lp,synth_cells,48471
 lfnst_lane_lp,timed_endpoints,108530
-lfnst_lane_lp,wire_length_um,311065
+lfnst_lane_lp,wire_length_um,306749
 lfnst_lane_tall,bench_pair_interval_cycles,198
 lfnst_lane_tall,bench_pair_latency_cycles,217
 lfnst_lane_tall,cell_area_um2,8674.87
@@ -84,7 +84,7 @@ lfnst_lane_tall,exceptions,16
 lfnst_lane_tall,hold_slack_ns,0.0129
 lfnst_lane_tall,max_delays_ns,0.909
 lfnst_lane_tall,period_ns,0.909
-lfnst_lane_tall,power_mw,43.6447
+lfnst_lane_tall,power_mw,57.5786
 lfnst_lane_tall,setup_slack_ns,0.02727
 lfnst_lane_tall,synth_cells,50225
 lfnst_lane_tall,timed_endpoints,108490
