@@ -464,14 +464,18 @@ the files of section 1 in ``build/lp/handoff`` with its own manifest, chain
 description and a TAP description with IDCODE 0x64C46001. Firmware reads
 ``ID`` 0x4C460006.
 
-For the chip's power budget, the part's sign-off power on the workload is
-38.96 mW at the typical corner (run r19), against 43.39 mW for release 1.2
-(run r17). The figure includes 24 mW of assumed macro power, added whatever
-the macros do; the rest, 14.96 mW, is the cells (sequential 6.80, clock
-network 2.90, combinational 1.54 mW) and the macros' Liberty power
-(3.72 mW). The saving is in the ingress, by the west pins, where the pair
-slots' descriptors are clocked only when written, and in the coefficient
-buffers, read once a word. The static drop on the workload is 0.66% on VDD
-and 0.64% on VSS with the bumps of release 1.0. Power and drop rest on the
-SRAMs' typical-only views and the assumed macro power, so the chip should
-budget from its own macro figures where it has them.
+For the chip's power budget, the part's sign-off power on sustained
+evaluation (the workload from its first accepted pair to its last result,
+without the kernel load of boot) is 51.67 mW at the typical corner (run r21),
+against 57.68 mW for release 1.2 on the same window. The figure includes
+24 mW of assumed macro power, added whatever the macros do; the rest,
+27.67 mW, is the cells (sequential 10.23, clock network 4.04, combinational
+4.33 mW) and the macros' Liberty power (9.07 mW). The static drop at that
+power is 0.92% on VDD and 1.03% on VSS, fed from the shared 50 um bump array
+of section 4. Power and drop rest on the SRAMs' typical-only views and the
+assumed macro power, so the chip should budget from its own macro figures
+where it has them.
+
+After a bus reset alone the part serves an access from the first cycle with
+the core's flags, so the firmware wait of releases 1.0 to 3.0 (section 2)
+is not needed.

@@ -10,7 +10,7 @@ Chroma LFNST Decision Lane: Release Notes
 The README gives the releases by commit and the current parts' figures
 against their targets. This document gives, for each release, how it was
 made, what it closed and what stays open. Release 4.0's figures are those of
-run r19 (``runs/r19_lp_release.rst``), release 3.0's those of run r17,
+run r21 (``runs/r21_lp_rebuild.rst``), release 3.0's those of run r17,
 release 2.0's those of run r15 (``runs/r15_status_fix.rst``), and the
 figures of releases 1.0 to 1.2 those of runs r09 to r11.
 
@@ -35,47 +35,54 @@ release 1.2's slot, with less workload power.
 Release 4.0 runs ``clk_core`` at 909 ps with every limit of release 1.0 and
 one goal more, sign-off's workload power at most 42.0 mW (specification,
 section 11; integration notes, section 10). Its sources are release 2.0's RTL
-and bench with the part's patches after the grade's: ``lp/rtl.patch`` sets
-``ID`` 0x4C460006 and IDCODE 0x64C46001, ``lp/power.patch`` connects
-``scan_en`` to the ingress, and the two modules that the power changes
-rewrite stand whole in ``lp/rtl/`` and replace the patched copies. The bench
-patch ``lp/tb.patch`` expects the new identifiers and changes nothing else;
-it landed in its own commit (``922ecdc``) after lock, design, bench, coverage,
-mutants and the BIST status bench had passed on the part's RTL with the
-identifiers alone. The part's flow is the release flow in ``build/lp/root``,
-with ``grade/settings.tcl`` and ``lp/settings.tcl`` read after the shared
-settings, release 2.0's floorplan and spare stage, and synthesis at the
-grade's high effort.
+and bench with the part's patches after the grade's:
+``grade/fabric_reset.patch`` keeps the fabric's status synchronizers out of
+``hresetn``, ``lp/rtl.patch`` sets ``ID`` 0x4C460006 and IDCODE 0x64C46001,
+``lp/power.patch`` connects ``scan_en`` to the ingress, and the two modules
+that the power changes rewrite stand whole in ``lp/rtl/`` and replace the
+patched copies. The bench patch ``lp/tb.patch`` expects the new identifiers
+and changes nothing else. The part's flow is the release flow in
+``build/lp/root``, with ``grade/settings.tcl`` and ``lp/settings.tcl`` read
+after the shared settings, release 2.0's floorplan with its macro columns
+fixed, release 2.0's spare stage, and synthesis at the grade's high effort.
+The hand-off set of commit ``fd9fcf8`` (run r19) is replaced by the one built
+in run r21, which holds the bus reset mend; the identifiers are unchanged.
 
 Closed in release 4.0:
 
-* the baseline with the identifiers alone (43.334 mW) and each power change
-  judged on its own layout through sign-off's power and slack, with power by
-  unit and kind from ``scripts/power_by_unit.py`` (run r18);
+* the baseline with the identifiers alone and each power change judged on
+  its own layout through sign-off's power and slack, with power by unit and
+  kind from ``scripts/power_by_unit.py`` (run r18);
 * the coefficient words read once for their four inputs, in the buffer's
-  word order with each input's kernel address (0.67 mW less in the
-  coefficient buffers), with a unit bench of the sequencer that fails on
-  release 2.0's sequencer on the read count alone;
+  word order with each input's kernel address, with a unit bench of the
+  sequencer that fails on release 2.0's sequencer on the read count alone;
 * each slot descriptor of the ingress behind its own clock gate with
-  ``scan_en`` as test enable (2.7 mW less in the ingress), every flop on the
-  chains;
-* the goal: 38.958 mW in run r19, against at most 42.0 mW and release 1.2's
-  43.389 mW; interval 198 and latency 217 cycles as before, no new timing
-  exception, setup +32.0 ps and hold +9.8 ps in every mode;
-* two faults found by whole sign-offs and mended at their cause: the
-  descriptor array read as a memory by sign-off's RTL reader (``e4bd6f5``),
-  and a chain ending on an hclk flop beside ``scan_out`` (``e79220b``);
-* ``make signoff`` in one piece from a clean checkout, with SIGNOFF PASS for
-  the six configurations and every project check passing, and the final DEF
-  of releases 1.0 to 3.0 equal byte for byte to run r17's (run r19, review
-  row P5);
-* ``make release`` on that build: ``signoff run signoff/lfnst_lane_lp.toml
-  --release`` (SIGNOFF PASS, 29 passed), the hand-off set of 20 files in
-  ``build/lp/handoff`` with its own manifest naming the clean commit
-  ``fd9fcf8``, chain and TAP descriptions, and each mode's standalone
-  constraints timed equal to sign-off on its parasitics (``check-sdc``);
-* no build target writes into the working tree: pictures go to
-  ``build/pictures`` and ``make pictures`` copies them for a commit;
+  ``scan_en`` as test enable, every flop on the chains;
+* the fabric's synchronizers of the grant, kernel-valid and BIST running and
+  done, and the hold of running, follow the core through ``hresetn``, and the
+  grant counts only once the fabric has seen it low after the bus reset; the
+  bench of status and grant across a bus reset passes on the part's RTL and
+  fails on it without the mend (run r20);
+* power on sustained evaluation alone, from the workload's first accepted
+  pair to its last result, with the window checked against the workload's
+  trace (``make check-power-window``), and the IR check fed from one 50 um
+  bump array shared by both rails: 0.92% on VDD and 1.03% on VSS against
+  2.4% (run r21);
+* interval 198 and latency 217 cycles as before, no new timing exception,
+  setup +31.1 ps and hold +11.1 ps in every mode (run r21);
+* faults found by whole sign-offs and layouts and mended at their cause: the
+  descriptor array read as a memory by sign-off's RTL reader, a chain ending
+  on an hclk flop beside ``scan_out``, and the macro columns that the mended
+  netlist's bands moved onto a pin phase the router could not reach clean
+  (run r20, section 2);
+* ``make signoff`` in one piece from a clean checkout of ``8ae1570``, with
+  every project check passing, SIGNOFF PASS for releases 1.0 to 3.0 on the
+  new power basis, and the final DEF of releases 1.0 to 3.0 equal byte for
+  byte to run r19's (run r21);
+* the hand-off set of 20 files in ``build/lp/handoff`` with its own manifest
+  naming the clean commit, chain and TAP descriptions, and each mode's
+  standalone constraints timed equal to sign-off on its parasitics
+  (``check-sdc``, run r21);
 * on the part's layout and netlist: the layout and spare checks, scan shift
   through every chain, four-state reset on RTL and netlist, BIST through the
   TAP and over AHB with the kernel reload at zero delay and with the slow
@@ -83,28 +90,33 @@ Closed in release 4.0:
   M7 check on GDS and abstract, the final netlist proved equal to its RTL,
   and the BIST status bench at 0.909 and 0.833 ns;
 * continuous integration on the part: the lock of every configuration,
-  ``--only lock,design,bench,coverage,mutants``, the status bench and the
-  sequencer's unit bench on ``lfnst_lane_lp``, and the part through placement
-  with the layout check, the early sign-off and the equivalence proof;
-* the opening comment of ``tall/2_floorplan.tcl`` now says that the MAC array
-  lies south of the stacks, with the derivative's DEF unchanged.
+  ``--only lock,design,bench,coverage,mutants``, the status bench, the bench
+  of status and grant across a bus reset and the sequencer's unit bench on
+  ``lfnst_lane_lp``, the part through placement with the layout check, the
+  early sign-off and the equivalence proof, and the power window of all six
+  configurations.
 
 Open in release 4.0:
 
-* The clock tree's buffers are left to the tree builder. Its choice of
+* The power goal is missed on sustained evaluation: 51.67 mW against at most
+  42.0 mW, which was set on the whole workload with its 26 us kernel load.
+  Release 1.2 gives 57.68 mW on the same window, so the part saves 10.4%. The
+  item stands in ``signoff/pending``, sign-off of ``lfnst_lane_lp`` is OPEN,
+  not PASS, and the release bars (``signoff run --release``) fail on it.
+* The identifiers are those of the set of ``fd9fcf8``, so software and test
+  programs cannot tell the mended part from the earlier set by ``ID`` or
+  IDCODE.
+* The bench of status and grant covers an idle lane, one master timing and
+  a one-edge bus reset for the grant, without delays; it cannot show
+  metastability, and at 0.833 ns it sees no stale grant on the unmended RTL.
+* The clock tree's buffers are left to the tree builder, whose choice of
   threshold voltage moved the clock network by 0.42 mW between two layouts of
-  run r18 with the same floorplan; binding the tree to RVT buffers would make
-  the figure steadier and is not done.
+  run r18.
 * The Cb/Cr interleave of kernel reads is not made (review rows P1 to P4): it
-  would need about 960 more scan flops where the die has about 100 um2 before
-  54% final, and the goal is met without it. Drivers and broadcast buses were
-  not changed.
-* Final utilization is 53.9%, within 52% +-2 but near its edge, so an ECO
-  that adds cells has little room.
+  would need about 960 more scan flops where the die has little room before
+  54% final. Drivers and broadcast buses were not changed.
 * The part's power and drop rest on the SRAMs' typical-only views and the
   assumed macro power, as in every release.
-* The testbench's pending file that the part's plan names does not exist in
-  the project or its locked files; no bench row is pending.
 * Carried over from release 3.0 and earlier: no boundary register and an
   IDCODE manufacturer field of 0; the TAP's ``MBIST_STATUS`` keeps its
   unmasked done; release 1.0's two mutant survivors; the typical SPEF from
@@ -172,6 +184,13 @@ Closed in release 3.0:
 
 Open in release 3.0:
 
+* ``hresetn`` clears the fabric's synchronizers of the grant, kernel-valid
+  and BIST running and done, so reads of ``STATUS`` and ``MBIST_RESULT`` taken
+  on the first two edges after a bus reset return 0, and a ``GRANT`` read of
+  1 right after one can be refused. The mend of release 4.0 is not carried
+  into this release, whose layout is kept; firmware waits eight ``hclk``
+  cycles after ``hresetn`` (interface, section 8). The same holds for
+  releases 1.0 to 2.0.
 * The MAC array lies south of the macro stacks, beside coefficient buffer 1
   and the kernel stacks' south ends, not between the stacks against the
   kernels' pin edges as the plan draws it; the kernel store and sequencer lie
@@ -286,6 +305,8 @@ Closed in release 2.0:
 
 Open in release 2.0:
 
+* The fabric's status after ``hresetn``, as under release 3.0: not mended,
+  firmware waits eight ``hclk`` cycles after the bus reset.
 * The grade has 45 spare groups, one more than release 1.1's 44, with the
   same cell types and 32 flops, because the grade's spare stage adds groups
   beside the macros where its placement leaves registers far from the grid
@@ -324,8 +345,9 @@ over AHB and 230 spare cells in 44 groups with 32 spare flip-flops. Release
 from a clean checkout. Releases 1.1 and 1.2 keep the BIST status hazard of
 review row G4: one read at a test's end can show running and done both at 0
 or both at 1, and firmware for them must poll until done reads 1
-(integration notes, section 8). Their other open items are those of release
-2.0 above, and also: BIST through the TAP and the TAP run with delays were
+(integration notes, section 8). The fabric's status after ``hresetn`` is
+not mended in them either (release 3.0 above). Their other open items are
+those of release 2.0 above, and also: BIST through the TAP and the TAP run with delays were
 last run on release 1.1, and two spare-flop counts differ from the plan's two
 a chain.
 

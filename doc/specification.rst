@@ -640,10 +640,10 @@ cells                  about 50,000 placed; limit 100,000 planned,
 timing at placement    slow corner within 45 ps of 0.909 ns, with
                        scan cells, clock gates, 5% OCV and
                        uncertainty
-IR drop                3% per rail at 1.25 times the workload's
-                       power, which is 2.4% at its own power, with
-                       3 mW for each 256x64 macro and 2 mW for each
-                       other macro
+IR drop                3% per rail at 1.25 times the power of
+                       sustained full-rate evaluation, which is 2.4%
+                       at that power, with 3 mW for each 256x64
+                       macro and 2 mW for each other macro
 Vt                     SLVT at most 25% of instances, RVT first
 throughput             a pair every 200 cycles in steady state
 latency                at most 232 cycles on an idle lane
@@ -757,9 +757,9 @@ the function of release 2.0 (release 1.2 with the BIST status readers of
 section 9.5), ``clk_core`` at 1,100 MHz (0.909 ns) and ``ID`` 0x4C460005 and
 IDCODE 0x54C46001. Every other limit is release 1.0's: clocks and
 uncertainty, modes, port budgets, 52% +-2 utilization placed and final, pin
-sides, the M7 reservation, M8 and M9 for power only, bumps on a 50 um pitch
-with a static drop of at most 2.4% at the workload's power, SLVT at most
-25%, scan, spares, interval and latency. Its RTL is release 2.0's with a
+sides, the M7 reservation, M8 and M9 for power only, one bump array on a
+50 um pitch with a static drop of at most 2.4% on sustained evaluation, SLVT
+at most 25%, scan, spares, interval and latency. Its RTL is release 2.0's with a
 patch that changes only the two identifiers, and its layout is made again by
 the release flow with a floorplan of its own.
 
@@ -927,13 +927,18 @@ sign-off power of the workload at most 42.0 mW.
 -----------------
 
 The sign-off figure is the power of the final netlist on the testbench's
-sustained workload, with extracted parasitics at the typical corner, plus an
-assumed macro power that is added to every macro whatever its activity: 3 mW
-for each 256x64 kernel macro and 2 mW for each other macro, 24 mW in all.
-Those 24 mW are fixed. The rest, about 19.4 mW at release 1.2, is what the
-design controls: the macros' own Liberty power (mostly their clock pins,
-already gated by each port's enable) and the standard cells. The goal is
-1.4 mW under release 1.2's 43.4 mW (run r17).
+workload, with extracted parasitics at the typical corner, plus an assumed
+macro power that is added to every macro whatever its activity: 3 mW for each
+256x64 kernel macro and 2 mW for each other macro, 24 mW in all. Activity is
+counted over sustained evaluation alone, from the workload's first accepted
+pair to its last result (26,050 to 37,230 ns at 0.909 ns), and not over the
+kernel load of boot that comes before it. The 24 mW are fixed; the rest is
+what the design controls: the macros' own Liberty power (mostly their clock
+pins, already gated by each port's enable) and the standard cells. The goal
+of 42.0 mW was set as 1.4 mW under release 1.2's 43.4 mW on the whole
+workload, boot included. On the window of sustained evaluation release 1.2
+gives 57.68 mW and the part 51.67 mW (run r21), so the goal is not met and
+stands as an open item.
 
 11.2 Baseline
 -------------
@@ -1007,15 +1012,13 @@ RVT, and cost 0.42 mW more. The descriptor gates took 2,064 sinks off the
 core tree, and with both changes the part is at 39.119 mW, 2.9 mW under the
 goal.
 
-The released layout has two later fixes that change no power figure's
-cause. Each slot descriptor is a register of its own, read through a net
-array, since sign-off's RTL reader took the descriptor array, written from
-eight processes, for a memory; and each scan chain ends on a ``clk_core``
-flop (section 11.5). On that layout the part is at 38.958 mW: sequential
-6.800, clock network 2.899, combinational 1.543 and the macros' Liberty
-power 3.716 mW, with setup slack +32.0 ps, hold slack +9.8 ps and a cell area
-of 8,763.7 um2 (run r18, whole sign-off of ``e79220b``'s layout; the release
-run's figures are in the README).
+The figures above are on the whole workload, boot included, as the changes
+were judged. The released layout also has each slot descriptor as a register
+of its own, read through a net array, since sign-off's RTL reader took the
+descriptor array, written from eight processes, for a memory; each scan
+chain ends on a ``clk_core`` flop; and the fabric's status synchronizers
+follow the core through ``hresetn`` (section 2.2). Its figures on sustained
+evaluation are in the README.
 
 The Cb/Cr interleave of kernel reads is not made. It needs a second running
 sum in each column, a second holding bank and a second set of the
@@ -1037,8 +1040,13 @@ keeps its cycles.
 --------------------
 
 The die, core, pin sides and positions, power grid, bumps, floorplan and spare
-provision are release 2.0's, with no change for power. Utilization is held to
-52% +-2 placed and final. The scan chains, lockup latches and BIST are built
+provision are release 2.0's, with no change for power. The macro columns are
+fixed at release 2.0's west edges (lmap 34.452, coefficient 43.038, kernel
+59.400 and 115.452, level 181.332 um): the bands of the part's own netlist
+would move them four sites east, where an M5 track crosses the coefficient
+regfiles' edge pins 2 nm inside the macro and the router's via there meets
+the ends of the macros' M4 supply stripes. Utilization is held to 52% +-2
+placed and final. The scan chains, lockup latches and BIST are built
 again on the part's placement, and the descriptor gates' flip-flops join the
 chains like every other. As in the derivative (section 10), each chain ends
 on a ``clk_core`` flop: the AHB registers lie by the south pins beside
@@ -1048,4 +1056,7 @@ release 1.0's do at the same period. The BIST status bench runs on the part's
 RTL at 0.909 ns, and with every case it has at 0.833 ns. A unit bench of the
 sequencer checks every product's set of inputs and weights, one buffer read a
 word, and the write and energy waits, and fails on release 2.0's sequencer on
-the read count.
+the read count. A bench of status and grant across a bus reset reads
+``STATUS`` and ``MBIST_RESULT`` from the first cycle after ``hresetn`` and
+restarts a load right after it over 64 phases of ``clk_core``, and fails on
+the part's RTL without the synchronizer mend.

@@ -35,6 +35,8 @@ r16    854ac5f  3.0 trials   +12.6     0         -3.7      0         0    7,351 
 r17    68405cf  3.0 release  +24.7     0         +12.2     0         0     8,721         ``r17_tall_release.rst``
 r18    e79220b  4.0 power    +32.0     0         +9.8      0         0     8,764         ``r18_lp_power.rst``
 r19    fd9fcf8  4.0 release  +32.0     0         +9.8      0         0     8,764         ``r19_lp_release.rst``
+r20    7def436  4.0 mend     +31.1     0         +11.1     0         0     8,618         ``r20_fabric_reset.rst``
+r21    8ae1570  4.0 rebuild  +31.1     0         +11.1     0         0     8,618         ``r21_lp_rebuild.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
@@ -58,5 +60,9 @@ each taken through sign-off's power and slack checks, then the whole
 sign-off of the kept changes; its row gives that sign-off of the layout of
 ``e79220b`` (area is sign-off's cell area). Run r19 is the clean-checkout
 run of ``make signoff`` for all six configurations and of release 4.0 (area
-is sign-off's cell area). Synthesis area includes the ten macros (4,541 um2)
+is sign-off's cell area). Run r20 is the working build of the bus reset mend,
+the power window and the shared bump array, with the whole sign-off of the
+low-power part's new layout; run r21 is the clean-checkout run of ``make
+signoff`` for all six configurations on that basis and of release 4.0's
+hand-off (area is sign-off's cell area). Synthesis area includes the ten macros (4,541 um2)
 unless marked; placement area is that of the movable cells alone.
