@@ -2,9 +2,12 @@
 # eco2_common.tcl : settings and helpers of the ECO 2 stages
 # ============================================================================
 
-# ECO 2 starts from the final layout of release 1.1
+# ECO 2 starts from the final layout of release 1.1. The metal ECO of a part
+# laid out again gives its own folders (ECO_START_DIR, ECO_FLOW_DIR).
 set eco2_start_dir  build/eco/flow
 set eco2_flow_dir   build/eco2/flow
+if {[info exists ::env(ECO_START_DIR)]} { set eco2_start_dir $::env(ECO_START_DIR) }
+if {[info exists ::env(ECO_FLOW_DIR)]}  { set eco2_flow_dir $::env(ECO_FLOW_DIR) }
 
 # Changed endpoints whose slack the stages report
 proc endpoint_pins {} {

@@ -56,6 +56,36 @@ proc eco2_connect {inst_name pin net_name} {
 source $eco2_flow_dir/2_map.edits.tcl
 set changed [lsort -unique $changed]
 
+# A net that the patch leaves with its driver alone is taken off the driver,
+# whose output stays open, and removed: a gate that the patch takes out of a
+# path stays in place with its inputs on their nets
+set opened {}
+set open_file [open $report.open w]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} continue
+  if {[llength [$net getBTerms]] > 0} { error "the patch leaves port net $name with no load" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $keep
+  }
+  odb::dbNet_destroy $net
+  lappend opened $name
+  puts $open_file $name
+}
+close $open_file
+set kept {}
+foreach name $changed {
+  if {$name ni $opened} { lappend kept $name }
+}
+set changed $kept
+if {[llength $opened]} { puts "ECO 2: [llength $opened] nets left with their driver alone are removed: [join $opened { }]" }
+
 # The changed nets lose their wires; every other net keeps its own
 set nets_file [open $report.nets w]
 foreach name $changed {

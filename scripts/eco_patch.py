@@ -319,11 +319,16 @@ def endpoints(netlist, evaluator, clock_pins):
 # Scope and proof
 # ----------------------------------------------------------------------------
 
-def patched_scope(patch_path, top_path):
-    """Instance prefixes of the modules that the RTL patch changes."""
-    modules = set(re.findall(r"^\+\+\+ b/rtl/(\w+)\.sv", Path(patch_path).read_text(), re.MULTILINE))
-    if not modules:
-        raise PatchError(f"{patch_path} changes no RTL file")
+def patched_scope(patch_paths, top_path):
+    """Instance prefixes of the modules that the RTL patches change."""
+    if isinstance(patch_paths, (str, Path)):
+        patch_paths = [patch_paths]
+    modules = set()
+    for patch_path in patch_paths:
+        changed = set(re.findall(r"^\+\+\+ b/rtl/(\w+)\.sv", Path(patch_path).read_text(), re.MULTILINE))
+        if not changed:
+            raise PatchError(f"{patch_path} changes no RTL file")
+        modules |= changed
     top = Path(top_path).read_text()
     top_module = re.search(r"^\s*module\s+(\w+)", top, re.MULTILINE).group(1)
     prefixes = set()

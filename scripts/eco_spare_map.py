@@ -553,6 +553,44 @@ class Mapper:
                 found.add(key)
         return found
 
+    def direct_options(self, endpoint, cones, order, siblings, values, exclusive, allowed, support):
+        """Patches that move one pin and add no gate: the endpoint's input onto
+        a net in reach that already carries the new function, or an input of a
+        gate that only the endpoint uses onto a spare group's tie net. They
+        take gates out of a path and put none in, so the crossing rule, which
+        keeps new logic off the paths from the core clock, does not bar them."""
+        target = values["__new__"]
+        reach = self.arguments.reach
+        found = []
+        if endpoint.old_net in exclusive:
+            slot = {"kind": "replace", "net": endpoint.old_net, "pin": None}
+            register = self.places[endpoint.register]
+            for net in siblings:
+                if net == endpoint.old_net or net.startswith("const:") or net not in self.old.driver:
+                    continue
+                if values.get(net) != target or not support[net] <= allowed:
+                    continue
+                # A net already wired to a gate beside the register is in reach
+                # wherever its driver stands
+                pins = [self.place_of_net(net)] + [self.places[name] for name, _ in self.old.loads.get(net, [])
+                                                   if name in self.places]
+                span = min(distance(place, register) for place in pins)
+                if span <= reach:
+                    found.append((span / self.arguments.wire_per_cell, slot, "net", net, None, [], span))
+        ties = [(self.place_of_net(f"{group}_low"), f"{group}_low") for group in sorted(self.groups)]
+        for net in order:
+            if net not in exclusive or cones.is_leaf(net):
+                continue
+            name, _, _, sources = cones.inputs(net)
+            for input_pin in sorted(sources):
+                if cones.run(order, pins={(name, input_pin): 0})[endpoint.old_net] != target:
+                    continue
+                span, tie = min((distance(place, self.places[name]), tie) for place, tie in ties)
+                if span <= reach:
+                    slot = {"kind": "pin", "net": net, "pin": (name, input_pin)}
+                    found.append((span / self.arguments.wire_per_cell, slot, "net", tie, None, [], span))
+        return found
+
     def anchors(self, slot):
         """Where the patch may sit: at the slot's driver or at its load."""
         return [self.place_of_net(slot["net"]), self.sink_place(slot)]
@@ -640,13 +678,14 @@ class Mapper:
                     for gates in templates(slot["kind"], form):
                         cost = template_cost(gates) + span / self.arguments.wire_per_cell
                         options.append((cost, slot, form, a, b, gates, span))
+            options += self.direct_options(endpoint, old_cones, order, siblings, values, exclusive, allowed, support)
             options.sort(key=lambda option: (option[0], option[6]))
             accepted = None
-            for cost, slot, form, a, b, gates, _ in options:
+            for cost, slot, form, a, b, gates, span in options:
                 signature = (slot["kind"], slot["net"], slot["pin"], form, a, b, tuple(k for k, _ in gates))
                 if signature in tried:
                     continue
-                placed = self.assign_spares(gates, slot, a, b) if gates else (0.0, ())
+                placed = self.assign_spares(gates, slot, a, b) if gates else (span, ())
                 if placed is None:
                     continue
                 tried.append(signature)
@@ -801,7 +840,7 @@ def main():
     parser.add_argument("--new", required=True, help="resynthesized netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="release layout, for the places")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the cell sizes")
-    parser.add_argument("--rtl-patch", required=True)
+    parser.add_argument("--rtl-patch", nargs="+", required=True, help="the RTL patches of the change")
     parser.add_argument("--top-rtl", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--models", nargs="+", required=True)
