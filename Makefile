@@ -154,18 +154,25 @@ ci-function:
 ci-early: $(FLOW_DIR)/7_place.odb
 	$(SIGNOFF) --early $(FLOW_DIR)/7_place.def --out build/signoff/ci_early
 
-# Releases 1.0 to 3.0 keep their RTL, testbench and layout, so continuous
-# integration holds only their lock, and takes the low-power part, the layout
-# under work, through its function checks, the BIST status bench, the bench
-# of status and grant across a bus reset on its RTL with and without the
-# mend, the sequencer's unit bench on its RTL and on release 2.0's, placement,
-# the placed layout check, the early sign-off and the equivalence proof of the
-# placed netlist, and then checks the power window of all six configurations.
-# make signoff runs every check of all six configurations.
+# Continuous integration holds the lock of releases 1.0 to 3.0, runs the
+# bench of status and grant across a bus reset on the RTL of releases 1.2,
+# 2.0 and 3.0 (pass) and on each without the mend of the fabric's
+# synchronizers (fail expected), and takes the low-power part, the layout
+# last laid out again, through its function checks, the BIST status bench,
+# the bus reset bench with and without the mend, the sequencer's unit bench
+# on its RTL and on release 2.0's, placement, the placed layout check, the
+# early sign-off and the equivalence proof of the placed netlist, and then
+# checks the power window of all six configurations. The layouts and make
+# signoff run every check of all six configurations.
 CI_BASE_CHECKS := lock,design,bench
 CI_CHECKS      := lock,design,bench,coverage,mutants
+CI_LP          := function check-status check-status-bad check-fabric-reset check-fabric-reset-bad \
+                  check-sequencer check-sequencer-bad check-placed early equiv-place
+CI_MEND        := eco2-check-fabric-reset eco2-check-fabric-reset-bad \
+                  grade-check-fabric-reset grade-check-fabric-reset-bad \
+                  tall-check-fabric-reset tall-check-fabric-reset-bad
 
-.PHONY: ci-locks ci-lp
+.PHONY: ci-locks ci-lp ci-mend
 ci-locks:
 	$(SIGNOFF) --only lock --out build/signoff/ci_lock
 	$(ECO_SIGNOFF) --only lock --out build/signoff/eco_ci_lock
@@ -174,12 +181,16 @@ ci-locks:
 	$(SIGNOFF_TURN) signoff run signoff/lfnst_lane_tall.toml --only lock --out build/signoff/tall_ci_lock
 
 ci-lp: $(CELL_LIBS)
-	$(call variant_make,lp,function check-status check-status-bad check-fabric-reset check-fabric-reset-bad \
-	  check-sequencer check-sequencer-bad check-placed early equiv-place)
+	$(call variant_make,lp,$(CI_LP))
 
-ci: model-check ci-locks ci-lp
+ci-mend: $(CELL_LIBS) $(CI_MEND)
+
+# Each step stops make on a failure, so the count is that of the steps run:
+# the vectors, five locks, the part's steps, the bus reset benches and the
+# power window
+ci: model-check ci-locks ci-lp ci-mend
 	$(MAKE) --no-print-directory check-power-window
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: $(words model-check 1 2 3 4 5 $(CI_LP) $(CI_MEND) check-power-window) passed, 0 failed"
 
 $(FLOW_DIR)/7_place.v: $(FLOW_DIR)/7_place.odb
 
@@ -241,6 +252,54 @@ define run_check
 	$(call simulate,$(1),$(2),$(3),$(4)) || { tail -n 20 $(4); exit 1; }
 	@tail -n 1 $(4) | grep -qx "$(5)" || { tail -n 20 $(4); echo "$(4): no $(5)"; exit 1; }
 	@echo "$(4): $(5)"
+endef
+
+# ----------------------------------------------------------------------------
+# Status and grant across a bus reset
+# ----------------------------------------------------------------------------
+
+# The whole lane with the clock gate and SRAM models: reads from the first
+# cycle after hresetn must show the core's settled flags, and a grant read as
+# 1 after it must be honoured, over a sweep of the core clock's phase. A part
+# runs it on its RTL at the nominal 0.909 ns and at its own period, and on its
+# RTL without the mend of the fabric's synchronizers, where it must fail. The
+# RTL files are those of the part's design.json, in its order.
+# $(call design_rtl,DESIGN_JSON,RTL_DIR): the file names under RTL_DIR
+design_rtl = $(shell sed -n 's|^ *"$(2)/\([^"]*\.sv\)",*$$|\1|p' $(1))
+
+# $(call fabric_reset_check,RTL_DIR,FILES,OUT_DIR,PERIODS)
+define fabric_reset_check
+	@test -n "$(2)" || { echo "the bus reset bench has no RTL files"; exit 1; }
+	@mkdir -p $(3)
+	printf '%s\n' $(addprefix $(1)/,$(2)) $(SIM_MODELS) grade/fabric_reset_tb.sv > $(3)/files.f
+	$(foreach period,$(4),$(call run_check,$(3)/files.f,fabric_reset_tb,+core_period_ns=$(period),$(3)/sim_$(period).log,FABRIC RESET PASS)$(newline))
+endef
+
+# The same bench on the RTL without the mend (the part's patches but the
+# mend's, then its own modules), which must fail with both properties, in no
+# setup step and not on a compile error. It runs at 0.909 ns alone: at 0.833
+# ns the core drops the old grant on its third edge after edge A, which in a
+# simulation without delays always comes before edge B, so no read can see
+# the grant left from before the reset.
+# $(call fabric_reset_bad,PATCHES,MODULES,FILES,OUT_DIR)
+define fabric_reset_bad
+	@test -n "$(3)" || { echo "the bus reset bench has no RTL files"; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)
+	cp -r rtl $(4)/
+	for patch in $(1); do patch -p1 -s -d $(4) < $$patch || exit 1; done
+	for module in $(2); do cp $$module $(4)/rtl/ || exit 1; done
+	printf '%s\n' $(addprefix $(4)/rtl/,$(3)) $(SIM_MODELS) grade/fabric_reset_tb.sv > $(4)/files.f
+	-$(call simulate,$(4)/files.f,fabric_reset_tb,+core_period_ns=0.909,$(4)/sim.log)
+	@tail -n 1 $(4)/sim.log | grep -qx "FABRIC RESET FAIL" \
+	  || { tail -n 20 $(4)/sim.log; echo "unmended RTL: no FABRIC RESET FAIL"; exit 1; }
+	@for property in "status after reset" "grant honoured"; do \
+	  grep -q "fabric reset: $$property failed" $(4)/sim.log \
+	    || { echo "unmended RTL: $$property did not fail"; exit 1; }; \
+	done
+	@if grep -q "fabric reset: setup failed" $(4)/sim.log; then \
+	  echo "unmended RTL: a setup step failed"; exit 1; fi
+	@echo "$(4)/sim.log: FABRIC RESET FAIL, as expected"
 endef
 
 # ----------------------------------------------------------------------------
@@ -628,9 +687,19 @@ HANDOFF_PIECES := gds:$(FLOW_DIR)/final.gds:$(TOP).gds \
 # The views and the GDS are brought up to date and checked first. The chain and
 # TAP descriptions are rebuilt from the final netlist. A piece that is missing, empty or
 # older than the final database fails the hand-off.
+# Releases 1.0 and 1.1 are superseded by release 1.2, which takes their slot:
+# their layouts stay the base of release 1.2's metal-only ECO and are signed
+# off as such, but their hand-off sets are made from their release commits
+# alone.
+SUPERSEDED := 1.0 1.1
+ifneq ($(filter $(RELEASE),$(SUPERSEDED)),)
+handoff-set:
+	@echo "release $(RELEASE) is superseded by release 1.2: its hand-off set is made from its release commit"; exit 1
+else
 handoff-set: views gds chains check-m7 check-sdc
 	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --layout $(FLOW_DIR)/final.odb \
 	  $(addprefix --piece ,$(HANDOFF_PIECES))
+endif
 
 # ----------------------------------------------------------------------------
 # Roots of the parts
@@ -638,15 +707,17 @@ handoff-set: views gds chains check-m7 check-sdc
 
 # A part's root is a folder that looks like the project to the release
 # targets, with the part's RTL and testbench (DIR/src) and a build folder of
-# its own whose flow, checks and hand-off are DIR's: $(call make_root,DIR)
+# its own whose flow, checks and hand-off are DIR's: $(call make_root,DIR),
+# or $(call make_root,DIR,RTL,TB) with the RTL and testbench named from the
+# root.
 ROOT_LINKS := Makefile tools flow scripts sdc eco grade tall lp doc model tests signoff design.json
 
 define make_root
 	rm -rf $(1)/root $(1)/root_build
 	mkdir -p $(1)/root $(1)/root_build $(1)/flow $(1)/checks $(1)/handoff
 	for name in $(ROOT_LINKS); do ln -s $(CURDIR)/$$name $(1)/root/$$name; done
-	ln -s ../src/rtl $(1)/root/rtl
-	ln -s ../src/tb $(1)/root/tb
+	ln -s $(or $(2),../src/rtl) $(1)/root/rtl
+	ln -s $(or $(3),../src/tb) $(1)/root/tb
 	ln -s ../root_build $(1)/root/build
 	ln -s ../flow $(1)/root_build/flow
 	ln -s ../checks $(1)/root_build/checks
@@ -686,7 +757,7 @@ VARIANTS        := grade tall lp
 VARIANT_TARGETS := src function synth place layout views figures picture chains equiv-place equiv \
                    early check-placed models checks sdf sdf-bist sdf-tap sdf-fabric signoff handoff \
                    release check-status check-status-bad check-fabric-reset check-fabric-reset-bad \
-                   check-sequencer check-sequencer-bad power-sources \
+                   check-sequencer check-sequencer-bad power-sources metal-except metal-masks \
                    power-table
 variant_make     = +$(MAKE) --no-print-directory VARIANT=$(1) $(addprefix variant-,$(2))
 
@@ -728,8 +799,8 @@ $(FLOW_DIR)/5_spares.odb: $(STAMP_DIR)/5_spares.sum
 # After make signoff: the hand-off set of release 4.0 (the low-power part),
 # its release bars, and each mode's standalone constraints timed against that
 # sign-off run's slow corner. The sets of releases 3.0, 2.0 and 1.2 stay
-# buildable as release-3.0, release-2.0 and release-1.2; releases 1.0 and 1.1
-# are made from their commits.
+# buildable as release-3.0, release-2.0 and release-1.2; those of releases
+# 1.0 and 1.1, which release 1.2 supersedes, are made from their commits.
 .PHONY: handoff release release-3.0 release-2.0 release-1.2
 handoff: lp-handoff
 

@@ -132,7 +132,7 @@ $(ECO_FLOW)/12_eco.time: $(ECO_STAMPS)/8_repair.sum $(ECO_FLOW)/7_finish.time
 	cp $(ECO_FLOW)/8_repair.time $@
 $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/12_eco.time
 
-.PHONY: check-netlist-bist-fabric eco-layout eco-views eco-figures eco-picture eco-chains eco-handoff eco-equiv eco-checks eco-signoff eco-release
+.PHONY: check-netlist-bist-fabric eco-layout eco-views eco-figures eco-picture eco-chains eco-equiv eco-checks eco-signoff
 
 # ----------------------------------------------------------------------------
 # Release targets on the ECO layout
@@ -165,11 +165,6 @@ eco-picture: eco-layout
 
 eco-chains: eco-layout
 	$(ECO_MAKE) chains
-
-# The hand-off takes its slow and fast parasitics from the ECO's sign-off run.
-eco-handoff: eco-layout
-	@test -f $(ECO_SIGNOFF_RUN)/parasitics/SS.spef || { echo "no sign-off run in $(ECO_SIGNOFF_RUN): make signoff first"; exit 1; }
-	$(ECO_MAKE) handoff-set SIGNOFF_SPEF_RUN=$(CURDIR)/$(ECO_SIGNOFF_RUN)
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO layout
@@ -229,9 +224,6 @@ eco-equiv: $(ECO_FLOW)/12_eco.time
 
 eco-signoff: eco-figures eco-checks eco-equiv
 	$(ECO_SIGNOFF)
-
-eco-release: eco-handoff
-	$(ECO_SIGNOFF) --release --out build/signoff/eco_release
 
 # The [frozen] exceptions of the ECO's configuration: the dead cells that the
 # patch sweeps and the new registers, which are added clock sinks. The spare

@@ -2,14 +2,16 @@
 # eco2.mk : ECO 2 on the release 1.1 layout, in metal alone
 # ============================================================================
 
-# The RTL and testbench of ECO 2 are a second pair of patches, applied after
-# those of ECO 1 to a copy; the layout is the release 1.1 layout, changed in
-# its wiring alone with the spare cells that ECO 1 placed.
+# The RTL and testbench of ECO 2 are a second pair of patches and the mend of
+# the fabric's synchronizers, applied after those of ECO 1 to a copy; the
+# layout is the release 1.1 layout, changed in its wiring alone with the
+# spare cells that ECO 1 placed.
 ECO2_DIR     := build/eco2
 ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_FLOW    := $(ECO2_DIR)/flow
 ECO2_STAMPS  := $(ECO2_FLOW)/stamps
-ECO2_PATCHES := eco/rtl2.patch eco/tb2.patch
+ECO2_RTL_PATCHES := eco/rtl2.patch eco/fabric_reset.patch
+ECO2_PATCHES := $(ECO2_RTL_PATCHES) eco/tb2.patch
 ECO2_CONFIG  := signoff/lfnst_lane_eco2.toml
 ECO2_SIGNOFF := $(SIGNOFF_TURN) signoff run $(ECO2_CONFIG)
 ECO2_SIGNOFF_RUN := build/signoff/lfnst_lane_eco2
@@ -58,7 +60,7 @@ eco2-function: $(ECO2_SRC)/applied
 ECO2_LEFS := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
              $(wildcard $(PLATFORM_DIR)/lef/fake*.lef)
 
-$(ECO2_STAMPS)/2_map.sum: scripts/eco_spare_map.py scripts/eco_patch.py scripts/scan_chains.py eco/rtl2.patch \
+$(ECO2_STAMPS)/2_map.sum: scripts/eco_spare_map.py scripts/eco_patch.py scripts/scan_chains.py $(ECO2_RTL_PATCHES) \
                           $(ECO_FLOW)/12_eco.time $(ECO_FLOW)/final.v $(ECO_FLOW)/final.def $(ECO2_FLOW)/1_synth.v \
                           $(CELL_MODELS) $(GATE_MODELS) FORCE
 	$(stamp)
@@ -66,7 +68,7 @@ $(ECO2_STAMPS)/2_map.sum: scripts/eco_spare_map.py scripts/eco_patch.py scripts/
 $(ECO2_FLOW)/2_map.edits.tcl: $(ECO2_STAMPS)/2_map.sum
 	rm -rf $(ECO2_FLOW)/2_map.proof
 	python3 scripts/eco_spare_map.py --old $(ECO_FLOW)/final.v --new $(ECO2_FLOW)/1_synth.v \
-	  --def $(ECO_FLOW)/final.def --lef $(ECO2_LEFS) --rtl-patch eco/rtl2.patch \
+	  --def $(ECO_FLOW)/final.def --lef $(ECO2_LEFS) --rtl-patch $(ECO2_RTL_PATCHES) \
 	  --top-rtl $(ECO2_SRC)/rtl/$(TOP).sv --liberty $(CELL_LIBS) \
 	  --models $(CELL_MODELS) $(GATE_MODELS) $(wildcard tb/macros/*.sv) --work $(ECO2_FLOW)/2_map.proof \
 	  --inventory $(ECO2_FLOW)/2_map.inventory.txt --edits $@ --report $(ECO2_FLOW)/2_map.report.txt
@@ -79,14 +81,17 @@ endif
 # Stages on the release 1.1 layout
 # ----------------------------------------------------------------------------
 
-define eco2_stage
-	@mkdir -p $(ECO2_FLOW)
+# $(call metal_stage,SCRIPT,FLOW_DIR,LABEL,COMMAND): a stage of a metal-only
+# ECO, its script in eco/ run by COMMAND (the layout tool and its settings)
+define metal_stage
+	@mkdir -p $(2)
 	@start=$$(date +%s); \
-	$(STAGE_ENV) $(or $(2),$(PNR)) eco/$(1).tcl > $(ECO2_FLOW)/$(1).log 2>&1 \
-	  || { tail -30 $(ECO2_FLOW)/$(1).log; exit 1; }; \
-	if grep -E "$(UNMATCHED)" $(ECO2_FLOW)/$(1).log; then echo "eco2 $(1): a constraint matches nothing"; exit 1; fi; \
-	echo "eco2 $(1): $$(( $$(date +%s) - start )) s" | tee $(ECO2_FLOW)/$(1).time
+	$(4) eco/$(1).tcl > $(2)/$(1).log 2>&1 \
+	  || { tail -30 $(2)/$(1).log; exit 1; }; \
+	if grep -E "$(UNMATCHED)" $(2)/$(1).log; then echo "$(3) $(1): a constraint matches nothing"; exit 1; fi; \
+	echo "$(3) $(1): $$(( $$(date +%s) - start )) s" | tee $(2)/$(1).time
 endef
+eco2_stage = $(call metal_stage,$(1),$(ECO2_FLOW),eco2,$(STAGE_ENV) $(or $(2),$(PNR)))
 
 ECO2_COMMON := eco/eco2_common.tcl $(SETTINGS)
 
@@ -95,7 +100,7 @@ $(ECO2_STAMPS)/3_reconnect.sum: eco/eco2_reconnect.tcl $(ECO2_COMMON) $(SDC_FILE
 	$(stamp)
 $(ECO2_FLOW)/3_reconnect.odb: $(ECO2_STAMPS)/3_reconnect.sum
 	$(call eco2_stage,eco2_reconnect)
-$(ECO2_FLOW)/3_reconnect.def $(ECO2_FLOW)/3_reconnect.nets: $(ECO2_FLOW)/3_reconnect.odb
+$(ECO2_FLOW)/3_reconnect.def $(ECO2_FLOW)/3_reconnect.nets $(ECO2_FLOW)/3_reconnect.open: $(ECO2_FLOW)/3_reconnect.odb
 
 # The changed nets alone are routed, in a session of their own read from the
 # DEF, with every other net held as special wiring; their wires are then
@@ -163,13 +168,25 @@ eco2-handoff: eco2-layout
 # The layout rules before and after the route, the spares used and left by
 # group, and the project's simulations and descriptions on the ECO 2 netlist,
 # BIST started over AHB as well as through the TAP
-eco2-checks: eco2-layout $(ECO2_FLOW)/spares_used.txt
+eco2-checks: eco2-layout $(ECO2_FLOW)/spares_used.txt eco2-check-fabric-reset
 	LAYOUT_DEF=$(ECO2_FLOW)/3_reconnect.def openroad -no_splash -exit scripts/check_layout.tcl
 	LAYOUT_DEF=$(ECO2_FLOW)/final.def openroad -no_splash -exit scripts/check_layout.tcl
 	SPARE_DEF=$(ECO2_FLOW)/final.def SPARE_USED=$(ECO2_FLOW)/spares_used.txt \
 	  openroad -no_splash -exit scripts/check_spares.tcl
 	$(ECO2_MAKE) check-m7 check-scan check-tap-description check-xprop check-netlist-bist check-netlist-tap \
 	  check-netlist-bist-fabric
+
+# The bench of status and grant across a bus reset on the RTL of release 1.2
+# and on it without the mend (eco/fabric_reset.patch)
+ECO2_FABRIC_RESET_DIR := $(ECO2_DIR)/fabric_reset_check
+ECO2_FABRIC_RESET_RTL := $(call design_rtl,eco/design2.json,build/eco2/src/rtl)
+
+.PHONY: eco2-check-fabric-reset eco2-check-fabric-reset-bad
+eco2-check-fabric-reset: $(ECO2_SRC)/applied $(GATE_MODELS)
+	$(call fabric_reset_check,$(ECO2_SRC)/rtl,$(ECO2_FABRIC_RESET_RTL),$(ECO2_FABRIC_RESET_DIR),0.909)
+
+eco2-check-fabric-reset-bad: $(GATE_MODELS)
+	$(call fabric_reset_bad,eco/rtl.patch eco/rtl2.patch,,$(ECO2_FABRIC_RESET_RTL),$(ECO2_FABRIC_RESET_DIR)/unmended)
 
 # The ECO 2 netlist against the RTL with both patches, in two proofs as for
 # ECO 1: the resynthesized netlist against that RTL, guided by the stages of
@@ -187,9 +204,9 @@ eco2-sdf: eco2-views
 	$(ECO2_MAKE) check-netlist-bist-sdf check-netlist-tap-sdf check-netlist-bist-fabric-sdf
 
 # The [frozen] exceptions of the ECO 2 configuration: the nets whose pins the
-# patch moves
-eco2-except: $(ECO2_FLOW)/3_reconnect.nets
-	@{ printf 'except = ['; awk 'NR > 1 { printf ", " } { printf "\"%s\"", $$1 }' $<; printf ']\n'; } | fold -s -w 110
+# patch moves, and those that it removes
+eco2-except: $(ECO2_FLOW)/3_reconnect.nets $(ECO2_FLOW)/3_reconnect.open
+	@{ printf 'except = ['; sort -u $^ | awk 'NR > 1 { printf ", " } { printf "\"%s\"", $$1 }'; printf ']\n'; } | fold -s -w 110
 
 # The layers on which the GDS of release 1.2 differs from that of release
 # 1.1, for the record of the masks that change. It takes about ten minutes,

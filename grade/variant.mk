@@ -2,16 +2,20 @@
 # variant.mk : the 1,200 MHz speed grade, release 2.0
 # ============================================================================
 
-# Read by the part's make before flow/variant.mk. The grade is release 1.2's
-# RTL with its own patch after both ECO patches, laid out again at 0.833 ns
-# with the release 1.1 spare provision placed before stitching.
+# Read by the part's make before flow/variant.mk. The grade is release 1.1's
+# RTL with ECO 2's register patch, its own patch and the mend of the fabric's
+# synchronizers, laid out again at 0.833 ns with the release 1.1 spare
+# provision placed before stitching.
 V_RELEASE       := 2.0
 V_CORE_MHZ      := 1200
 V_PERIOD_PS     := 833
 V_PERIOD_NS     := 0.833
 V_CONFIG        := signoff/lfnst_lane_1200.toml
 V_DESIGN        := grade/design.json
-V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch
+V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch grade/fabric_reset.patch
+# The mend of the fabric's synchronizers is made in metal alone on the
+# released layout (flow/variant.mk)
+V_METAL_PATCHES := grade/fabric_reset.patch
 V_TB_PATCHES    := eco/tb.patch eco/tb2.patch grade/tb.patch
 V_LANE_SETTINGS := grade/settings.tcl
 V_PICTURE       := $(PICTURE_DIR)/layout_1200.png

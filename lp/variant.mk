@@ -77,6 +77,5 @@ variant-power-table:
 	  --limits signoff/lfnst_lane_lp.limits.toml --label "$(POWER_LABEL)" --out $(POWER_TABLE)
 	@cat $(POWER_TABLE)
 
-# The part's checks take the sequencer's unit bench and the bench of status
-# and grant across a bus reset too
-variant-checks: variant-check-sequencer variant-check-fabric-reset
+# The part's checks take the sequencer's unit bench too
+variant-checks: variant-check-sequencer

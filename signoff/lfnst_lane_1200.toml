@@ -5,12 +5,13 @@
 include = "signoff/lfnst_lane_1200.limits.toml"
 design  = "grade/design.json"
 
-# The RTL of release 1.2 with the grade's identifiers, synthesized and laid
-# out again at the grade's core period
+# The RTL of release 1.2 with the grade's identifiers, laid out again at the
+# grade's core period, and the mend of the fabric's synchronizers made on that
+# layout in metal alone; the synthesized netlist is the mended RTL's
 [files]
-synth = "build/grade/flow/1_synth.v"
-def   = "build/grade/flow/final.def"
-gds   = "build/grade/flow/final.gds"
+synth = "build/grade/metal/flow/1_synth.v"
+def   = "build/grade/metal/flow/final.def"
+gds   = "build/grade/metal/flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -137,6 +138,45 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "capture", "mbist", "tap"]
 input_ns  = [0.0, 0.365]
 output_ns = [0.0, 0.365]
+
+# ----------------------------------------------------------------------------
+# Metal ECO on the released layout
+# ----------------------------------------------------------------------------
+
+# The start is the part's layout as released, made from its RTL without the
+# mend of the fabric's synchronizers. The mend is made in metal alone: every
+# cell keeps its master and place, fill included, and the wires of every
+# signal metal and via layer stay as they are but for the nets whose pins the
+# ECO moves. The list is written by make grade-metal-except from the
+# reconnect stage.
+[frozen]
+start  = "build/grade/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["_007905_", "_010458_", "_010460_", "_010461_", "_023828_", "_025577_", "_025588_", "_025589_", 
+"_041510_", "_041511_", "_041512_", "_041513_", "net2681", "spare_03_02_low"]
+reason = "the nets whose pins the ECO moves: the nets that gain or lose a pin of the synchronizers' changed cones, a spare group's tie net where an input is tied low, and the synchronizers' former inputs, which the ECO leaves with their driver alone and removes"
+
+# The ECO takes out the synchronizers' reset terms by moving pins, so no cell
+# is added, removed, moved or resized; the rerouted nets are recorded.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -5,8 +5,9 @@
 include = "signoff/lfnst_lane_eco2.limits.toml"
 design  = "eco/design2.json"
 
-# The synthesized netlist is that of the RTL with both patches; the layout
-# is the release 1.1 layout after the metal-only ECO stages.
+# The synthesized netlist is that of the RTL with both patches and the mend
+# of the fabric's synchronizers; the layout is the release 1.1 layout after
+# the metal-only ECO stages.
 [files]
 synth = "build/eco2/flow/1_synth.v"
 def   = "build/eco2/flow/final.def"
@@ -161,8 +162,11 @@ sources.VSS = [["M9", 15.160, 60.000], ["M9", 15.160, 64.000], ["M9", 15.160, 68
 start  = "build/eco/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-except = ["_022107_", "_035881_", "eco2_spare_00_02_inv", "eco2_spare_00_02_nor2", "eco2_spare_01_00_inv", "eco2_spare_01_00_nand2", "eco_net_166", "eco_net_25", "eco_net_31", "eco_net_49", "spare_00_02_low", "spare_01_00_low"]
-reason = "the nets whose pins the patch moves: the spare gates' new inputs and outputs, their groups' tie nets, which lose those inputs, and the nets that gain or lose a pin of the changed cones"
+except = ["_022010_", "_022107_", "_023710_", "_035881_", "_041332_", "_041334_", "_041336_", "_041338_", 
+"eco2_spare_00_02_inv", "eco2_spare_00_02_nor2", "eco2_spare_01_00_inv", "eco2_spare_01_00_nand2", 
+"eco_net_166", "eco_net_25", "eco_net_31", "eco_net_49", "net2366", "net2368", "net644", "spare_00_02_low", 
+"spare_01_00_low", "spare_03_00_low"]
+reason = "the nets whose pins the patch moves: the spare gates' new inputs and outputs, their groups' tie nets, which lose those inputs or gain the inputs that the mend of the fabric's synchronizers ties low, the nets that gain or lose a pin of the changed cones, and the synchronizers' former inputs, which the patch leaves with their driver alone and removes"
 
 # The spares are wired in place, so no cell is added, removed, moved or
 # resized; the rerouted nets are recorded.

@@ -5,12 +5,13 @@
 include = "signoff/lfnst_lane_tall.limits.toml"
 design  = "tall/design.json"
 
-# The RTL of release 2.0 with the derivative's identifiers, synthesized and
-# laid out again at 1,100 MHz in the 1:2 die
+# The RTL of release 2.0 with the derivative's identifiers, laid out again at
+# 1,100 MHz in the 1:2 die, and the mend of the fabric's synchronizers made
+# on that layout in metal alone; the synthesized netlist is the mended RTL's
 [files]
-synth = "build/tall/flow/1_synth.v"
-def   = "build/tall/flow/final.def"
-gds   = "build/tall/flow/final.gds"
+synth = "build/tall/metal/flow/1_synth.v"
+def   = "build/tall/metal/flow/final.def"
+gds   = "build/tall/metal/flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -137,6 +138,45 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func", "capture", "mbist", "tap"]
 input_ns  = [0.0, 0.365]
 output_ns = [0.0, 0.365]
+
+# ----------------------------------------------------------------------------
+# Metal ECO on the released layout
+# ----------------------------------------------------------------------------
+
+# The start is the part's layout as released, made from its RTL without the
+# mend of the fabric's synchronizers. The mend is made in metal alone: every
+# cell keeps its master and place, fill included, and the wires of every
+# signal metal and via layer stay as they are but for the nets whose pins the
+# ECO moves. The list is written by make tall-metal-except from the
+# reconnect stage.
+[frozen]
+start  = "build/tall/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+except = ["_007905_", "_010458_", "_010459_", "_010460_", "_010461_", "_019680_", "_022248_", "_023466_", 
+"_041339_", "_041340_", "_041341_", "_041343_", "net710", "net932"]
+reason = "the nets whose pins the ECO moves: the nets that gain or lose a pin of the synchronizers' changed cones and the synchronizers' former inputs, which the ECO leaves with their driver alone and removes"
+
+# The ECO takes out the synchronizers' reset terms by moving pins, so no cell
+# is added, removed, moved or resized; the rerouted nets are recorded.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -11,7 +11,10 @@ V_PERIOD_PS     := 909
 V_PERIOD_NS     := 0.909
 V_CONFIG        := signoff/lfnst_lane_tall.toml
 V_DESIGN        := tall/design.json
-V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch tall/rtl.patch
+V_RTL_PATCHES   := eco/rtl.patch eco/rtl2.patch grade/rtl.patch grade/fabric_reset.patch tall/rtl.patch
+# The mend of the fabric's synchronizers is made in metal alone on the
+# released layout (flow/variant.mk)
+V_METAL_PATCHES := grade/fabric_reset.patch
 V_TB_PATCHES    := eco/tb.patch eco/tb2.patch grade/tb.patch $(wildcard tall/tb.patch)
 V_LANE_SETTINGS := grade/settings.tcl tall/settings.tcl
 V_PICTURE       := $(PICTURE_DIR)/layout_tall.png
