@@ -26,7 +26,7 @@ lfnst_lane_1200,max_delays_ns,0.833
 lfnst_lane_1200,period_ns,0.833
 lfnst_lane_1200,power_mw,60.9481
 lfnst_lane_1200,setup_slack_ns,0.019743
-lfnst_lane_1200,synth_cells,48562
+lfnst_lane_1200,synth_cells,50391
 lfnst_lane_1200,timed_endpoints,108490
 lfnst_lane_1200,wire_length_um,311748
 lfnst_lane_eco1,bench_pair_interval_cycles,198
@@ -56,7 +56,7 @@ lfnst_lane_eco2,max_delays_ns,0.909
 lfnst_lane_eco2,period_ns,0.909
 lfnst_lane_eco2,power_mw,57.6773
 lfnst_lane_eco2,setup_slack_ns,0.043307
-lfnst_lane_eco2,synth_cells,50228
+lfnst_lane_eco2,synth_cells,50090
 lfnst_lane_eco2,timed_endpoints,108475
 lfnst_lane_eco2,wire_length_um,313173
 lfnst_lane_lp,bench_pair_interval_cycles,198
@@ -86,6 +86,6 @@ lfnst_lane_tall,max_delays_ns,0.909
 lfnst_lane_tall,period_ns,0.909
 lfnst_lane_tall,power_mw,57.5786
 lfnst_lane_tall,setup_slack_ns,0.02727
-lfnst_lane_tall,synth_cells,50225
+lfnst_lane_tall,synth_cells,50100
 lfnst_lane_tall,timed_endpoints,108490
 lfnst_lane_tall,wire_length_um,330440
