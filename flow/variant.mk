@@ -205,7 +205,9 @@ V_CHECK_ARGS  = BIST_FABRIC_ARGS="+test=bist_fabric $(V_FAULT_ARGS)"
 variant-models: variant-views $(V_SRC)/applied
 	$(V_AFTER) build/checks/cells/cells.v build/checks/cells/clock_gates.v
 
-variant-checks: variant-models variant-check-status variant-check-fabric-reset $(V_SPARES_USED)
+# The spares that a metal ECO wires in (V_SPARES_USED) are listed by its
+# layout, which variant-models brings up to date first
+variant-checks: variant-models variant-check-status variant-check-fabric-reset
 	$(call check_layout,$(V_FLOW)/7_place.def)
 	$(call check_layout,$(V_FINAL_FLOW)/final.def)
 	env SPARE_DEF=$(V_FINAL_FLOW)/final.def LANE_SETTINGS="$(V_LANE_SETTINGS)" \
