@@ -38,8 +38,9 @@ O5    unequal Cb and Cr QPs quantized with one     medium    header carries both
       QP
 L1    kernel writes answered OKAY on stale status  high      access only under a grant raised by the drained  bench ``kernel``
       land during a pair's reads                             core; ERROR without it
-L2    transfer in the first cycle after            high      ``hresetn`` is the synchronous bus reset         bench ``reset_fabric``
-      ``hresetn`` lost
+L2    transfer in the first cycle after            high      ``hresetn`` is the synchronous bus reset; the    bench ``reset_fabric``;
+      ``hresetn`` lost                                       fabric's status synchronizers keep the core's    ``grade/fabric_reset_tb.sv``
+                                                             flags through it (interface, section 8)          (status and grant)
 L3    BIST during traffic deadlocks or leaves      high      ``coef_ready`` falls, accepted pairs finish,     bench ``bist``
       pairs on cleared kernels                               kernel-valid cleared, banks emptied
 L4    map banks cannot be released or told apart   high      as O2                                            as O2

@@ -12,20 +12,24 @@ Chroma LFNST Decision Lane: Integration Notes
 
 The lane is delivered as one hard block in four parts. Release 1.2 (section
 7) is the 1,100 MHz part in the 3:2 outline, the layout of release 1.0 after
-ECO 1 and then ECO 2. Release 2.0 (section 8) is the 1,200 MHz speed grade,
-laid out again in the same outline. Release 3.0 (section 9) is the tall
-outline derivative, release 2.0's function at 1,100 MHz in a 1:2 die. Release
-4.0 (section 10) is the low-power part, release 2.0's function at 1,100 MHz in
-release 1.2's slot. ``make handoff`` brings the low-power part's views and GDS
+ECO 1 and then ECO 2, which also takes the fabric's synchronizers out of
+``hresetn`` (interface, section 8). Release 2.0 (section 8) is the 1,200 MHz
+speed grade, laid out again in the same outline. Release 3.0 (section 9) is
+the tall outline derivative, release 2.0's function at 1,100 MHz in a 1:2
+die. Both carry the same change of the synchronizers, made in metal alone
+on their layouts. Release 4.0 (section 10) is the low-power part, release
+2.0's function at 1,100 MHz in release 1.2's slot, laid out with that
+change in its RTL. ``make handoff`` brings the low-power part's views and GDS
 up to date, runs the M7 and constraint checks on them and copies the files
 below into ``build/lp/handoff``, each with the target that builds it; ``make
 release-3.0``, ``make release-2.0`` and ``make release-1.2`` do the same for
 release 3.0 into ``build/tall/handoff``, for release 2.0 into
 ``build/grade/handoff`` and for release 1.2 into ``build/eco2/handoff``. The
-targets run through ``build/lp/root``, ``build/tall/root``,
-``build/grade/root`` or ``build/eco2/root``, folders that give the release
-targets the part's RTL, testbench and layout as their own; the sets of
-releases 1.0 and 1.1 are made from their commits. CORNER
+targets run through ``build/lp/root``, ``build/tall/metal/root``,
+``build/grade/metal/root`` or ``build/eco2/root``, folders that give the
+release targets the part's RTL, testbench and layout as their own; the sets
+of releases 1.0 and 1.1, which release 1.2 supersedes, are made from their
+commits. CORNER
 stands for ``slow``, ``typical`` and ``fast``, and MODE for ``func``,
 ``shift``, ``capture``, ``mbist`` and ``tap``.
 
@@ -115,10 +119,8 @@ The TAP may be left without a clock in normal operation. ``tdo`` and
 BIST while ``test_mode`` is 0.
 
 A bus reset alone (``hresetn`` with the core running) leaves the core's
-flags as they are. Release 4.0 serves an access from the first cycle after
-it with those flags. On releases 1.0 to 3.0 firmware must wait eight ``hclk``
-cycles after ``hresetn`` rises before its first access, because the reset
-clears the fabric's synchronizers of the flags (interface, section 8).
+flags as they are, and every part serves an access from the first cycle
+after it with those flags (interface, section 8).
 
 3. Timing at the Ports
 ======================
@@ -343,18 +345,26 @@ TAP's ``MBIST_STATUS`` keeps its unmasked done, so a test program that reads
 it directly behind ``MBIST_START`` may still see the previous test's done
 (interface, section 6.3).
 
-The change is made from four spare gates. The masks that change are M2 to M6
-and the vias V1 to V5, on 12 nets. The base layers, M1, M7 with its reserved
-tracks, and the supply layers M8 and M9 are those of release 1.1, so a chip
-that has taped out release 1.1 needs new masks for M2 to M6 and V1 to V5
-alone. The spares used and left are listed below by region.
+ECO 2 also takes the fabric's synchronizers of the grant, kernel-valid and
+BIST running and done out of ``hresetn`` (interface, section 8), by pin moves
+alone. The change is made from four spare gates and the tie net of one more
+group; 18 nets are routed again and four nets, which the moves leave with
+their driver alone, are removed. The masks that change are M2 to M7 and the
+vias V1 to V6 (``make eco2-masks``, run r22): the bus reset net of the
+synchronizers, which loses four pins, had wire on M7 and is routed again.
+The base layers, M1, the reserved M7 tracks, which stay empty, and the
+supply layers M8 and M9 are those of release 1.1, so a chip that has taped
+out release 1.1 needs new masks for M2 to M7 and V1 to V6 alone. The spares
+used and left are listed below by region.
 
 ====================  ==================  ================  ================================
 Region                Groups              Used              Left
 ====================  ==================  ================  ================================
 AHB read data         spare_01_00         INV, NAND2        NOR2, tie
 TAP shift register    spare_00_02         NOR2, INV         NAND2, tie
-rest of the core      42 groups           none              as release 1.1 placed them
+bridge synchronizers  spare_03_00         tie net, four     NAND2, NOR2, INV
+                                          inputs tied low
+rest of the core      41 groups           none              as release 1.1 placed them
 ====================  ==================  ================  ================================
 
 In all, 150 spare gates and the 32 spare flip-flops are left. Within reach of
@@ -396,6 +406,14 @@ A test program tells the parts apart by the IDCODE, 0x34C46001 for release
 Firmware reads ``ID`` (0x4C460003 or 0x4C460004) before it sets the core
 clock, and must not run a release 1.2 part above 1,100 MHz. Release 1.2's
 hand-off set stays buildable (``make release-1.2``).
+
+Release 2.0 keeps the fabric's synchronizers through ``hresetn`` by a metal
+ECO on its layout, with its identifiers: nine pins move, no cell or spare
+gate is used, and the masks that change are M2 to M6 and the vias V1 to V5
+(``make grade-metal-masks``, run r22). A set built before the ECO (commit
+``74e38ea``) gives the same ``ID`` and IDCODE, so software cannot tell the
+two apart; the chip takes the set built at the commit of the README's
+release table.
 
 
 At a test's end, running and done of memory BIST reach the fabric and the
@@ -449,6 +467,12 @@ set is bound to one IDCODE. Firmware reads ``ID`` (0x4C460003, 0x4C460004 or
 not run above 1,100 MHz. Release 3.0 holds BIST running against done in each
 reader, as release 2.0 does (section 8).
 
+Release 3.0 keeps the fabric's synchronizers through ``hresetn`` by a metal
+ECO as release 2.0 does: nine pins move, no cell or spare gate is used, and
+the masks that change are M2 to M7 and the vias V1 to V6 (``make
+tall-metal-masks``, run r22), the reserved M7 tracks staying empty. A set
+built before the ECO (commit ``68405cf``) gives the same identifiers.
+
 10. Release 4.0
 ===============
 
@@ -475,7 +499,3 @@ power is 0.92% on VDD and 1.03% on VSS, fed from the shared 50 um bump array
 of section 4. Power and drop rest on the SRAMs' typical-only views and the
 assumed macro power, so the chip should budget from its own macro figures
 where it has them.
-
-After a bus reset alone the part serves an access from the first cycle with
-the core's flags, so the firmware wait of releases 1.0 to 3.0 (section 2)
-is not needed.

@@ -48,13 +48,15 @@ Release  ``ID``       IDCODE        Change
                                     changes at the ports or registers
 =======  ===========  ============  ===========================================
 
-Release 1.1 differs from this document only in ``STATUS.BIST_DONE``, which
-there is the core's done through its synchronizer, without the mask of
-section 5.2. Release 1.0 differs from release 1.1 only where ``CTRL.MBIST``,
-``MBIST_RESULT`` and the fabric's start appear. There the rules of release 1.0
-are: memory BIST starts only from the TAP, a rise of the TAP's request while a
-test runs starts it again, and a start and ``rst_core_n`` also clear the pass
-bits.
+Releases 1.0 and 1.1 are superseded by release 1.2, which takes their slot,
+and are no longer handed off. Release 1.1 differs from this document in
+``STATUS.BIST_DONE``, which there is the core's done through its
+synchronizer, without the mask of section 5.2, and in ``hresetn``, which
+there also clears the synchronizers of section 8. Release 1.0 differs from
+release 1.1 only where ``CTRL.MBIST``, ``MBIST_RESULT`` and the fabric's start
+appear. There the rules of release 1.0 are: memory BIST starts only from the
+TAP, a rise of the TAP's request while a test runs starts it again, and a
+start and ``rst_core_n`` also clear the pass bits.
 
 1. Ports
 ========
@@ -311,7 +313,7 @@ Address  Name                Access  Content
 Writes to ``ID``, ``STATUS`` and ``MBIST_RESULT`` are ignored with an OKAY
 response. ``STATUS`` bits are core-domain flags seen through synchronizers,
 so they lag the core by up to four ``hclk`` cycles, from the first cycle
-after ``hresetn`` on as well in release 4.0 (section 8). ``KCMD`` reads as 0.
+after ``hresetn`` on as well (section 8). ``KCMD`` reads as 0.
 ``CTRL`` and the write staging register are cleared by ``hresetn`` only.
 Unused bits of every register read as 0.
 
@@ -565,10 +567,10 @@ Reset           Outcome
                 drop the grant, and pairs resume once the bridge is idle. A
                 kernel write made under the grant has already cleared
                 kernel-valid, so pairs resume only after a complete load.
-                In release 4.0 the synchronizers that bring the grant,
-                kernel-valid and BIST running and done into ``hclk`` are
-                not cleared, and the fabric takes the grant again only once
-                it has seen it low.
+                The synchronizers that bring the grant, kernel-valid and
+                BIST running and done into ``hclk`` are not cleared, and
+                the fabric takes the grant again only once it has seen it
+                low.
 ``trst_n``      Synchronous to ``tck``. The TAP goes to Test-Logic-Reset with
                 ``IDCODE`` selected and the BIST request at 0. The core is not
                 affected.
@@ -578,16 +580,10 @@ A kernel word write that ``rst_core_n`` or ``hresetn`` cuts off may have
 written its word, and a ``KCMD`` write that ``hresetn`` cuts off may have set
 kernel-valid.
 
-In releases 1.0 to 3.0 ``hresetn`` clears those four synchronizers. Reads of
-``STATUS`` and ``MBIST_RESULT`` whose address is taken on the first or second
-edge after ``hresetn`` then return 0 whatever the core's flags are, and a
-``GRANT`` read of 1 within a few cycles of the bus reset can be followed by an
-ERROR response to the next kernel access, while the core drops the grant that
-``CTRL.LOAD`` held before the reset. Firmware for these releases waits eight
-``hclk`` cycles after ``hresetn`` rises before its first access, so that the
-synchronizers hold the core's flags again and the old grant has fallen. The
-wait follows from the synchronizer depth and the core's reaction to
-``CTRL.LOAD``; it was not simulated.
+Since ``hresetn`` leaves those synchronizers as they are, a read from the
+first cycle after it shows the core's flags within the lag of section 5.2,
+and a ``GRANT`` read of 1 after a bus reset is the core's grant, under which
+the kernel window takes accesses (section 5.4).
 
 The stream outputs follow ``rst_core_n`` on the rising edges of ``clk_core``
 listed below. Edge 1 is the first edge that samples ``rst_core_n`` at 0, and

@@ -10,9 +10,12 @@ Chroma LFNST Decision Lane: Release Notes
 The README gives the releases by commit and the current parts' figures
 against their targets. This document gives, for each release, how it was
 made, what it closed and what stays open. Release 4.0's figures are those of
-run r21 (``runs/r21_lp_rebuild.rst``), release 3.0's those of run r17,
-release 2.0's those of run r15 (``runs/r15_status_fix.rst``), and the
-figures of releases 1.0 to 1.2 those of runs r09 to r11.
+run r21 (``runs/r21_lp_rebuild.rst``). Releases 1.2, 2.0 and 3.0 were
+mended in metal alone after their first sets (section 1); the figures of
+the mended layouts are those of run r22 (``runs/r22_metal_mend.rst``), and
+the sections below give, where they say so, those of the first layouts:
+run r17 for release 3.0, run r15 (``runs/r15_status_fix.rst``) for release
+2.0 and runs r09 to r11 for releases 1.0 to 1.2.
 
 1. Parts
 ========
@@ -29,6 +32,26 @@ own.
 Release 4.0 is the low-power part: release 2.0's function at 1,100 MHz in
 release 1.2's slot, with less workload power.
 
+In every part that is delivered, releases 1.2, 2.0, 3.0 and 4.0, ``hresetn``
+leaves the fabric's synchronizers of the grant, kernel-valid and BIST
+running and done as they are, and the grant counts only once the fabric has
+seen it low after the bus reset (interface, section 8). Release 4.0 carries
+that change in its RTL and layout. Releases 1.2, 2.0 and 3.0 carry it as a
+metal ECO on their layouts, with their identifiers: release 1.2 in ECO 2,
+whose RTL takes ``eco/fabric_reset.patch`` after ``eco/rtl2.patch``, and
+releases 2.0 and 3.0 in a metal ECO of their own on the layout made from
+their RTL without ``grade/fabric_reset.patch`` (specification, section 7.6).
+Each ECO moves pins alone: a synchronizer's first stage takes the core's
+flag from the net that fed its reset gate, and the reset input of its second
+stage's gate, and of the hold of running where there is one, goes to a tie
+net or to the other input's net. No cell is added, removed, moved or
+resized, and no spare gate is used. The bench of status and grant across a
+bus reset (``grade/fabric_reset_tb.sv``) passes on the RTL of each part and
+fails on each without the change. Releases 1.0 and 1.1 are superseded by
+release 1.2 in the same slot: their layouts stay the base of ECO 2 and are
+signed off as such, but their hand-off sets are made from their release
+commits alone and keep the earlier ``hresetn``.
+
 2. Release 4.0
 ==============
 
@@ -37,7 +60,7 @@ one goal more, sign-off's workload power at most 42.0 mW (specification,
 section 11; integration notes, section 10). Its sources are release 2.0's RTL
 and bench with the part's patches after the grade's:
 ``grade/fabric_reset.patch`` keeps the fabric's status synchronizers out of
-``hresetn``, ``lp/rtl.patch`` sets ``ID`` 0x4C460006 and IDCODE 0x64C46001,
+``hresetn`` (section 1), ``lp/rtl.patch`` sets ``ID`` 0x4C460006 and IDCODE 0x64C46001,
 ``lp/power.patch`` connects ``scan_en`` to the ingress, and the two modules
 that the power changes rewrite stand whole in ``lp/rtl/`` and replace the
 patched copies. The bench patch ``lp/tb.patch`` expects the new identifiers
@@ -182,15 +205,18 @@ Closed in release 3.0:
 * release 1.0's and release 2.0's ``final.def`` unchanged by every shared
   change, checked after each (runs r16 and r17).
 
+Closed by the metal ECO of section 1 (run r22): the fabric's synchronizers
+follow the core through ``hresetn``, on the layout of run r17 with nine pins
+moved and no cell changed; the bus reset bench passes on the mended RTL at
+0.909 ns and fails without the mend; the ECO netlist proved equal to the
+mended RTL; ``make signoff`` in one piece with SIGNOFF PASS for the
+derivative.
+
 Open in release 3.0:
 
-* ``hresetn`` clears the fabric's synchronizers of the grant, kernel-valid
-  and BIST running and done, so reads of ``STATUS`` and ``MBIST_RESULT`` taken
-  on the first two edges after a bus reset return 0, and a ``GRANT`` read of
-  1 right after one can be refused. The mend of release 4.0 is not carried
-  into this release, whose layout is kept; firmware waits eight ``hclk``
-  cycles after ``hresetn`` (interface, section 8). The same holds for
-  releases 1.0 to 2.0.
+* The hand-off set is rebuilt with the mend and the same identifiers, so
+  software and test programs cannot tell a part from the set of ``68405cf``
+  by ``ID`` or IDCODE.
 * The MAC array lies south of the macro stacks, beside coefficient buffer 1
   and the kernel stacks' south ends, not between the stacks against the
   kernels' pin edges as the plan draws it; the kernel store and sequencer lie
@@ -303,10 +329,17 @@ Closed in release 2.0:
 * release 1.0's database unchanged by every shared change, checked on its
   DEF.
 
+Closed by the metal ECO of section 1 (run r22): the fabric's synchronizers
+and the hold of running follow the core through ``hresetn``, on the layout
+of run r15 with nine pins moved and no cell changed; the bus reset bench
+passes on the mended RTL at 0.909 and 0.833 ns and fails without the mend;
+the ECO netlist proved equal to the mended RTL; ``make signoff`` in one
+piece with SIGNOFF PASS for the grade.
+
 Open in release 2.0:
 
-* The fabric's status after ``hresetn``, as under release 3.0: not mended,
-  firmware waits eight ``hclk`` cycles after the bus reset.
+* The hand-off set is rebuilt with the mend and the same identifiers, as for
+  release 3.0 (set of ``74e38ea``).
 * The grade has 45 spare groups, one more than release 1.1's 44, with the
   same cell types and 32 flops, because the grade's spare stage adds groups
   beside the macros where its placement leaves registers far from the grid
@@ -345,8 +378,14 @@ over AHB and 230 spare cells in 44 groups with 32 spare flip-flops. Release
 from a clean checkout. Releases 1.1 and 1.2 keep the BIST status hazard of
 review row G4: one read at a test's end can show running and done both at 0
 or both at 1, and firmware for them must poll until done reads 1
-(integration notes, section 8). The fabric's status after ``hresetn`` is
-not mended in them either (release 3.0 above). Their other open items are
+(integration notes, section 8). Release 1.2 carries the mend of the fabric's
+synchronizers in ECO 2 (section 1; run r22): ECO 2 now moves 21 pins with
+the same four spare gates and reroutes 18 nets, and removes four nets left
+with their driver alone; its first three endpoints are mapped as before.
+Its hand-off set is rebuilt with the same identifiers, so a part cannot be
+told from the set of ``4c0d9e8`` by ``ID`` or IDCODE. Releases 1.0 and 1.1
+are superseded by release 1.2 and keep the earlier ``hresetn``; their
+hand-off sets are made from their commits alone. Their other open items are
 those of release 2.0 above, and also: BIST through the TAP and the TAP run with delays were
 last run on release 1.1, and two spare-flop counts differ from the plan's two
 a chain.

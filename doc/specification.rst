@@ -90,13 +90,15 @@ that a request that stands through a core reset is seen again as a rise. It
 also clears the bridge's load, grant-echo and request synchronizers on the
 core side, so that the grant stays low until the fabric has seen it low.
 
-In release 4.0 the fabric's synchronizers of the grant, kernel-valid and BIST
-running and done, and the hold of running behind them, take no reset, so
-they follow the core through ``hresetn`` and a read from the first cycle
-after it shows the core's flags. ``hresetn`` still clears the flag that arms
-the grant, which the fabric then takes only after it has seen the
-synchronized grant low. In releases 1.0 to 3.0 ``hresetn`` clears those
-synchronizers (interface, section 8).
+The fabric's synchronizers of the grant, kernel-valid and BIST running and
+done, and the hold of running behind them in the function of release 2.0,
+take no reset, so they follow the core through ``hresetn`` and a read from
+the first cycle after it shows the core's flags. ``hresetn`` still clears
+the flag that arms the grant, which the fabric then takes only after it has
+seen the synchronized grant low. Release 4.0 has this in its RTL and layout;
+releases 1.2, 2.0 and 3.0 have it by a metal ECO on their layouts (section
+7.6). Releases 1.0 and 1.1, which release 1.2 supersedes, clear those
+synchronizers with ``hresetn``.
 
 2.3 Modes
 ---------
@@ -618,14 +620,53 @@ Endpoint               Patch                            Spares
                        1, by a NOR2 and an INV
 =====================  ===============================  ======================
 
-Every patch joins an existing net, so no gate of the release loses its last
-load and none is left with an open output. The synchronized done keeps its
+Each of these three patches joins an existing net, so no gate of the
+release loses its last load through them. The synchronized done keeps its
 other load, the masked done term. Four spare gates of two groups are used,
 and 150 gates and all 32 spare flip-flops are left, among them one
-``OAI22xp5`` and two ``BUFx2`` within reach of the changed logic. The 12
-nets whose pins move are routed again, alone, with every other net held, so
-the masks that change are M2 to M6 and the vias V1 to V5. The base layers,
-M1, M7 and the supply layers M8 and M9 stay as release 1.1 left them.
+``OAI22xp5`` and two ``BUFx2`` within reach of the changed logic. Their 12
+nets were routed again, alone, with every other net held, so that the masks
+that changed were M2 to M6 and the vias V1 to V5 (run r11). ECO 2 now also
+carries the mend of section 7.6, which adds M7 and V6 to them. The base
+layers, M1, the reserved M7 tracks and the supply layers M8 and M9 stay as
+release 1.1 left them.
+
+7.6 Metal-only mend of the fabric's synchronizers
+-------------------------------------------------
+
+Releases 1.2, 2.0 and 3.0 take the reset out of the fabric's synchronizers
+of section 2.2 by a metal ECO on their layouts, with their identifiers.
+Release 1.2's RTL takes ``eco/fabric_reset.patch`` after ECO 2's patch, and
+ECO 2 maps both onto the release 1.1 layout in one run. Releases 2.0 and 3.0
+take ``grade/fabric_reset.patch``, which also frees the hold of running; each
+part's layout is made from its RTL without that patch, which is the layout
+as first released, and the stages of ECO 2 then run on it in
+``build/grade/metal`` and ``build/tall/metal`` with the part's settings and
+core period.
+
+The changed endpoints are found by function as in section 7.5: the D inputs
+of both stages of the four synchronizers, and in releases 2.0 and 3.0 the
+hold of running. The search of section 7.5 first tries two patches that move
+one pin and add no gate: the endpoint's input onto a net within reach that
+already carries the new function, and an input of a gate that only the
+endpoint uses onto a spare group's tie net. Either only takes a gate out of
+a path, so the rule that keeps new gates off the paths from core registers
+does not bar them. Each candidate is proved by SAT as before.
+
+In every part each first stage takes the core's flag from the net that fed
+its reset gate, whose output is then left open: the gate stays in place with
+its inputs on their nets, and the net it drove is removed. Each second stage,
+and the hold of running, keeps its NOR2, whose reset input moves either to a
+spare group's tie net or onto its other input, the stage before; either way
+the gate gives the inverse of that input alone. A reset net left without a
+load is removed the same way. No spare gate is used and no cell is added,
+removed, moved or resized; ECO 2 of release 1.2 maps its first three
+endpoints exactly as before. The mapping of each part is listed in
+``runs/r22_metal_mend.rst``. The nets whose pins move are routed again,
+alone, with every other net held, and sign-off's ``[frozen]`` table holds
+every other wire of the signal layers and the base layers to the layout
+before the ECO. Equivalence is proved against the mended RTL, in two proofs
+as for ECO 2.
 
 8. Budgets
 ==========
