@@ -23,8 +23,8 @@ change in its RTL. ``make handoff`` brings the low-power part's views and GDS
 up to date, runs the M7 and constraint checks on them and copies the files
 below into ``build/lp/handoff``, each with the target that builds it; ``make
 release-3.0``, ``make release-2.0`` and ``make release-1.2`` do the same for
-release 3.0 into ``build/tall/handoff``, for release 2.0 into
-``build/grade/handoff`` and for release 1.2 into ``build/eco2/handoff``. The
+release 3.0 into ``build/tall/metal/handoff``, for release 2.0 into
+``build/grade/metal/handoff`` and for release 1.2 into ``build/eco2/handoff``. The
 targets run through ``build/lp/root``, ``build/tall/metal/root``,
 ``build/grade/metal/root`` or ``build/eco2/root``, folders that give the
 release targets the part's RTL, testbench and layout as their own; the sets
@@ -395,7 +395,7 @@ and TAP
 ============================  ====================  ===================  =============
 
 The hand-off set of release 2.0 holds the same files as section 1, in
-``build/grade/handoff`` with its own manifest, chain description and TAP
+``build/grade/metal/handoff`` with its own manifest, chain description and TAP
 description. The chains are stitched in the grade's placement order, so the
 test program must load the grade's chain description; its TAP description
 gives IDCODE 0x44C46001, and launch-on-capture and memory BIST run at
@@ -455,7 +455,7 @@ bumps                      one 50 um array shared by both rails in a
 
 The pins' exact positions are those of the abstract ``lfnst_lane.lef`` in the
 derivative's hand-off set. The set holds the files of section 1, in
-``build/tall/handoff`` with its own manifest; its chain description lists the
+``build/tall/metal/handoff`` with its own manifest; its chain description lists the
 chains in the derivative's placement order, and its TAP description gives
 IDCODE 0x54C46001. Launch-on-capture and memory BIST run at 1.1 GHz.
 

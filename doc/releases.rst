@@ -210,7 +210,9 @@ follow the core through ``hresetn``, on the layout of run r17 with nine pins
 moved and no cell changed; the bus reset bench passes on the mended RTL at
 0.909 ns and fails without the mend; the ECO netlist proved equal to the
 mended RTL; ``make signoff`` in one piece with SIGNOFF PASS for the
-derivative.
+derivative (30 passed, setup +24.7 ps and hold +12.2 ps as before); the
+hand-off set rebuilt in ``build/tall/metal/handoff`` with a manifest naming
+``e13e62a`` and ``check-sdc`` equal to sign-off in every mode.
 
 Open in release 3.0:
 
@@ -334,7 +336,10 @@ and the hold of running follow the core through ``hresetn``, on the layout
 of run r15 with nine pins moved and no cell changed; the bus reset bench
 passes on the mended RTL at 0.909 and 0.833 ns and fails without the mend;
 the ECO netlist proved equal to the mended RTL; ``make signoff`` in one
-piece with SIGNOFF PASS for the grade.
+piece with SIGNOFF PASS for the grade (30 passed, setup +19.7 ps and hold
++8.7 ps as before); the hand-off set rebuilt in
+``build/grade/metal/handoff`` with a manifest naming ``e13e62a`` and
+``check-sdc`` equal to sign-off in every mode.
 
 Open in release 2.0:
 
@@ -382,8 +387,11 @@ or both at 1, and firmware for them must poll until done reads 1
 synchronizers in ECO 2 (section 1; run r22): ECO 2 now moves 21 pins with
 the same four spare gates and reroutes 18 nets, and removes four nets left
 with their driver alone; its first three endpoints are mapped as before.
-Its hand-off set is rebuilt with the same identifiers, so a part cannot be
-told from the set of ``4c0d9e8`` by ``ID`` or IDCODE. Releases 1.0 and 1.1
+Sign-off of the mended release 1.2 is SIGNOFF PASS (30 passed, run r22,
+setup +43.3 ps and hold +7.5 ps as before), and its hand-off set is rebuilt
+in ``build/eco2/handoff`` with a manifest naming ``e13e62a`` and
+``check-sdc`` equal to sign-off in every mode, with the same identifiers, so
+a part cannot be told from the set of ``4c0d9e8`` by ``ID`` or IDCODE. Releases 1.0 and 1.1
 are superseded by release 1.2 and keep the earlier ``hresetn``; their
 hand-off sets are made from their commits alone. Their other open items are
 those of release 2.0 above, and also: BIST through the TAP and the TAP run with delays were

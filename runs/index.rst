@@ -37,6 +37,7 @@ r18    e79220b  4.0 power    +32.0     0         +9.8      0         0     8,764
 r19    fd9fcf8  4.0 release  +32.0     0         +9.8      0         0     8,764         ``r19_lp_release.rst``
 r20    7def436  4.0 mend     +31.1     0         +11.1     0         0     8,618         ``r20_fabric_reset.rst``
 r21    8ae1570  4.0 rebuild  +31.1     0         +11.1     0         0     8,618         ``r21_lp_rebuild.rst``
+r22    e13e62a  metal mend   +19.7     0         +8.7      0         0     8,692         ``r22_metal_mend.rst``
 =====  =======  ===========  ========  ========  ========  ========  ===  ============  =============================
 
 Runs r03 to r06 ran the flow of ``c9514ae`` on the RTL of ``b0be640``. Run
@@ -64,5 +65,8 @@ is sign-off's cell area). Run r20 is the working build of the bus reset mend,
 the power window and the shared bump array, with the whole sign-off of the
 low-power part's new layout; run r21 is the clean-checkout run of ``make
 signoff`` for all six configurations on that basis and of release 4.0's
-hand-off (area is sign-off's cell area). Synthesis area includes the ten macros (4,541 um2)
+hand-off (area is sign-off's cell area). Run r22 carries the bus reset mend
+into releases 1.2, 2.0 and 3.0 as metal ECOs, with the clean-checkout run
+of ``make signoff`` for all six configurations and the three hand-off sets;
+its row gives release 2.0's sign-off (area is sign-off's cell area). Synthesis area includes the ten macros (4,541 um2)
 unless marked; placement area is that of the movable cells alone.
